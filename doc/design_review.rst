@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design work
+started. Each finding below was shown with a concrete failing case, and the
+plan was changed as stated. No requirement was relaxed. The last column names
+the test or run that covers the finding, and its state at the commit that the
+README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Power-up with no stream traffic. Gate enables reset to closed and no
+       register has an asynchronous reset, so gated registers get no edge
+       during reset, and ``busy``, ``res_valid`` and the schedule counter keep
+       power-up values. A reset in mid-pass leaves a half-finished cell that
+       comes out in the next pass.
+     - Every clock gate is also open while its domain is in reset. The
+       minimum reset length covers the synchronizer, the distribution, the
+       gates and one clearing edge (Interface specification, "Resets").
+     - Cluster testbench run ``test=reset`` (reset in mid-pass, then a clean
+       pass). Four-state Icarus run from power-up with no traffic. Gate-level
+       runs from random starts (sign-off ``gatesim``).
+   * - R2
+     - high
+     - ``reg_rst_n`` alone after an odd number of transfers with a toggle
+       handshake: the next write flips the request back to the core's seen
+       value, so the core does nothing while ``reg_ack`` rises. ``rst_n`` alone
+       repeats the last access, which can commit a zeroed staging row.
+     - Level request and acknowledge that return to zero, reset to zero on
+       both sides, with each domain's reset synchronized into the other. A
+       transfer in flight at a one-sided reset is completed exactly once or
+       reported in ``STATUS.REG_ABORT`` or ``STATUS.CORE_ABORT``.
+     - Cluster testbench run ``test=regreset``: each reset alone in every cycle
+       of a register transfer, then an access in the first cycle after the
+       reset ends.
+   * - R3
+     - medium
+     - ``rst_n`` falls with ``s_axis_tvalid`` high. The internal reset asserts
+       two edges later, and beats accepted meanwhile are then discarded.
+     - Reset is in effect from the synchronized assertion, and from that edge
+       the synchronizer's last register holds ``s_axis_tready``,
+       ``m_axis_tvalid`` and ``reg_ack`` low. The latency is specified. A
+       combinational path from the pin was rejected because it would glitch
+       the neighbour's handshake.
+     - Cluster testbench run ``test=reset``: no transfer completes on any port
+       while its domain is in reset.
+   * - R4
+     - high
+     - The host loads the material table while the cluster is idle. The
+       staging register and the material SRAMs sit behind a closed gate, so
+       the commit gets no edge. A commit during a pass lands in a cycle that
+       the synchronizer can move by one, so results are not deterministic. An
+       index of 64 to 255 wraps silently.
+     - Register accesses open the material path's gate until the SRAM write
+       is done, and ``reg_ack`` follows it. A commit during a pass waits until
+       the pass's last material read. An out-of-range index selects the zero
+       row and sets ``STATUS.INDEX_ERROR``, in the model too.
+     - Cluster testbench run ``test=material``: table loaded from idle, a
+       commit during a pass, out-of-range indices, all against the model.
+   * - R5
+     - high
+     - Velocity pass at W = 1 with one corner a beat: priming (9 beats) and a
+       step (13 beats) make 22 beats in one 18-cycle step, so the cluster
+       updates 8 cells per 22 cycles.
+     - The stream is packed densely across beats: 10 beats a step in either
+       pass, 7 or 4 beats to prime a plane, and the ingress buffers one priming
+       column ahead.
+     - Cluster testbench run ``test=workload`` (``cell_interval``) and run
+       ``test=shapes`` (W = 1, H = 1, plane changes in both passes).
+   * - R6
+     - high
+     - Plane 5, step 10, tile 3: the index read from bank 3 entry 9 was never
+       written, because the stream carried no indices. Carried with the old
+       values, it would belong to the layer below.
+     - Corner plane z carries the indices of layer z, stored with the corners
+       in the bank's spare bits.
+     - Cluster testbench run ``test=materials`` (material changes between
+       planes and between rows).
+   * - R7
+     - high
+     - Stress pass, cell n starts at t = 0. Its last update reads the old
+       stress at about t = 33, but its operand buffer is reloaded with cell
+       n+2's packet from t = 18, so every cell is updated with a wrong old
+       value.
+     - Every operand is held until its last read in the schedule. The
+       schedule check holds the operand store's buffer count and reload cycles
+       to the table's last-read cycles.
+     - The schedule check (seen to fail on a table that reloads early). Tile
+       and cluster testbench runs with back-to-back cells and distinct old
+       values.
+   * - R8
+     - medium
+     - The first synthesis lands nearest the planned size at LANES = 3 while a
+       step needed 13 beats, or at LANES = 1 (interval 36). Either misses 8
+       cells per 18 cycles.
+     - LANES is chosen among the values that meet the throughput (2 and 3),
+       nearest the planned size.
+     - First-synthesis cell counts, recorded in the run records.
+   * - R9
+     - high
+     - About 7,000 flops a tile (2,550 um2 as scan flops) make a 26,000-cell
+       tile at least about 4,200 um2 after scan. At 58% and 1.5:1 that is at
+       least 104 by 70 um, and the tile column at least 641 um, while the
+       trunk and insertion budgets assumed 585 um.
+     - The tile is sized from its flop count and first synthesis, and the
+       cluster outline from the tile. The SRAM column's spare height aligns
+       the banks with their tiles.
+     - First synthesis and placement of both levels, and the floorplan check
+       of utilization and aspect.
+   * - R10
+     - high
+     - Requirement 7 measures the multiplier lanes. With the velocity pass on
+       the lanes' adders (54 of 72 slots), the lanes toggle at 35 to 40% of
+       their stress-pass rate, far above 20%.
+     - The velocity pass runs on its own adder group ``esc_vadd``, with its 3
+       products on lane 0's multiplier. Both lanes' adders and lane 1's
+       multiplier get no operands in that pass.
+     - Toggle ratio of the ``esc_lane`` instances, velocity against stress,
+       from the workload activity on the final netlist.
+   * - R11
+     - high
+     - SRAMs clocked 60 ps ahead of their registers take most of the 100 ps
+       skew window. At FF the lead shrinks to about 30 ps while the SRAM hold
+       (55 ps derated, plus 8 ps) does not, which leaves about 0 ps of hold on
+       3,168 inputs.
+     - SRAMs are balanced with the registers. Every register that drives an
+       SRAM input is clocked on the falling edge and placed beside the macro,
+       for about 470 ps of hold and 300 ps of setup at SS.
+     - Sign-off hold at FF on the SRAM pins, and the flat-timing skew report
+       over registers and SRAM clock pins.
+
+A smaller point was also fixed: the velocity pass needs exactly 54 additions
+only if each stress component uses its own pairing of diagonals, which the
+interface specification gives.
