@@ -1,0 +1,413 @@
+module esc_ingress
+  import esc_feeder_pkg::*;
+(
+  input  logic         clk,
+  input  logic         stream_clk,
+  input  logic         rst_n,
+
+  // field input
+  input  logic [255:0] s_data,
+  input  logic         s_valid,
+  input  logic         s_user,
+  output logic         s_ready,
+
+  // accepted headers
+  input  logic         header_room,
+  output logic         header_valid,
+  output logic [3:0]   header_height,
+
+  // pass descriptors
+  output logic         pass_valid,
+  input  logic         pass_ready,
+  output logic         pass_velocity,
+  output logic [6:0]   pass_width,
+  output logic [3:0]   pass_height,
+  output logic [15:0]  pass_planes,
+
+  // column bus, one copy for each half of the column
+  output logic         south_valid,
+  output column_tag_t  south_tag,
+  output logic [255:0] south_data,
+  output logic         north_valid,
+  output column_tag_t  north_tag,
+  output logic [255:0] north_data,
+
+  // destinations freed downstream
+  input  logic [8:0]   corner_release,
+  input  logic [7:0]   old_release,
+
+  output logic         stream_enable,
+  output logic         stream_busy
+);
+
+  // input buffer
+  logic [1:0]         fill;
+  logic [1:0]         fill_next;
+  logic [255:0]       head_data;
+  logic               head_user;
+  logic [255:0]       second_data;
+  logic               second_user;
+  logic               head_valid;
+  logic               push;
+  logic               pop;
+
+  // pass state
+  logic               active;
+  logic               active_next;
+  logic [1:0]         warmup;
+  logic               velocity;
+  logic [6:0]         width;
+  logic [3:0]         height;
+  logic [15:0]        planes;
+  logic [1:0]         pass_number;
+  logic [1:0]         header_count;
+  logic [15:0]        plane;
+  logic [6:0]         column;
+  logic [3:0]         beat;
+  logic [1:0]         linger;
+
+  // descriptor queue
+  logic [1:0]         queue_valid;
+  logic [1:0][27:0]   queue_data;
+  logic               queue_push;
+  logic               queue_pop;
+
+  // alignment
+  logic [255:0]       carry;
+  logic               carry_valid;
+  logic [2:0]         offset;
+  logic [3:0]         available;
+  logic [3:0]         needed;
+  logic               use_head;
+  logic [3:0]         rest;
+  logic [3:0]         consumed;
+  logic [2:0]         rotation;
+  logic [7:0][31:0]   merged;
+  logic [7:0][31:0]   rotated;
+  logic               priming;
+  logic               last_beat;
+  logic               last_column;
+  logic               last_plane;
+  logic               pass_end;
+
+  // destinations
+  logic [8:0]         corner_busy;
+  logic [7:0]         old_busy;
+  logic [8:0]         corner_seen;
+  logic [7:0]         old_seen;
+  logic [8:0]         corner_first;
+  logic [7:0]         old_first;
+  logic               destination_free;
+  logic               south_touch;
+  logic               north_touch;
+
+  logic               header_take;
+  logic               header_drop;
+  logic               emit;
+  column_tag_t        tag;
+
+  assign head_valid = fill != 2'd0;
+  assign push = s_valid && s_ready;
+
+  always_comb begin
+    fill_next = fill;
+    if (push && !pop) begin
+      fill_next = fill + 2'd1;
+    end
+    else if (pop && !push) begin
+      fill_next = fill - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= '0;
+      s_ready <= 1'b0;
+    end
+    else begin
+      fill <= fill_next;
+      s_ready <= fill_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      if (fill == 2'd2) begin
+        head_data <= second_data;
+        head_user <= second_user;
+      end
+      else begin
+        head_data <= s_data;
+        head_user <= s_user;
+      end
+    end
+    else if (push) begin
+      if (fill == 2'd0) begin
+        head_data <= s_data;
+        head_user <= s_user;
+      end
+      else begin
+        second_data <= s_data;
+        second_user <= s_user;
+      end
+    end
+  end
+
+  // a beat without tuser where a header is due is dropped
+  assign header_take = !active && head_valid && head_user && !queue_valid[1] && header_room;
+  assign header_drop = !active && head_valid && !head_user;
+
+  // column geometry
+  assign priming = column == 7'd0;
+  assign last_column = column == width;
+  assign last_plane = plane == planes - 16'd1;
+
+  always_comb begin
+    if (velocity) begin
+      last_beat = priming ? beat == 4'd6 : beat == 4'd9;
+      needed = 4'd8;
+    end
+    else begin
+      last_beat = priming ? beat == 4'd3 : beat == 4'd9;
+      needed = last_beat ? 4'd5 : 4'd8;
+    end
+  end
+
+  assign pass_end = last_beat && last_column && last_plane;
+
+  // merge the unread carry words with the head beat, then rotate
+  assign available = carry_valid ? 4'd8 - {1'b0, offset} : 4'd0;
+  assign use_head = needed > available;
+  assign rest = needed - available;
+  assign consumed = {1'b0, offset} + needed;
+  assign rotation = carry_valid ? offset : 3'd0;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      merged[j] = (carry_valid && j >= offset) ? carry[32 * j +: 32] : head_data[32 * j +: 32];
+    end
+    for (int i = 0; i < 8; i++) begin
+      rotated[i] = merged[3'(rotation + 3'(i))];
+    end
+  end
+
+  // first beat of each destination in this column
+  always_comb begin
+    corner_first = '0;
+    old_first = '0;
+    for (int k = 0; k < 9; k++) begin
+      if (k <= int'(height) && int'(beat) == corner_word(velocity, k, 0) / 8) begin
+        corner_first[k] = 1'b1;
+      end
+    end
+    for (int y = 0; y < 8; y++) begin
+      if (y < int'(height) && !priming && plane != 16'd0 && int'(beat) == old_word(velocity, y, 0) / 8) begin
+        old_first[y] = 1'b1;
+      end
+    end
+  end
+
+  // halves with words in this beat; each bus copy loads only its own beats
+  always_comb begin
+    south_touch = 1'b0;
+    north_touch = 1'b0;
+    for (int k = 0; k < 9; k++) begin
+      if (k <= int'(height) && int'(beat) >= corner_word(velocity, k, 0) / 8 && int'(beat) <= index_word(velocity, 0) / 8) begin
+        if (k < 5) begin
+          south_touch = 1'b1;
+        end
+        else begin
+          north_touch = 1'b1;
+        end
+      end
+    end
+    for (int y = 0; y < 8; y++) begin
+      if (y < int'(height) && !priming && plane != 16'd0 && int'(beat) >= old_word(velocity, y, 0) / 8
+          && int'(beat) <= old_word(velocity, y, velocity ? 2 : 5) / 8) begin
+        if (y < 4) begin
+          south_touch = 1'b1;
+        end
+        else begin
+          north_touch = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign destination_free = (corner_first & corner_busy & ~corner_seen) == '0 && (old_first & old_busy & ~old_seen) == '0;
+  assign emit = active && warmup == 2'd0 && (!use_head || head_valid) && destination_free;
+  assign pop = header_take || header_drop || (emit && use_head);
+
+  // pass control
+  assign active_next = header_take || (active && !(emit && pass_end));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      warmup <= '0;
+      header_count <= '0;
+      header_valid <= 1'b0;
+      linger <= '0;
+      stream_enable <= 1'b0;
+    end
+    else begin
+      active <= active_next;
+      header_valid <= header_take;
+      if (header_take) begin
+        header_count <= header_count + 2'd1;
+        warmup <= 2'd3;
+      end
+      else if (warmup != 2'd0) begin
+        warmup <= warmup - 2'd1;
+      end
+      if (active_next) begin
+        linger <= 2'd3;
+      end
+      else if (linger != 2'd0) begin
+        linger <= linger - 2'd1;
+      end
+      stream_enable <= active_next || linger != 2'd0 || corner_busy != '0 || old_busy != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_take) begin
+      velocity <= head_data[0];
+      width <= head_data[14:8];
+      height <= head_data[19:16];
+      planes <= head_data[47:32];
+      pass_number <= header_count;
+      header_height <= head_data[19:16];
+      plane <= '0;
+      column <= '0;
+      beat <= '0;
+    end
+    else if (emit) begin
+      if (last_beat) begin
+        beat <= '0;
+        if (last_column) begin
+          column <= '0;
+          plane <= plane + 16'd1;
+        end
+        else begin
+          column <= column + 7'd1;
+        end
+      end
+      else begin
+        beat <= beat + 4'd1;
+      end
+    end
+  end
+
+  // descriptor queue
+  assign queue_push = header_take;
+  assign queue_pop = queue_valid[0] && pass_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end
+    else begin
+      if (queue_pop) begin
+        queue_valid[0] <= queue_valid[1] || queue_push;
+        queue_valid[1] <= queue_valid[1] && queue_push;
+      end
+      else if (queue_push) begin
+        queue_valid[0] <= 1'b1;
+        queue_valid[1] <= queue_valid[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_data[0] <= queue_valid[1] ? queue_data[1] : {head_data[0], head_data[14:8], head_data[19:16], head_data[47:32]};
+      queue_data[1] <= {head_data[0], head_data[14:8], head_data[19:16], head_data[47:32]};
+    end
+    else if (queue_push) begin
+      if (queue_valid[0]) begin
+        queue_data[1] <= {head_data[0], head_data[14:8], head_data[19:16], head_data[47:32]};
+      end
+      else begin
+        queue_data[0] <= {head_data[0], head_data[14:8], head_data[19:16], head_data[47:32]};
+      end
+    end
+  end
+
+  assign pass_valid = queue_valid[0];
+  assign {pass_velocity, pass_width, pass_height, pass_planes} = queue_data[0];
+
+  // destination state, free-running so that no release is lost
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corner_seen <= '0;
+      old_seen <= '0;
+      corner_busy <= '0;
+      old_busy <= '0;
+    end
+    else begin
+      corner_seen <= corner_release;
+      old_seen <= old_release;
+      corner_busy <= (corner_busy & ~corner_seen) | (emit ? corner_first : 9'd0);
+      old_busy <= (old_busy & ~old_seen) | (emit ? old_first : 8'd0);
+    end
+  end
+
+  // aligner and bus registers
+  always_comb begin
+    tag.velocity = velocity;
+    tag.beat = beat;
+    tag.priming = priming;
+    tag.first_plane = plane == 16'd0;
+    tag.last_plane = last_plane;
+    tag.last_column = last_column;
+    tag.last_cell = column == width - 7'd1;
+    tag.column = column;
+    tag.height = height;
+    tag.pass = pass_number;
+  end
+
+  always_ff @(posedge stream_clk) begin
+    if (!rst_n) begin
+      carry_valid <= 1'b0;
+      offset <= '0;
+      south_valid <= 1'b0;
+      north_valid <= 1'b0;
+    end
+    else begin
+      south_valid <= emit && south_touch;
+      north_valid <= emit && north_touch;
+      if (emit) begin
+        if (use_head) begin
+          carry_valid <= rest != 4'd8 && !pass_end;
+          offset <= rest[2:0];
+        end
+        else begin
+          carry_valid <= consumed != 4'd8 && !pass_end;
+          offset <= consumed[2:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge stream_clk) begin
+    if (emit && use_head) begin
+      carry <= head_data;
+    end
+    if (emit && south_touch) begin
+      south_tag <= tag;
+      south_data <= rotated;
+    end
+    if (emit && north_touch) begin
+      north_tag <= tag;
+      north_data <= rotated;
+    end
+  end
+
+  assign stream_busy = active || head_valid || corner_busy != '0 || old_busy != '0;
+
+  header_while_busy: assert property (@(posedge clk) disable iff (!rst_n)
+      !(header_take && carry_valid))
+    else $error("header taken with words left in the carry register");
+
+endmodule

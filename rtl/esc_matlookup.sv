@@ -1,0 +1,436 @@
+module esc_matlookup (
+  input  logic              clk,
+  input  logic              material_clk,
+  input  logic              rst_n,
+
+  // accepted headers
+  input  logic              header_valid,
+  output logic              header_room,
+
+  // indices from the row slices
+  input  logic [7:0]        index_valid,
+  input  logic [7:0][7:0]   index_value,
+  input  logic [7:0][1:0]   index_pass,
+  input  logic [7:0]        index_last,
+  input  logic [7:0][3:0]   index_height,
+  output logic [7:0]        index_pop,
+
+  // material words, rows 0 to 3 (south) and 4 to 7 (north)
+  output logic              south_valid,
+  output logic [2:0]        south_row,
+  output logic [703:0]      south_data,
+  output logic              north_valid,
+  output logic [2:0]        north_row,
+  output logic [703:0]      north_data,
+  input  logic [7:0]        material_final,
+  input  logic [7:0]        material_wait,
+  input  logic [7:0]        op_valid,
+  input  logic [7:0]        op_ready,
+
+  // staging row and commit
+  input  logic              stage_write,
+  input  logic [4:0]        stage_index,
+  input  logic [31:0]       stage_wdata,
+  output logic [31:0]       stage_rdata,
+  input  logic              commit_valid,
+  input  logic [5:0]        commit_row,
+  output logic              commit_done,
+  output logic              table_in_use,
+
+  output logic              index_error,
+  output logic              material_enable
+);
+
+  // pass accounting
+  logic [1:0]         header_count;
+  logic [1:0]         finished;
+  logic [1:0]         in_use;
+  logic [1:0]         in_use_next;
+  logic               barrier_valid;
+  logic [1:0]         barrier_pass;
+  logic               barred;
+  logic [3:0]         last_reads;
+
+  // commit
+  logic               commit_seen;
+  logic               commit_busy;
+  logic               commit_allowed;
+  logic               commit_go;
+
+  // staging
+  logic [21:0][31:0]  staging;
+  logic               stage_seen;
+  logic               stage_apply;
+  logic               gate_open;
+  logic [1:0]         linger;
+  logic               activity;
+
+  // index slots
+  logic [7:0]         input_valid;
+  logic [7:0][7:0]    input_value;
+  logic [7:0][1:0]    input_pass;
+  logic [7:0]         input_last;
+  logic [7:0][3:0]    input_height;
+  logic [7:0][1:0]    slot_count;
+  logic [7:0][1:0]    slot_count_next;
+  logic [7:0][1:0][14:0] slot_entry;
+  logic [7:0][14:0]   input_entry;
+  logic [7:0]         slot_push;
+  logic [7:0]         slot_pop;
+  logic [7:0]         slot_valid;
+  logic [7:0][7:0]    slot_value;
+  logic [7:0][1:0]    slot_pass;
+  logic [7:0]         slot_last;
+  logic [7:0][3:0]    slot_height;
+  logic [7:0]         slot_ready;
+
+  // read schedule
+  logic [1:0]         pointer_south;
+  logic [1:0]         pointer_north;
+  logic [2:0]         row_south;
+  logic [2:0]         row_north;
+  logic [7:0]         wait_seen;
+  logic               turn;
+  logic [1:0]         relay_valid;
+  logic [1:0][2:0]    relay_row;
+  logic [1:0]         relay_room;
+  logic [1:0]         refilled;
+  logic [1:0]         release_now;
+  logic [1:0]         capture;
+  logic [1:0]         candidate;
+  logic [1:0]         issue;
+  logic               issue_any;
+  logic               issue_half;
+  logic [2:0]         issue_row;
+  logic [7:0]         issue_index;
+  logic               issue_zero;
+  logic [2:0]         next_row;
+  logic               out_valid;
+  logic               out_half;
+  logic [2:0]         out_row;
+  logic               out_zero;
+  logic               out_free;
+
+  // macro ports, one falling-edge copy beside each macro
+  logic [2:0]         mat_enable;
+  logic [2:0]         mat_write;
+  logic [2:0][5:0]    mat_address;
+  logic [2:0][255:0]  mat_rdata;
+  logic [703:0]       out_word;
+
+  // passes between header and last material read
+  assign in_use = header_count - finished;
+
+  always_comb begin
+    in_use_next = in_use;
+    if (header_valid && !(issue_any && slot_last[issue_row] && last_reads + 4'd1 == slot_height[issue_row])) begin
+      in_use_next = in_use + 2'd1;
+    end
+    else if (!header_valid && issue_any && slot_last[issue_row] && last_reads + 4'd1 == slot_height[issue_row]) begin
+      in_use_next = in_use - 2'd1;
+    end
+  end
+
+  assign barred = barrier_valid && barrier_pass == finished;
+  assign commit_allowed = in_use == 2'd0 || barred;
+  assign commit_go = commit_seen && !commit_busy && commit_allowed && !out_valid && gate_open && material_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_count <= '0;
+      finished <= '0;
+      last_reads <= '0;
+      barrier_valid <= 1'b0;
+      barrier_pass <= '0;
+      commit_seen <= 1'b0;
+      commit_busy <= 1'b0;
+      commit_done <= 1'b0;
+      table_in_use <= 1'b0;
+      header_room <= 1'b0;
+      stage_seen <= 1'b0;
+      stage_apply <= 1'b0;
+      index_error <= 1'b0;
+    end
+    else begin
+      commit_seen <= commit_valid;
+      stage_seen <= stage_write;
+      stage_apply <= stage_seen;
+      commit_done <= commit_go;
+      table_in_use <= in_use_next != 2'd0;
+      header_room <= in_use_next < 2'd2;
+      index_error <= issue_any && issue_zero;
+
+      if (header_valid) begin
+        header_count <= header_count + 2'd1;
+      end
+      if (issue_any && slot_last[issue_row]) begin
+        if (last_reads + 4'd1 == slot_height[issue_row]) begin
+          last_reads <= '0;
+          finished <= finished + 2'd1;
+        end
+        else begin
+          last_reads <= last_reads + 4'd1;
+        end
+      end
+
+      // a header that arrives while a commit waits holds its pass's reads
+      if (commit_go) begin
+        commit_busy <= 1'b1;
+        barrier_valid <= 1'b0;
+      end
+      else begin
+        if (!commit_seen) begin
+          commit_busy <= 1'b0;
+        end
+        if (header_valid && commit_seen && !commit_busy && !barrier_valid) begin
+          barrier_valid <= 1'b1;
+          barrier_pass <= header_count;
+        end
+      end
+    end
+  end
+
+  // clock gate enable and a copy of it for the cycle the gated edges belong to
+  assign activity = in_use_next != 2'd0 || header_valid || relay_valid != '0 || out_valid
+                 || input_valid != '0 || slot_valid != '0 || commit_valid || commit_seen || commit_busy
+                 || stage_write || stage_seen || stage_apply;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      linger <= '0;
+      material_enable <= 1'b0;
+      gate_open <= 1'b0;
+    end
+    else begin
+      if (activity) begin
+        linger <= 2'd3;
+      end
+      else if (linger != 2'd0) begin
+        linger <= linger - 2'd1;
+      end
+      material_enable <= activity || linger != 2'd0;
+      gate_open <= material_enable;
+    end
+  end
+
+  // staging row, beside the macros because it is their write data
+  always_ff @(negedge material_clk) begin
+    if (!rst_n) begin
+      staging <= '0;
+    end
+    else if (stage_apply && gate_open && stage_index < 5'd22) begin
+      staging[stage_index] <= stage_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_rdata <= stage_index < 5'd22 ? staging[stage_index] : 32'd0;
+  end
+
+  // index queues, two per row because a row's next bank read may come before its lookup
+  always_comb begin
+    for (int y = 0; y < 8; y++) begin
+      input_entry[y] = {input_value[y], input_pass[y], input_last[y], input_height[y]};
+      slot_push[y] = input_valid[y];
+      slot_pop[y] = issue_any && issue_row == 3'(y);
+      slot_count_next[y] = slot_count[y] + 2'(slot_push[y]) - 2'(slot_pop[y]);
+      slot_valid[y] = slot_count[y] != 2'd0;
+      {slot_value[y], slot_pass[y], slot_last[y], slot_height[y]} = slot_entry[y][0];
+    end
+  end
+
+  always_ff @(posedge material_clk) begin
+    if (!rst_n) begin
+      input_valid <= '0;
+      slot_count <= '0;
+      index_pop <= '0;
+    end
+    else begin
+      input_valid <= index_valid;
+      slot_count <= slot_count_next;
+      index_pop <= slot_pop;
+    end
+  end
+
+  always_ff @(posedge material_clk) begin
+    input_value <= index_value;
+    input_pass <= index_pass;
+    input_last <= index_last;
+    input_height <= index_height;
+    for (int y = 0; y < 8; y++) begin
+      if (slot_pop[y]) begin
+        slot_entry[y][0] <= slot_count[y] == 2'd2 ? slot_entry[y][1] : input_entry[y];
+        if (slot_push[y]) begin
+          slot_entry[y][1] <= input_entry[y];
+        end
+      end
+      else if (slot_push[y]) begin
+        if (slot_count[y] == 2'd0) begin
+          slot_entry[y][0] <= input_entry[y];
+        end
+        else begin
+          slot_entry[y][1] <= input_entry[y];
+        end
+      end
+    end
+  end
+
+  // read order: rows of each half in turn, halves interleaved
+  assign row_south = {1'b0, pointer_south};
+  assign row_north = {1'b1, pointer_north};
+
+  always_comb begin
+    for (int y = 0; y < 8; y++) begin
+      slot_ready[y] = slot_valid[y] && slot_pass[y] == finished && !barred;
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      // refill in the cycle the row takes its last material beat, which keeps a row
+      // every two cycles per half. The path starts at op_ready.
+      release_now[h] = relay_valid[h] && material_final[relay_row[h]] && (!op_valid[relay_row[h]] || op_ready[relay_row[h]]);
+      relay_room[h] = !relay_valid[h] || wait_seen[relay_row[h]] && !refilled[h];
+      capture[h] = out_valid && out_half == 1'(h) && (!relay_valid[h] || release_now[h]);
+    end
+  end
+
+  // a read may wait in the macro's output only for a row that needs nothing but op_ready
+  assign out_free = !out_valid || !relay_valid[out_half];
+  assign candidate[0] = slot_ready[row_south] && relay_room[0] && !(out_valid && !out_half);
+  assign candidate[1] = slot_ready[row_north] && relay_room[1] && !(out_valid && out_half);
+
+  always_comb begin
+    issue = '0;
+    if (out_free && gate_open && material_enable && !commit_busy && !commit_go) begin
+      if (candidate[0] && candidate[1]) begin
+        issue[0] = turn;
+        issue[1] = !turn;
+      end
+      else begin
+        issue = candidate;
+      end
+    end
+  end
+
+  assign issue_any = issue != 2'b00;
+  assign issue_half = issue[1];
+  assign issue_row = issue_half ? row_north : row_south;
+  assign issue_index = slot_value[issue_row];
+  assign issue_zero = issue_index[7:6] != 2'b00;
+
+  always_comb begin
+    next_row = issue_row + 3'd1;
+    if (next_row[1:0] == 2'd0 || {1'b0, next_row} >= slot_height[issue_row]) begin
+      next_row = {issue_row[2], 2'b00};
+    end
+  end
+
+  always_ff @(posedge material_clk) begin
+    if (!rst_n) begin
+      pointer_south <= '0;
+      pointer_north <= '0;
+      turn <= 1'b0;
+      out_valid <= 1'b0;
+      relay_valid <= '0;
+      wait_seen <= '0;
+      refilled <= '0;
+    end
+    else begin
+      // after a refill with the same row, the wait level seen for one cycle still
+      // belongs to that row's last packet
+      wait_seen <= material_wait;
+      for (int h = 0; h < 2; h++) begin
+        refilled[h] <= capture[h] && relay_valid[h] && out_row == relay_row[h];
+      end
+      if (issue_any) begin
+        turn <= issue_half;
+        if (issue_half) begin
+          pointer_north <= next_row[1:0];
+        end
+        else begin
+          pointer_south <= next_row[1:0];
+        end
+      end
+      if (issue_any) begin
+        out_valid <= 1'b1;
+      end
+      else if (capture != 2'b00) begin
+        out_valid <= 1'b0;
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (capture[h]) begin
+          relay_valid[h] <= 1'b1;
+        end
+        else if (release_now[h]) begin
+          relay_valid[h] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge material_clk) begin
+    if (issue_any) begin
+      out_half <= issue_half;
+      out_row <= issue_row;
+      out_zero <= issue_zero;
+    end
+    if (capture[0]) begin
+      relay_row[0] <= out_row;
+      south_data <= out_zero ? '0 : out_word;
+    end
+    if (capture[1]) begin
+      relay_row[1] <= out_row;
+      north_data <= out_zero ? '0 : out_word;
+    end
+  end
+
+  assign out_word = {mat_rdata[2][191:0], mat_rdata[1], mat_rdata[0]};
+  assign south_valid = relay_valid[0];
+  assign south_row = relay_row[0];
+  assign north_valid = relay_valid[1];
+  assign north_row = relay_row[1];
+
+  // macro commands
+  always_ff @(negedge material_clk) begin
+    for (int m = 0; m < 3; m++) begin
+      if (!rst_n) begin
+        mat_enable[m] <= 1'b0;
+        mat_write[m] <= 1'b0;
+      end
+      else begin
+        mat_enable[m] <= commit_go || (issue_any && !issue_zero);
+        mat_write[m] <= commit_go;
+      end
+      mat_address[m] <= commit_go ? commit_row : issue_index[5:0];
+    end
+  end
+
+  esc_sram u_mat0 (
+    .clk       (clk),
+    .enable    (mat_enable[0]),
+    .write     (mat_write[0]),
+    .address   (mat_address[0]),
+    .write_data(staging[7:0]),
+    .read_data (mat_rdata[0])
+  );
+
+  esc_sram u_mat1 (
+    .clk       (clk),
+    .enable    (mat_enable[1]),
+    .write     (mat_write[1]),
+    .address   (mat_address[1]),
+    .write_data(staging[15:8]),
+    .read_data (mat_rdata[1])
+  );
+
+  esc_sram u_mat2 (
+    .clk       (clk),
+    .enable    (mat_enable[2]),
+    .write     (mat_write[2]),
+    .address   (mat_address[2]),
+    .write_data({64'd0, staging[21:16]}),
+    .read_data (mat_rdata[2])
+  );
+
+endmodule

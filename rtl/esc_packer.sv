@@ -1,0 +1,225 @@
+module esc_packer
+  import esc_feeder_pkg::*;
+#(
+  parameter int ROW = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // bank outputs of slices ROW (lower) and ROW+1 (upper), previous plane first, then the new one
+  input  logic [191:0] lower_corner,
+  input  logic [191:0] upper_corner,
+  input  column_tag_t  prev_tag,
+  input  logic         prev_lower_pending,
+  input  logic         prev_upper_pending,
+  output logic         prev_lower_take,
+  output logic         prev_upper_take,
+
+  input  logic         new_lower_pending,
+  input  logic         new_upper_pending,
+  output logic         new_lower_take,
+  output logic         new_upper_take,
+
+  // column bus, for the old values
+  input  logic         bus_valid,
+  input  column_tag_t  bus_tag,
+  input  logic [255:0] bus_data,
+  output logic         old_release,
+
+  // material words of this half of the column
+  input  logic         material_valid,
+  input  logic [2:0]   material_row,
+  input  logic [703:0] material_data,
+  output logic         material_final,
+  output logic         material_wait,
+
+  // operand link
+  output logic         op_valid,
+  input  logic         op_ready,
+  output logic [255:0] op_data,
+  output logic         op_last,
+
+  output logic         pass_done,
+  output logic         busy
+);
+
+  localparam int STRESS_OLD_LAST = old_word(1'b0, ROW, 5) / 8;
+  localparam int VELOCITY_OLD_LAST = old_word(1'b1, ROW, 2) / 8;
+
+  logic [2:0]   beat;
+  logic [2:0]   beat_next;
+  logic         velocity;
+  logic         priming;
+  logic         last_cell;
+  logic         op_pass_last;
+
+  logic [191:0] old_value;
+  logic         old_pending;
+  logic         old_pending_next;
+  logic         old_participating;
+  logic         old_done;
+
+  logic         packet_velocity;
+  logic         packet_priming;
+  logic         material_mine;
+  logic [2:0]   control;
+  logic         can_load;
+  logic         available;
+  logic         load;
+  logic [255:0] next_data;
+  logic         next_last;
+
+  // old values
+  assign old_participating = bus_valid && ROW < int'(bus_tag.height) && !bus_tag.priming && !bus_tag.first_plane;
+  assign old_done = old_participating && int'(bus_tag.beat) == (bus_tag.velocity ? VELOCITY_OLD_LAST : STRESS_OLD_LAST);
+
+  // before beat 0 the packet kind comes from the lower slice's column
+  assign packet_velocity = beat == 3'd0 ? prev_tag.velocity : velocity;
+  assign packet_priming = beat == 3'd0 ? prev_tag.priming : priming;
+  assign material_mine = material_valid && material_row == 3'(ROW);
+  assign control = {prev_tag.last_plane && prev_tag.last_column && !prev_tag.priming, prev_tag.priming, prev_tag.velocity};
+  assign can_load = !op_valid || op_ready;
+
+  always_comb begin
+    available = 1'b0;
+    next_data = '0;
+    next_last = 1'b0;
+    if (!packet_velocity) begin
+      case (beat)
+        3'd0: begin
+          available = prev_lower_pending && prev_upper_pending;
+          next_data = {61'd0, control, upper_corner[95:0], lower_corner[95:0]};
+        end
+        3'd1: begin
+          available = new_lower_pending && new_upper_pending;
+          next_data = {64'd0, upper_corner[95:0], lower_corner[95:0]};
+          next_last = packet_priming;
+        end
+        3'd2: begin
+          available = old_pending;
+          next_data = {64'd0, old_value};
+        end
+        3'd3: begin
+          available = material_mine;
+          next_data = material_data[255:0];
+        end
+        3'd4: begin
+          available = material_mine;
+          next_data = material_data[511:256];
+        end
+        default: begin
+          available = 1'b1;
+          next_data = {64'd0, old_value};
+          next_last = 1'b1;
+        end
+      endcase
+    end
+    else begin
+      case (beat)
+        3'd0: begin
+          available = prev_lower_pending;
+          next_data = {61'd0, control, lower_corner};
+        end
+        3'd1: begin
+          available = prev_upper_pending;
+          next_data = {64'd0, upper_corner};
+        end
+        3'd2: begin
+          available = new_lower_pending;
+          next_data = {64'd0, lower_corner};
+        end
+        3'd3: begin
+          available = new_upper_pending;
+          next_data = {64'd0, upper_corner};
+          next_last = packet_priming;
+        end
+        default: begin
+          available = old_pending && material_mine;
+          next_data = {128'd0, material_data[703:672], old_value[95:0]};
+          next_last = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign load = can_load && available;
+  assign beat_next = load ? (next_last ? 3'd0 : beat + 3'd1) : beat;
+
+  always_comb begin
+    old_pending_next = old_pending;
+    if (old_done) begin
+      old_pending_next = 1'b1;
+    end
+    else if (load && ((!packet_velocity && beat == 3'd2) || (packet_velocity && beat == 3'd4))) begin
+      old_pending_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat <= '0;
+      op_valid <= 1'b0;
+      old_pending <= 1'b0;
+      prev_lower_take <= 1'b0;
+      prev_upper_take <= 1'b0;
+      new_lower_take <= 1'b0;
+      new_upper_take <= 1'b0;
+      old_release <= 1'b0;
+      material_final <= 1'b0;
+      material_wait <= 1'b0;
+      pass_done <= 1'b0;
+    end
+    else begin
+      beat <= beat_next;
+      old_pending <= old_pending_next;
+      if (load) begin
+        op_valid <= 1'b1;
+      end
+      else if (op_ready) begin
+        op_valid <= 1'b0;
+      end
+      prev_lower_take <= load && beat == 3'd0;
+      prev_upper_take <= load && (packet_velocity ? beat == 3'd1 : beat == 3'd0);
+      new_lower_take <= load && (packet_velocity ? beat == 3'd2 : beat == 3'd1);
+      new_upper_take <= load && (packet_velocity ? beat == 3'd3 : beat == 3'd1);
+      old_release <= load && !packet_priming && (packet_velocity ? beat == 3'd4 : beat == 3'd5);
+      material_final <= beat_next == 3'd4 && !priming && (!velocity || old_pending_next);
+      material_wait <= !packet_priming && (packet_velocity ? beat_next == 3'd4 && old_pending_next : beat_next == 3'd3 || beat_next == 3'd4);
+      pass_done <= op_valid && op_ready && op_last && op_pass_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      op_data <= next_data;
+      op_last <= next_last;
+      op_pass_last <= next_last && (beat == 3'd0 ? control[2] : last_cell);
+    end
+    if (load && beat == 3'd0) begin
+      velocity <= prev_tag.velocity;
+      priming <= prev_tag.priming;
+      last_cell <= control[2];
+    end
+    if (old_participating) begin
+      for (int j = 0; j < 6; j++) begin
+        if (bus_tag.velocity) begin
+          if (j < 3 && int'(bus_tag.beat) == old_word(1'b1, ROW, j) / 8) begin
+            old_value[32 * j +: 32] <= bus_data[32 * (old_word(1'b1, ROW, j) % 8) +: 32];
+          end
+        end
+        else if (int'(bus_tag.beat) == old_word(1'b0, ROW, j) / 8) begin
+          old_value[32 * j +: 32] <= bus_data[32 * (old_word(1'b0, ROW, j) % 8) +: 32];
+        end
+      end
+    end
+    // the old value has gone out with beat 2, so its register keeps words 16 to 21 for
+    // beat 5 and the material relay is free one beat earlier
+    if (load && !packet_velocity && beat == 3'd3) begin
+      old_value <= material_data[703:512];
+    end
+  end
+
+  assign busy = op_valid || beat != 3'd0 || old_pending || prev_lower_take || prev_upper_take
+             || new_lower_take || new_upper_take || old_release || pass_done;
+
+endmodule
