@@ -1,0 +1,170 @@
+module esc_ctrl (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       reg_clk,
+  input  logic       reg_rst_n,
+  input  logic       scan_en,
+  input  logic       test_mode,
+
+  // reset state and distribution
+  output logic       core_run,
+  output logic       reg_run,
+  output logic       core_run_reg,
+  output logic       reg_run_core,
+  output logic       feeder_rst_n,
+  output logic       writeback_rst_n,
+  output logic       regfile_rst_n,
+  output logic [7:0] tile_rst_n,
+
+  // tile clocks
+  input  logic       s_valid,
+  input  logic [7:0] row_active,
+  input  logic [7:0] tile_busy,
+  output logic [7:0] tile_clk_en,
+
+  // write-back output clock
+  input  logic [7:0] queue_valid,
+  input  logic       pass_valid,
+  input  logic       out_valid,
+  input  logic       skid_valid,
+  output logic       output_clk,
+
+  // register file clock and counter events
+  input  logic       request_seen,
+  input  logic       clock_hold,
+  input  logic       index_error,
+  input  logic       m_ready,
+  input  logic       out_last,
+  output logic       beat_sent,
+  output logic       pass_sent,
+  output logic       regfile_clk,
+
+  // register port clocks
+  input  logic       request_load,
+  input  logic       rdata_load,
+  output logic       request_clk,
+  output logic       rdata_clk,
+
+  // status
+  input  logic       table_in_use,
+  input  logic       pass_active,
+  output logic       busy
+);
+
+  logic       reset_root;
+  logic       asleep;
+  logic [1:0] wake_count;
+  logic       wake_start;
+  logic       wake;
+  logic [7:0] clk_en_next;
+  logic       test_enable;
+
+  // reset synchronizers
+  esc_sync u_core_reset (
+    .clk(clk),
+    .d  (rst_n),
+    .q  (core_run)
+  );
+
+  esc_sync u_reg_reset (
+    .clk(reg_clk),
+    .d  (reg_rst_n),
+    .q  (reg_run)
+  );
+
+  esc_sync u_core_to_reg (
+    .clk(reg_clk),
+    .d  (regfile_rst_n),
+    .q  (core_run_reg)
+  );
+
+  esc_sync u_reg_to_core (
+    .clk(clk),
+    .d  (reg_run),
+    .q  (reg_run_core)
+  );
+
+  // reset distribution, one stage from the synchronizer to mid-height and
+  // one beside each consumer
+  always_ff @(posedge clk) begin
+    reset_root <= core_run;
+    feeder_rst_n <= reset_root;
+    writeback_rst_n <= reset_root;
+    regfile_rst_n <= reset_root;
+    tile_rst_n <= {8{reset_root}};
+  end
+
+  // wake detector and tile clock enables; a wake holds every tile clock for
+  // four cycles, by which time the feeder's row_active has taken over
+  assign wake_start = s_valid && asleep;
+  assign wake = wake_start || wake_count != 2'd0;
+  assign clk_en_next = row_active | tile_busy | {8{wake}};
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      tile_clk_en <= '0;
+      asleep <= 1'b1;
+      wake_count <= '0;
+    end
+    else begin
+      tile_clk_en <= clk_en_next;
+      asleep <= clk_en_next == '0;
+      if (wake_start) begin
+        wake_count <= 2'd3;
+      end
+      else if (wake_count != 2'd0) begin
+        wake_count <= wake_count - 2'd1;
+      end
+    end
+  end
+
+  wake_up: assert property (@(posedge clk) disable iff (!core_run)
+      !($past(core_run && s_valid && tile_clk_en == '0, 2) && !$past(tile_clk_en[0]) && !tile_clk_en[0]))
+    else $error("tile 0 clock enable not raised within 2 cycles of a valid input beat from idle");
+
+  // status and counter events
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      busy <= 1'b0;
+      beat_sent <= 1'b0;
+      pass_sent <= 1'b0;
+    end
+    else begin
+      busy <= table_in_use || pass_valid || pass_active || out_valid || skid_valid;
+      beat_sent <= out_valid && m_ready;
+      pass_sent <= out_valid && m_ready && out_last;
+    end
+  end
+
+  // clock gates of the output stage, the register file and the register port
+  assign test_enable = scan_en || test_mode;
+
+  esc_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (pass_valid || queue_valid != '0 || out_valid || skid_valid || !writeback_rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (output_clk)
+  );
+
+  esc_clock_gate u_regfile_gate (
+    .clk        (clk),
+    .enable     (request_seen || clock_hold || index_error || beat_sent || !regfile_rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (regfile_clk)
+  );
+
+  esc_clock_gate u_request_gate (
+    .clk        (reg_clk),
+    .enable     (request_load || !reg_run),
+    .test_enable(test_enable),
+    .gated_clk  (request_clk)
+  );
+
+  esc_clock_gate u_rdata_gate (
+    .clk        (reg_clk),
+    .enable     (rdata_load || !reg_run),
+    .test_enable(test_enable),
+    .gated_clk  (rdata_clk)
+  );
+
+endmodule
