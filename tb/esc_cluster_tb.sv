@@ -1,0 +1,1004 @@
+`timescale 1ns/1ps
+
+module esc_cluster_tb;
+
+  localparam int STREAM_DEPTH = 16384;
+  localparam int EXPECT_DEPTH = 8192;
+  localparam int ROW_DEPTH = 256;
+  localparam int CAPTURE_DEPTH = 64;
+  localparam int META_WORDS = 128;
+  localparam int META_PARAMS = 2;
+  localparam int META_SEGMENT_SIZES = 8;
+  localparam int META_GROUP_SIZES = 64;
+  localparam int MAX_SEGMENTS = 28;
+  localparam int MAX_GROUPS = 32;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_CELL_COUNT = 12'h008;
+  localparam logic [11:0] ADDR_PASS_COUNT = 12'h00C;
+  localparam logic [11:0] ADDR_STAGE = 12'h100;
+  localparam logic [11:0] ADDR_COMMIT = 12'h180;
+  localparam logic [31:0] CLUSTER_ID = 32'h4553_4331;
+  localparam int ROW_WORDS = 22;
+
+  // status bits
+  localparam logic [31:0] BUSY = 32'h01;
+  localparam logic [31:0] INDEX_ERROR = 32'h02;
+  localparam logic [31:0] COMMIT_PENDING = 32'h04;
+  localparam logic [31:0] REG_ABORT = 32'h08;
+  localparam logic [31:0] CORE_ABORT = 32'h10;
+
+  // m_axis_tready modes
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_PATTERN = 3;
+
+  // reg_clk is 200 MHz with a phase that no multiple of the core period meets
+  localparam real REG_HALF = 2.5;
+  localparam real REG_PHASE = 1.37;
+  localparam int REG_LIMIT = 4000;
+  localparam longint PROGRESS_LIMIT = 20000;
+
+  logic         clk = 1'b0;
+  logic         reg_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+
+  logic [255:0] s_axis_tdata = '0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tuser = 1'b0;
+
+  logic [255:0] m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic         m_axis_tlast;
+
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [11:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [20:0]  scan_in = '0;
+  logic [20:0]  scan_out;
+
+  esc_cluster dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .s_axis_tdata (s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tlast (s_axis_tlast),
+    .s_axis_tuser (s_axis_tuser),
+    .m_axis_tdata (m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast (m_axis_tlast),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run data
+  string        test = "";
+  logic [257:0] stream_mem [STREAM_DEPTH];
+  logic [256:0] expect_mem [EXPECT_DEPTH];
+  logic [735:0] row_mem [ROW_DEPTH];
+  logic [31:0]  meta [META_WORDS];
+  int           segment_count;
+  int           group_count;
+  int           stream_first [MAX_SEGMENTS + 1];
+  int           expect_first [MAX_SEGMENTS + 1];
+  int           group_first [MAX_GROUPS + 1];
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s (test %s, %0.3f ns)", reason, test, $realtime);
+    $fatal(1, "%s", reason);
+  endtask
+
+  // clocks
+  real    clk_period = 1.0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(REG_PHASE);
+    forever #(REG_HALF) reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // shadows of the two-flop reset synchronizers, where bit 1 low means that
+  // the domain is in reset by the documented latency; they start high so that
+  // nothing is judged before the first reset has acted
+  logic [1:0] core_shadow = 2'b11;
+  logic [1:0] reg_shadow = 2'b11;
+  bit         armed = 1'b0;
+  bit         reg_armed = 1'b0;
+  wire        core_in_reset = !core_shadow[1];
+  wire        reg_in_reset = !reg_shadow[1];
+
+  always @(posedge clk) core_shadow <= {core_shadow[0], rst_n};
+  always @(posedge reg_clk) reg_shadow <= {reg_shadow[0], reg_rst_n};
+
+  always @(negedge clk) if (core_in_reset) armed = 1'b1;
+  always @(negedge reg_clk) if (reg_in_reset) reg_armed = 1'b1;
+
+  // outputs held by reset
+  int ready_wait = -1;
+
+  always @(posedge clk) begin
+    if (armed) begin
+      if (core_in_reset) begin
+        if (s_axis_tready !== 1'b0) fail("s_axis_tready high while the core is in reset");
+        if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high while the core is in reset");
+        ready_wait = 0;
+      end
+      else if (ready_wait >= 0) begin
+        if (s_axis_tready === 1'b1) ready_wait = -1;
+        else if (ready_wait == 7) fail("s_axis_tready did not rise within 8 cycles after reset");
+        else ready_wait = ready_wait + 1;
+      end
+    end
+  end
+
+  // field input driver
+  int     drive_next = 0;
+  int     drive_stop = 0;
+  int     gap_percent = 0;
+  bit     drive_reload = 1'b0;
+  longint offered_cycle = -1;
+  longint taken_cycle = -1;
+
+  always @(posedge clk) begin
+    if (s_axis_tvalid && s_axis_tready) begin
+      drive_next = drive_next + 1;
+      if (taken_cycle < 0) taken_cycle = cycle;
+    end
+    if (drive_reload || !s_axis_tvalid || s_axis_tready) begin
+      drive_reload = 1'b0;
+      if (drive_next < drive_stop && $urandom_range(99) >= gap_percent) begin
+        s_axis_tvalid <= 1'b1;
+        {s_axis_tlast, s_axis_tuser, s_axis_tdata} <= stream_mem[drive_next];
+        if (offered_cycle < 0) offered_cycle = cycle + 1;
+      end
+      else begin
+        s_axis_tvalid <= 1'b0;
+        {s_axis_tlast, s_axis_tuser, s_axis_tdata} <= '0;
+      end
+    end
+  end
+
+  // field output checker
+  int           check_next = 0;
+  int           check_stop = 0;
+  bit           capture = 1'b0;
+  logic [256:0] captured [CAPTURE_DEPTH];
+  int           captured_count = 0;
+  longint       result_cycle [EXPECT_DEPTH];
+  real          result_time [EXPECT_DEPTH];
+  longint       last_progress = 0;
+  bit           held_valid = 1'b0;
+  logic [256:0] held_beat;
+
+  function automatic int segment_of(input int index);
+    for (int segment = 0; segment < segment_count; segment++)
+      if (index < expect_first[segment + 1]) return segment;
+    return segment_count;
+  endfunction
+
+  always @(posedge clk) begin
+    if (armed) begin
+      if (m_axis_tvalid && m_axis_tready) begin
+        last_progress = cycle;
+        if (capture) begin
+          if (captured_count == CAPTURE_DEPTH) fail("too many result beats");
+          captured[captured_count] = {m_axis_tlast, m_axis_tdata};
+          captured_count = captured_count + 1;
+        end
+        else if (check_next >= check_stop) begin
+          fail($sformatf("unexpected result beat %h (last %b)", m_axis_tdata, m_axis_tlast));
+        end
+        else begin
+          if ({m_axis_tlast, m_axis_tdata} !== expect_mem[check_next])
+            fail($sformatf("result %0d (segment %0d, beat %0d): expected last %b data %h, got last %b data %h",
+                           check_next, segment_of(check_next), check_next - expect_first[segment_of(check_next)],
+                           expect_mem[check_next][256], expect_mem[check_next][255:0], m_axis_tlast, m_axis_tdata));
+          result_cycle[check_next] = cycle;
+          result_time[check_next] = $realtime;
+          check_next = check_next + 1;
+        end
+      end
+      if (s_axis_tvalid && s_axis_tready) last_progress = cycle;
+      if (held_valid && !core_in_reset) begin
+        if (m_axis_tvalid !== 1'b1) fail("m_axis_tvalid fell before the beat was taken");
+        if ({m_axis_tlast, m_axis_tdata} !== held_beat) fail("m_axis_tdata or m_axis_tlast changed while stalled");
+      end
+      held_valid = m_axis_tvalid && !m_axis_tready;
+      held_beat = {m_axis_tlast, m_axis_tdata};
+      if (check_next < check_stop && cycle - last_progress > PROGRESS_LIMIT)
+        fail($sformatf("no transfer for %0d cycles with result %0d outstanding (input beat %0d of %0d, s_axis_tready %b)",
+                       PROGRESS_LIMIT, check_next, drive_next, drive_stop, s_axis_tready));
+    end
+  end
+
+  // output back-pressure
+  int ready_mode = READY_HIGH;
+  int ready_percent = 50;
+  int stall_period = 19;
+  int stall_length = 1;
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      READY_LOW: m_axis_tready <= 1'b0;
+      READY_RANDOM: m_axis_tready <= $urandom_range(99) < ready_percent;
+      READY_PATTERN: m_axis_tready <= (cycle % longint'(stall_period)) >= longint'(stall_length);
+      default: m_axis_tready <= 1'b1;
+    endcase
+  end
+
+  // register port protocol
+  logic ack_before = 1'b0;
+  logic req_before = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (reg_armed && reg_in_reset && reg_ack !== 1'b0) fail("reg_ack high while the register port is in reset");
+    if (reg_armed && reg_shadow == 2'b11 && reg_rst_n) begin
+      if (reg_ack && !ack_before && !req_before) fail("reg_ack rose with no request");
+      if (!reg_ack && ack_before && req_before) fail("reg_ack fell while reg_req was high");
+    end
+    ack_before = reg_ack;
+    req_before = reg_req;
+  end
+
+  // watchdog
+  real limit_us = 400.0;
+
+  initial begin
+    void'($value$plusargs("limit_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail("watchdog: the run did not finish");
+  end
+
+  // run files
+  task automatic read_data();
+    string folder = {"tests/cases/cluster/", test, "/"};
+    $readmemh({folder, "meta.hex"}, meta);
+    $readmemh({folder, "stream.hex"}, stream_mem);
+    $readmemh({folder, "expect.hex"}, expect_mem);
+    $readmemh({folder, "rows.hex"}, row_mem);
+    segment_count = meta[0];
+    group_count = meta[1];
+    if (segment_count < 1 || segment_count > MAX_SEGMENTS) fail("bad meta.hex");
+    stream_first[0] = 0;
+    expect_first[0] = 0;
+    for (int segment = 0; segment < segment_count; segment++) begin
+      stream_first[segment + 1] = stream_first[segment] + meta[META_SEGMENT_SIZES + 2 * segment];
+      expect_first[segment + 1] = expect_first[segment] + meta[META_SEGMENT_SIZES + 2 * segment + 1];
+    end
+    group_first[0] = 0;
+    for (int group = 0; group < group_count; group++)
+      group_first[group + 1] = group_first[group] + meta[META_GROUP_SIZES + group];
+    if (stream_mem[0][256] !== 1'b1) fail("stream.hex does not start with a header");
+  endtask
+
+  function automatic logic [31:0] row_word(input int record, input int word);
+    return row_mem[record][32 * (word + 1) +: 32];
+  endfunction
+
+  // register host
+  task automatic reg_wait_ack(input int limit, output bit acked, output logic [31:0] rdata);
+    acked = 1'b0;
+    rdata = '0;
+    for (int n = 0; n < limit && !acked; n++) begin
+      @(posedge reg_clk);
+      if (reg_ack) begin
+        acked = 1'b1;
+        rdata = reg_rdata;
+      end
+    end
+  endtask
+
+  task automatic reg_release();
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    for (int n = 0; n < REG_LIMIT; n++) begin
+      @(posedge reg_clk);
+      if (!reg_ack) return;
+    end
+    fail("reg_ack did not fall after reg_req fell");
+  endtask
+
+  task automatic reg_raise(input bit write, input logic [11:0] address, input logic [31:0] data);
+    @(negedge reg_clk);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : $urandom();
+    reg_req = 1'b1;
+  endtask
+
+  task automatic reg_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata);
+    bit acked;
+    reg_raise(write, address, data);
+    reg_wait_ack(REG_LIMIT, acked, rdata);
+    if (!acked) fail($sformatf("no reg_ack for the access to 0x%03h", address));
+    reg_release();
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_transfer(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    reg_transfer(1'b0, address, '0, data);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value) fail($sformatf("%s: read 0x%08h at 0x%03h, expected 0x%08h", what, data, address, value));
+  endtask
+
+  task automatic write_staging(input int record);
+    for (int word = 0; word < ROW_WORDS; word++)
+      reg_write(ADDR_STAGE + 12'(4 * word), row_word(record, word));
+  endtask
+
+  task automatic load_group(input int group);
+    for (int record = group_first[group]; record < group_first[group + 1]; record++) begin
+      write_staging(record);
+      reg_write(ADDR_COMMIT, row_mem[record][31:0]);
+    end
+  endtask
+
+  // test sequences change the drivers' variables and the design's inputs on
+  // falling edges, since Verilator lets a process resumed at a rising edge
+  // race the flops that sample on that edge
+  task automatic send(input int first, input int count);
+    @(negedge clk);
+    drive_next = stream_first[first];
+    drive_stop = stream_first[first + count];
+  endtask
+
+  task automatic expect_segments(input int first, input int count);
+    @(negedge clk);
+    capture = 1'b0;
+    check_next = expect_first[first];
+    check_stop = expect_first[first + count];
+    last_progress = cycle;
+  endtask
+
+  task automatic wait_results();
+    while (check_next < check_stop) @(negedge clk);
+  endtask
+
+  task automatic wait_taken(input int beat);
+    while (drive_next < beat) @(negedge clk);
+  endtask
+
+  task automatic run_segments(input int first, input int count);
+    expect_segments(first, count);
+    send(first, count);
+    wait_results();
+  endtask
+
+  function automatic int passes_in(input int first, input int count);
+    int passes = 0;
+    for (int index = expect_first[first]; index < expect_first[first + count]; index++)
+      passes += int'(expect_mem[index][256]);
+    return passes;
+  endfunction
+
+  function automatic int results_in(input int first, input int count);
+    return expect_first[first + count] - expect_first[first];
+  endfunction
+
+  task automatic expect_counters(input int results, input int passes);
+    expect_read(ADDR_CELL_COUNT, results, "CELL_COUNT");
+    expect_read(ADDR_PASS_COUNT, passes, "PASS_COUNT");
+  endtask
+
+  task automatic expect_quiet(input int cycles);
+    int start = check_next;
+    ready_mode = READY_HIGH;
+    repeat (cycles) @(negedge clk);
+    if (check_next != start) fail("result beats after the last expected one");
+  endtask
+
+  // resets, from any time between edges
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    repeat (32) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse();
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (8) @(posedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_running();
+    @(negedge clk);
+    while (core_in_reset || !rst_n || core_shadow != 2'b11) @(negedge clk);
+  endtask
+
+  task automatic wait_reg_running();
+    @(negedge reg_clk);
+    while (reg_in_reset || !reg_rst_n || reg_shadow != 2'b11) @(negedge reg_clk);
+  endtask
+
+  // returns at the falling edge of reg_clk before the register domain leaves
+  // reset, so that the next access is raised in the first cycle after it
+  task automatic wait_reg_leaving();
+    while (!(reg_rst_n && reg_shadow == 2'b01) && !(reg_rst_n && reg_shadow == 2'b11)) @(negedge reg_clk);
+  endtask
+
+  // core reset in mid-stream; results of the interrupted pass are checked up
+  // to the reset, and the next segment's header is offered in the first cycle
+  // after the reset ends
+  task automatic core_reset_into(input int next);
+    fork
+      core_reset_pulse();
+    join_none
+    while (!core_in_reset) @(negedge clk);
+    ready_mode = READY_HIGH;
+    capture = 1'b0;
+    check_next = expect_first[next];
+    check_stop = expect_first[next + 1];
+    last_progress = cycle;
+    while (!(rst_n && core_shadow == 2'b01)) @(negedge clk);
+    drive_next = stream_first[next];
+    drive_stop = stream_first[next + 1];
+    drive_reload = 1'b1;
+    @(negedge clk);
+    if (!s_axis_tvalid || !s_axis_tuser) fail("the header was not offered in the first cycle after reset");
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int results;
+    int first = 0;
+    int pass = 0;
+    real interval;
+    load_group(0);
+    run_segments(0, segment_count);
+    results = results_in(0, segment_count);
+    interval = real'(result_cycle[results - 1] - result_cycle[0]) / (real'(results) / 8.0 - 1.0);
+    $display("FIGURE cell_interval %.2f", interval);
+
+    // each pass alone, without the change of pass
+    for (int index = 0; index < results; index++) begin
+      if (expect_mem[index][256]) begin
+        $display("FIGURE pass%0d_cell_interval %.2f", pass,
+                 real'(result_cycle[index] - result_cycle[first]) / (real'(index - first + 1) / 8.0 - 1.0));
+        first = index + 1;
+        pass++;
+      end
+    end
+    expect_read(ADDR_STATUS, 0, "STATUS after the workload");
+    expect_counters(results, passes_in(0, segment_count));
+  endtask
+
+  task automatic test_material();
+    logic [31:0] data;
+    bit          acked;
+    int          half;
+    logic [31:0] held_word = meta[META_PARAMS];
+    int          record;
+
+    // register map from idle
+    expect_read(ADDR_ID, CLUSTER_ID, "ID");
+    expect_read(ADDR_ID | 12'h003, CLUSTER_ID, "ID with address bits 1:0 set");
+    expect_read(ADDR_STATUS, 0, "STATUS after reset");
+    expect_counters(0, 0);
+    reg_write(ADDR_ID, 32'h0);
+    expect_read(ADDR_ID, CLUSTER_ID, "ID after a write");
+    reg_write(12'h010, 32'hFFFF_FFFF);
+    expect_read(12'h010, 0, "unlisted address");
+    expect_read(12'hFFC, 0, "unlisted address");
+    expect_read(ADDR_COMMIT, 0, "COMMIT");
+
+    // table loaded from idle, staging row read back
+    load_group(0);
+    record = group_first[1] - 1;
+    for (int word = 0; word < ROW_WORDS; word++)
+      expect_read(ADDR_STAGE + 12'(4 * word), row_word(record, word), "staging row");
+    expect_read(ADDR_STAGE + 12'h058, 0, "address after STAGE21");
+    run_segments(0, 1);
+    expect_read(ADDR_STATUS, 0, "STATUS after a pass with bad indices in unused slots");
+    expect_counters(results_in(0, 1), 1);
+
+    // commit in mid-pass
+    half = (stream_first[2] - stream_first[1]) / 2;
+    expect_segments(1, 1);
+    @(negedge clk);
+    drive_next = stream_first[1];
+    drive_stop = stream_first[1] + half;
+    wait_taken(drive_stop);
+    expect_read(ADDR_STATUS, BUSY, "STATUS in mid-pass");
+    record = group_first[1];
+    write_staging(record);
+    reg_raise(1'b1, ADDR_COMMIT, row_mem[record][31:0]);
+    reg_wait_ack(20, acked, data);
+    if (!acked) fail("a commit during a pass was not acknowledged at once");
+    reg_release();
+    expect_read(ADDR_STATUS, BUSY | COMMIT_PENDING, "STATUS with a commit pending");
+
+    // a staging write waits for the pending row
+    reg_raise(1'b1, ADDR_STAGE, held_word);
+    reg_wait_ack(100, acked, data);
+    if (acked) fail("a staging write was acknowledged while a commit was pending");
+    drive_stop = stream_first[2];
+    reg_wait_ack(REG_LIMIT, acked, data);
+    if (!acked) fail("the staging write held by a pending commit was never acknowledged");
+    reg_release();
+    wait_results();
+    for (int poll = 0; ; poll++) begin
+      reg_read(ADDR_STATUS, data);
+      if ((data & COMMIT_PENDING) == 0) break;
+      if (poll == 50) fail("COMMIT_PENDING stayed set after the pass");
+    end
+    if (data != 0) fail($sformatf("STATUS 0x%08h after the pass, expected 0", data));
+
+    // the next pass sees the new row
+    run_segments(2, 1);
+    expect_read(ADDR_STAGE, held_word, "staging word written behind the commit");
+    expect_read(ADDR_STAGE + 12'h004, row_word(record, 1), "staging word 1");
+
+    // out-of-range indices and W1C
+    run_segments(3, 1);
+    expect_read(ADDR_STATUS, INDEX_ERROR, "STATUS after an out-of-range index");
+    reg_write(ADDR_STATUS, 32'h0);
+    expect_read(ADDR_STATUS, INDEX_ERROR, "INDEX_ERROR after writing 0");
+    reg_write(ADDR_STATUS, INDEX_ERROR);
+    expect_read(ADDR_STATUS, 0, "INDEX_ERROR after writing 1");
+    run_segments(4, 1);
+    expect_read(ADDR_STATUS, INDEX_ERROR, "STATUS after an out-of-range index");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_read(ADDR_STATUS, 0, "STATUS after writing ones");
+    expect_counters(results_in(0, segment_count), passes_in(0, segment_count));
+  endtask
+
+  task automatic test_stream(input string name);
+    int results;
+    load_group(0);
+    run_segments(0, segment_count);
+    results = results_in(0, segment_count);
+    if (name == "geometry") begin
+      int segment = meta[META_PARAMS];
+      int first = expect_first[segment];
+      int last = expect_first[segment + 1] - 1;
+      $display("FIGURE w1_step_interval %.2f",
+               real'(result_cycle[last] - result_cycle[first]) / (real'(last - first + 1) / 8.0 - 1.0));
+    end
+    expect_read(ADDR_STATUS, 0, "STATUS after the passes");
+    expect_counters(results, passes_in(0, segment_count));
+  endtask
+
+  task automatic test_stalls();
+    bit input_stalled = 1'b0;
+    load_group(0);
+    expect_segments(0, segment_count);
+
+    // random stalls on both sides
+    gap_percent = 30;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    send(0, segment_count);
+    while (check_next < expect_first[1]) @(negedge clk);
+
+    // a single low cycle that walks through the step, then longer stalls
+    gap_percent = 0;
+    ready_mode = READY_PATTERN;
+    for (int length = 1; check_next < expect_first[2]; length = length % 12 + 1) begin
+      stall_period = 18 + length;
+      stall_length = length;
+      repeat (4 * stall_period) @(negedge clk);
+    end
+
+    // a long stall fills every buffer
+    gap_percent = 10;
+    ready_mode = READY_HIGH;
+    while (check_next < expect_first[2] + 10) @(negedge clk);
+    ready_mode = READY_LOW;
+    repeat (3000) begin
+      @(negedge clk);
+      if (s_axis_tvalid && !s_axis_tready) input_stalled = 1'b1;
+    end
+    if (!input_stalled) fail("s_axis_tready stayed high through a 3000-cycle output stall");
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    while (check_next < expect_first[3]) @(negedge clk);
+
+    // ready toggling every cycle, sparse input
+    gap_percent = 60;
+    ready_mode = READY_PATTERN;
+    stall_period = 2;
+    stall_length = 1;
+    wait_results();
+    gap_percent = 0;
+    expect_read(ADDR_STATUS, 0, "STATUS after the passes");
+    expect_counters(results_in(0, segment_count), passes_in(0, segment_count));
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] data;
+    load_group(0);
+
+    // output and input stalled when the reset arrives
+    expect_segments(0, 1);
+    send(0, 1);
+    while (check_next < 40) @(negedge clk);
+    ready_mode = READY_LOW;
+    repeat (80) @(negedge clk);
+    expect_read(ADDR_STATUS, BUSY | INDEX_ERROR, "STATUS before the reset");
+    @(negedge clk);
+    if (!s_axis_tvalid || !m_axis_tvalid) fail("the stream did not back up before the reset");
+    #(clk_period * 0.3);
+    core_reset_into(1);
+    wait_results();
+    expect_read(ADDR_STATUS, 0, "STATUS after a core reset");
+    expect_counters(results_in(1, 1), 1);
+    for (int word = 0; word < ROW_WORDS; word++)
+      expect_read(ADDR_STAGE + 12'(4 * word), 0, "staging row after a core reset");
+
+    // reset just after a header
+    expect_segments(2, 1);
+    send(2, 1);
+    wait_taken(stream_first[2] + 3);
+    #(clk_period * 0.6);
+    core_reset_into(3);
+    wait_results();
+    expect_counters(results_in(3, 1), 1);
+
+    // reset with the whole pass taken and its last cells in flight
+    expect_segments(4, 1);
+    send(4, 1);
+    wait_taken(stream_first[5]);
+    #(clk_period * 0.2);
+    core_reset_into(5);
+    wait_results();
+    expect_read(ADDR_STATUS, 0, "STATUS after the last reset");
+    expect_counters(results_in(5, 1), 1);
+  endtask
+
+  // register port resets
+
+  int     row_state;
+  longint reset_fall_cycle;
+  bit     reset_done;
+
+  // the check passes read row 5, whose two possible contents give segments 0 and 1
+  task automatic check_row(output int state);
+    @(negedge clk);
+    capture = 1'b1;
+    captured_count = 0;
+    check_next = 0;
+    check_stop = 0;
+    send(0, 1);
+    while (captured_count < results_in(0, 1)) @(negedge clk);
+    repeat (20) @(negedge clk);
+    if (captured_count != results_in(0, 1)) fail("extra result beats in a check pass");
+    capture = 1'b0;
+    state = -1;
+    for (int candidate = 0; candidate < 2 && state < 0; candidate++) begin
+      bit same = 1'b1;
+      for (int n = 0; n < results_in(0, 1); n++)
+        if (captured[n] !== expect_mem[expect_first[candidate] + n]) same = 1'b0;
+      if (same) state = candidate;
+    end
+    if (state < 0) fail("material row 5 holds neither its old nor its new contents");
+  endtask
+
+  // staging groups 2 and 1 hold the contents of row 5 for states 0 and 1
+  function automatic int staging_record(input int state);
+    return state == 0 ? group_first[2] : group_first[1];
+  endfunction
+
+  task automatic core_reset_after(input real delay);
+    #(delay);
+    reset_fall_cycle = cycle;
+    core_reset_pulse();
+    reset_done = 1'b1;
+  endtask
+
+  task automatic reg_reset_after(input real delay);
+    #(delay);
+    reset_fall_cycle = cycle;
+    reg_reset_pulse();
+    reset_done = 1'b1;
+  endtask
+
+  task automatic test_regreset();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] marker = meta[META_PARAMS];
+    logic [31:0] dropped = meta[META_PARAMS + 1];
+    bit          acked;
+    int          state;
+    int          commit_cycles;
+    int          commit_reg_cycles;
+    int          read_cycles;
+    int          outcomes [4] = '{0, 0, 0, 0};
+    longint      start;
+    longint      ack_cycle;
+
+    load_group(0);
+    check_row(row_state);
+    if (row_state != 0) fail("row 5 does not hold its first contents after loading");
+
+    // length of a commit and of a read, from reg_req rising to reg_ack falling
+    write_staging(staging_record(1));
+    reg_raise(1'b1, ADDR_COMMIT, 32'd5);
+    start = cycle;
+    reg_wait_ack(REG_LIMIT, acked, data);
+    reg_release();
+    commit_cycles = int'(cycle - start);
+    commit_reg_cycles = commit_cycles / 5 + 1;
+    reg_raise(1'b0, ADDR_ID, '0);
+    start = cycle;
+    reg_wait_ack(REG_LIMIT, acked, data);
+    reg_release();
+    read_cycles = int'(cycle - start);
+    check_row(row_state);
+    if (row_state != 1) fail("an idle commit did not write row 5");
+
+    // rst_n alone in every clk cycle of a commit
+    for (int offset = 0; offset <= commit_cycles + 2; offset++) begin
+      int other = 1 - row_state;
+      write_staging(staging_record(other));
+      reset_done = 1'b0;
+      reg_raise(1'b1, ADDR_COMMIT, 32'd5);
+      fork
+        core_reset_after(offset * clk_period + 0.37);
+      join_none
+      ack_cycle = -1;
+      reg_wait_ack(REG_LIMIT, acked, data);
+      if (!acked) fail("no reg_ack for a commit hit by a core reset");
+      ack_cycle = cycle;
+      reg_release();
+      while (!reset_done) @(negedge clk);
+      wait_core_running();
+      reg_write(ADDR_STAGE, marker);
+      reg_read(ADDR_STATUS, status);
+      if ((status & ~CORE_ABORT) != 0) fail($sformatf("STATUS 0x%08h after a core reset", status));
+      if ((status & CORE_ABORT) != 0) begin
+        if (data !== 0) fail("an aborted transfer was acknowledged with nonzero reg_rdata");
+        if (ack_cycle < reset_fall_cycle) fail("CORE_ABORT set for a commit acknowledged before the reset");
+        reg_write(ADDR_STATUS, CORE_ABORT);
+        expect_read(ADDR_STATUS, 0, "CORE_ABORT after writing 1");
+      end
+      check_row(state);
+      if ((status & CORE_ABORT) == 0 && state != other)
+        fail($sformatf("a commit acknowledged without CORE_ABORT was not performed (offset %0d)", offset));
+      expect_read(ADDR_STAGE, marker, "staging word 0 after a core reset");
+      expect_read(ADDR_STAGE + 12'h004, 0, "staging word 1 after a core reset");
+      outcomes[2 * int'((status & CORE_ABORT) != 0) + int'(state != row_state)]++;
+      row_state = state;
+    end
+
+    $display("core reset in a commit: %0d served, %0d aborted after the write, %0d aborted before it",
+             outcomes[1], outcomes[3], outcomes[2]);
+    outcomes = '{0, 0, 0, 0};
+
+    // rst_n alone in every clk cycle of a read
+    for (int offset = 0; offset <= read_cycles + 2; offset++) begin
+      reset_done = 1'b0;
+      reg_raise(1'b0, ADDR_ID, '0);
+      fork
+        core_reset_after(offset * clk_period + 0.61);
+      join_none
+      reg_wait_ack(REG_LIMIT, acked, data);
+      if (!acked) fail("no reg_ack for a read hit by a core reset");
+      ack_cycle = cycle;
+      reg_release();
+      while (!reset_done) @(negedge clk);
+      wait_core_running();
+      reg_read(ADDR_STATUS, status);
+      outcomes[int'(status != 0)]++;
+      if (status == 0) begin
+        if (data !== CLUSTER_ID) fail($sformatf("read of ID gave 0x%08h without CORE_ABORT", data));
+      end
+      else if (status == CORE_ABORT) begin
+        if (data !== 0) fail("an aborted read was acknowledged with nonzero reg_rdata");
+        if (ack_cycle < reset_fall_cycle) fail("CORE_ABORT set for a read acknowledged before the reset");
+        reg_write(ADDR_STATUS, CORE_ABORT);
+        expect_read(ADDR_STATUS, 0, "CORE_ABORT after writing 1");
+      end
+      else fail($sformatf("STATUS 0x%08h after a core reset during a read", status));
+    end
+
+    $display("core reset in a read: %0d served, %0d aborted", outcomes[0], outcomes[1]);
+    outcomes = '{0, 0, 0, 0};
+
+    // reg_rst_n alone in every reg_clk cycle of a commit
+    for (int offset = 0; offset <= commit_reg_cycles + 2; offset++) begin
+      int  other = 1 - row_state;
+      bit  abandoned;
+      write_staging(staging_record(other));
+      reset_done = 1'b0;
+      reg_raise(1'b1, ADDR_COMMIT, 32'd5);
+      fork
+        reg_reset_after(offset * 2.0 * REG_HALF + 1.3);
+      join_none
+      acked = 1'b0;
+      abandoned = 1'b0;
+      ack_cycle = -1;
+      while (!acked && !abandoned) begin
+        @(posedge reg_clk);
+        if (!reg_rst_n) abandoned = 1'b1;
+        else if (reg_ack) begin
+          acked = 1'b1;
+          ack_cycle = cycle;
+        end
+      end
+      if (acked) begin
+        @(negedge reg_clk);
+        if (reg_rst_n) reg_req = 1'b0;
+        while (reg_ack && reg_rst_n) @(posedge reg_clk);
+      end
+      while (!reset_done) @(negedge reg_clk);
+
+      // the first cycle after the register domain leaves reset
+      wait_reg_leaving();
+      reg_write(ADDR_STAGE, marker);
+      reg_read(ADDR_STATUS, status);
+      if ((status & ~REG_ABORT) != 0) fail($sformatf("STATUS 0x%08h after a register-port reset", status));
+      if ((status & REG_ABORT) != 0) begin
+        reg_write(ADDR_STATUS, REG_ABORT);
+        expect_read(ADDR_STATUS, 0, "REG_ABORT after writing 1");
+      end
+      check_row(state);
+      if (acked && ack_cycle < reset_fall_cycle && state != other)
+        fail($sformatf("a commit acknowledged before a register-port reset was lost (offset %0d)", offset));
+      expect_read(ADDR_STAGE, marker, "staging word 0 after a register-port reset");
+      expect_read(ADDR_STAGE + 12'h004, row_word(staging_record(other), 1),
+                  "staging word 1 after a register-port reset");
+      outcomes[2 * int'((status & REG_ABORT) != 0) + int'(state != row_state)]++;
+      row_state = state;
+    end
+
+    $display("register-port reset in a commit: %0d written, %0d not written, %0d with REG_ABORT",
+             outcomes[1] + outcomes[3], outcomes[0] + outcomes[2], outcomes[2] + outcomes[3]);
+
+    // both resets together in mid-commit
+    write_staging(staging_record(1 - row_state));
+    reg_raise(1'b1, ADDR_COMMIT, 32'd5);
+    repeat (commit_cycles / 2) @(posedge clk);
+    #(clk_period * 0.45);
+    fork
+      core_reset_pulse();
+      reg_reset_pulse();
+    join
+    wait_core_running();
+    wait_reg_leaving();
+    reg_write(ADDR_STAGE, marker);
+    expect_read(ADDR_STATUS, 0, "STATUS after both resets");
+    expect_counters(0, 0);
+    check_row(row_state);
+    expect_read(ADDR_STAGE, marker, "staging word 0 after both resets");
+    expect_read(ADDR_STAGE + 12'h004, 0, "staging word 1 after both resets");
+
+    // a write held by a pending commit is dropped by a register-port reset
+    write_staging(staging_record(1 - row_state));
+    expect_segments(2, 1);
+    @(negedge clk);
+    drive_next = stream_first[2];
+    drive_stop = stream_first[2] + 20;
+    wait_taken(drive_stop);
+    reg_raise(1'b1, ADDR_COMMIT, 32'd5);
+    reg_wait_ack(20, acked, data);
+    if (!acked) fail("a commit during a pass was not acknowledged at once");
+    reg_release();
+    expect_read(ADDR_STATUS, BUSY | COMMIT_PENDING, "STATUS with a commit pending");
+    reg_raise(1'b1, ADDR_STAGE, dropped);
+    reg_wait_ack(30, acked, data);
+    if (acked) fail("a staging write was acknowledged while a commit was pending");
+    #1.3;
+    reg_reset_pulse();
+    wait_reg_leaving();
+    reg_read(ADDR_STATUS, status);
+    if ((status & ~REG_ABORT) != (BUSY | COMMIT_PENDING))
+      fail($sformatf("STATUS 0x%08h after a register-port reset with a commit pending", status));
+    if ((status & REG_ABORT) != 0) reg_write(ADDR_STATUS, REG_ABORT);
+    drive_stop = stream_first[3];
+    wait_results();
+    for (int poll = 0; ; poll++) begin
+      reg_read(ADDR_STATUS, status);
+      if ((status & COMMIT_PENDING) == 0) break;
+      if (poll == 50) fail("COMMIT_PENDING stayed set after the pass");
+    end
+    expect_read(ADDR_STAGE, row_word(staging_record(1 - row_state), 0), "staging word 0 after a dropped write");
+    check_row(state);
+    if (state == row_state) fail("the pending commit was lost by a register-port reset");
+    $display("commit %0d cycles, read %0d cycles", commit_cycles, read_cycles);
+  endtask
+
+  task automatic test_tworow();
+    real idle_from;
+    load_group(0);
+    idle_from = $realtime;
+    repeat (3000) @(negedge clk);
+    $display("FIGURE idle_from_ns %.1f", idle_from);
+    $display("FIGURE idle_to_ns %.1f", $realtime);
+    offered_cycle = -1;
+    taken_cycle = -1;
+    run_segments(0, 1);
+    $display("FIGURE wake_cycles %0d", taken_cycle - offered_cycle);
+    $display("FIGURE tworow_from_ns %.1f", result_time[0]);
+    $display("FIGURE tworow_to_ns %.1f", result_time[expect_first[1] - 1]);
+    repeat (500) @(negedge clk);
+    run_segments(1, 1);
+    expect_read(ADDR_STATUS, 0, "STATUS after the passes");
+    expect_counters(results_in(0, segment_count), passes_in(0, segment_count));
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      $display("BENCH FAIL no +test given");
+      $fatal(1, "no +test");
+    end
+    read_data();
+
+    // power-up: both resets at their minimum lengths, from an unknown state
+    fork
+      begin
+        repeat (32) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(posedge reg_clk);
+        #1.1;
+        reg_rst_n = 1'b1;
+      end
+    join
+    wait_core_running();
+    wait_reg_running();
+    if (!armed || !reg_armed) fail("a domain never entered reset");
+
+    case (test)
+      "workload": test_workload();
+      "material": test_material();
+      "geometry", "variation", "special": test_stream(test);
+      "stalls": test_stalls();
+      "reset": test_reset();
+      "regreset": test_regreset();
+      "tworow": test_tworow();
+      default: fail({"unknown test ", test});
+    endcase
+
+    expect_quiet(100);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
