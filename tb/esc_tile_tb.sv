@@ -96,13 +96,17 @@ module esc_tile_tb;
   int  outstanding = 0;
   int  quiet = 0;
   bit  last_priming = 1'b0;
+  bit  hold_inputs = 1'b0;
 
   always @(posedge clk) begin
     if (op_valid && op_ready) begin
       drive_next = drive_next + 1;
       if (op_last && packet_gap > 0) gap_left = $urandom_range(packet_gap);
     end
-    if (drive_reload || !op_valid || op_ready) begin
+    if (hold_inputs) begin
+      op_valid <= 1'b0;
+    end
+    else if (drive_reload || !op_valid || op_ready) begin
       drive_reload = 1'b0;
       if (gap_left > 0) begin
         gap_left = gap_left - 1;
@@ -187,7 +191,8 @@ module esc_tile_tb;
   int stall_length = 1;
 
   always @(posedge clk) begin
-    case (ready_mode)
+    if (hold_inputs) res_ready <= 1'b0;
+    else case (ready_mode)
       READY_LOW: res_ready <= 1'b0;
       READY_RANDOM: res_ready <= $urandom_range(99) < ready_percent;
       READY_PATTERN: res_ready <= (cycle % longint'(stall_period)) >= longint'(stall_length);
@@ -319,8 +324,34 @@ module esc_tile_tb;
     wait_results();
   endtask
 
+  // the root gate is closed in mid-stream with both links idle. No register of
+  // the tile may change then, so every output must hold.
+  task automatic freeze(input int cycles);
+    logic [195:0] outputs;
+    hold_inputs = 1'b1;
+    @(negedge clk);
+    clk_en = 1'b0;
+    outputs = {busy, op_ready, res_valid, res_last, res_data};
+    repeat (cycles) begin
+      @(negedge clk);
+      if ({busy, op_ready, res_valid, res_last, res_data} !== outputs)
+        fail("an output changed with the clock gate closed");
+    end
+    clk_en = 1'b1;
+    hold_inputs = 1'b0;
+  endtask
+
   task automatic test_clkgate();
-    run_segments(0, 1);
+    int frozen = 0;
+    start(0, 1);
+    while (check_next < check_stop) begin
+      repeat ($urandom_range(40, 5)) @(negedge clk);
+      if (check_next < check_stop && busy) begin
+        freeze($urandom_range(80, 1));
+        frozen = frozen + 1;
+      end
+    end
+    if (frozen < 10) fail("too few closings of the clock gate with a cell in the tile");
     for (int segment = 1; segment < segment_count; segment++) begin
       repeat (10) @(negedge clk);
       if (busy !== 1'b0) fail("busy high with nothing in the tile");

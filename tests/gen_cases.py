@@ -67,6 +67,21 @@ def special_word(rng):
     return sign | (rng.randint(1, 3) << 23) | rng.getrandbits(23)
 
 
+def sparse_word(rng, zeros=0.25, low=124, high=130):
+    """A signed zero or a value with at most three significant bits, so that sums cancel exactly."""
+    if rng.random() < zeros:
+        return rng.getrandbits(1) << 31
+    fraction = 0
+    for _ in range(rng.randrange(3)):
+        fraction |= 1 << rng.randrange(20, 23)
+    return (rng.getrandbits(1) << 31) | (rng.randint(low, high) << 23) | fraction
+
+
+def zero_word(rng):
+    """A zero of either sign, or a subnormal that reads as one."""
+    return (rng.getrandbits(1) << 31) | (rng.getrandbits(23) if rng.random() < 0.4 else 0)
+
+
 def word_source(rng, special=0.0, low=100, high=154):
     def word():
         if special and rng.random() < special:
@@ -90,6 +105,105 @@ def make_pass(kind, width, height, planes, word, index):
 
 def random_indices(rng, rows):
     return lambda x, y, z: rng.choice(rows)
+
+
+# rounding cells
+
+HIDDEN = 1 << 23
+
+
+def pack(sign, exponent, mantissa):
+    return (sign << 31) | (exponent << 23) | (mantissa & (HIDDEN - 1))
+
+
+def tie_operands(rng, sticky):
+    """Mantissas of two factors whose exact product is a rounding tie broken only by product bit sticky.
+
+    Factor b has bits high and low with high - low = 22 - sticky, and factor a the bit 22 - high,
+    so the product's bits below 23 are exactly 22 (the guard bit) and sticky."""
+    high = rng.randint(max(23 - sticky, 1), 21)
+    low = high - (22 - sticky)
+    factor_a = HIDDEN | (1 << (22 - high))
+    factor_b = HIDDEN | (1 << high) | (1 << low)
+    product = factor_a * factor_b
+    assert product >> 47 == 0 and (product >> 22) & 3 == 1 and product & ((1 << 22) - 1) == 1 << sticky
+    return factor_a, factor_b
+
+
+def sticky_pattern(rng, distance):
+    """A mantissa whose bits below distance are the guard bit and the bit just below the round bit."""
+    mantissa = HIDDEN | (rng.getrandbits(23) & ~((1 << distance) - 1))
+    return mantissa | (1 << (distance - 1)) | (1 << max(distance - 3, 0))
+
+
+def sticky_addend(rng, value, distance):
+    """A word below value by distance binades that adds to it on a guard bit and a lone sticky bit."""
+    exponent = ((value >> 23) & 0xFF) - distance
+    if (value >> 23) & 0xFF in (0, 0xFF) or exponent < 1:
+        return sparse_word(rng)
+    return pack(rng.getrandbits(1), exponent, sticky_pattern(rng, distance))
+
+
+def larger_addend(rng, value, distance):
+    """A word above value by distance binades, so that value is the operand that gets aligned."""
+    exponent = ((value >> 23) & 0xFF) + distance
+    if (value >> 23) & 0xFF in (0, 0xFF) or exponent > 254:
+        return sparse_word(rng)
+    return pack(rng.getrandbits(1), exponent, HIDDEN | rng.getrandbits(23))
+
+
+def rounding_pass(rng, kind, width, height, first_sticky, first_distance, larger_old=False):
+    """One layer of cells, each with one nonzero product, whose rounding is decided by a sticky bit.
+
+    Odd corner columns carry one nonzero word at plane 1 and everything else is zero, so every
+    cell sees single-word corners. Each cell has its own material row with one nonzero
+    coefficient (or b). By default the coefficient makes the products exact ties broken by one
+    low product bit, and the old values sit below the products by a cycling distance with a lone
+    sticky bit. With larger_old the coefficient is a power of two, the corner word carries the
+    sticky pattern and the old values are the larger operand. Returns the pass and its table."""
+    assert width * height <= model.TABLE_ROWS
+    corner_words = model.CORNER_WORDS[kind]
+    corners = [[[[0] * corner_words for _ in range(height + 1)] for _ in range(width + 1)]
+               for _ in range(2)]
+    old = [[[None] * height for _ in range(width)]]
+    index = [[[x * height + y for y in range(height)] for x in range(width)]]
+    table = [None] * model.TABLE_ROWS
+    pas = model.Pass(kind, width, height, 2, corners, index, old)
+    factors = {}
+    for column in range(1, width + 1, 2):
+        pair = column // 2
+        if larger_old:
+            factor_a = HIDDEN
+            factor_b = sticky_pattern(rng, 3 + (first_distance + pair) % 24)
+        else:
+            factor_a, factor_b = tie_operands(rng, 2 + (first_sticky + pair) % 20)
+        word = rng.randrange(corner_words)
+        value = pack(rng.getrandbits(1), rng.randint(118, 136), factor_b)
+        for row in range(1, height + 1):
+            corners[1][column][row][word] = value
+        factors[column] = factor_a
+    for x in range(width):
+        factor = factors[x + 1 if x % 2 == 0 else x]
+        for y in range(height):
+            cell = model.cell_corners(pas, x, y, 0)
+            row = [0] * model.ROW_WORDS
+            coefficient = pack(rng.getrandbits(1), rng.randint(118, 136), factor)
+            if kind == STRESS:
+                target = (x + y) % 6
+                rates = model.strain_rates(cell)
+                other = rng.choice([j for j in range(6) if rates[j] & 0x7FFFFFFF] or [0])
+                row[model.coef_index(target, other)] = coefficient
+                sums = model.stress_cell(cell, [0] * 6, row)
+            else:
+                target = (x + y) % 3
+                row[21] = coefficient
+                sums = model.velocity_cell(cell, [0] * 3, row[21])
+            distance = 3 + (first_distance + (x * height + y) // 6) % 24
+            addend = larger_addend if larger_old else sticky_addend
+            table[x * height + y] = row
+            old[0][x][y] = [addend(rng, sums[n], distance) if n == target or rng.random() < 0.5
+                            else sparse_word(rng) for n in range(len(sums))]
+    return pas, table
 
 
 # cluster cases
@@ -334,7 +448,7 @@ def cluster_special():
     case.segment(make_pass(VELOCITY, 4, 2, 3, small, lambda x, y, z: tiny))
 
     # signed zeros and subnormals only
-    zero = lambda: (rng.getrandbits(1) << 31) | (rng.getrandbits(23) if rng.random() < 0.4 else 0)
+    zero = lambda: zero_word(rng)
     case.segment(make_pass(STRESS, 2, 2, 2, zero, lambda x, y, z: 35))
     case.segment(make_pass(VELOCITY, 2, 2, 2, zero, lambda x, y, z: 35))
     summarize(case)
@@ -343,8 +457,8 @@ def cluster_special():
 
 def summarize(case):
     kinds = {"nan": 0, "inf": 0, "+0": 0, "-0": 0, "normal": 0}
-    for _beats, results, _error in case.segments:
-        for _last, data in results:
+    for segment in case.segments:
+        for _last, data in segment[1]:
             for value in model.int_to_words(data, 6):
                 exponent = (value >> 23) & 0xFF
                 if exponent == 0xFF:
@@ -440,7 +554,7 @@ def tile_cases():
                                     [(STRESS, 8, 4, 3, 3)], [(VELOCITY, 8, 4, 3, 3)]]),
         tile_common("reset", 206, [[(STRESS, 16, 8, 3, 5)], [(VELOCITY, 8, 8, 3, 5)],
                                    [(VELOCITY, 16, 8, 3, 5)], [(STRESS, 4, 8, 3, 5)]]),
-        tile_common("clkgate", 207, [[(STRESS, 8, 2, 3, 1)], [(VELOCITY, 8, 2, 3, 1)],
+        tile_common("clkgate", 207, [[(STRESS, 24, 2, 3, 1)], [(VELOCITY, 8, 2, 3, 1)],
                                      [(STRESS, 1, 2, 3, 0)]]),
     ]
     special = TileCase("special", 208)
@@ -459,9 +573,40 @@ def tile_cases():
     special.segment([make_pass(STRESS, 4, 1, 3, small, lambda x, y, z: 0),
                      make_pass(VELOCITY, 4, 1, 3, small, lambda x, y, z: 0)], 0, tiny)
     plain = special.table([0])
-    zero = lambda: (rng.getrandbits(1) << 31) | (rng.getrandbits(23) if rng.random() < 0.4 else 0)
+    zero = lambda: zero_word(rng)
     special.segment([make_pass(STRESS, 2, 1, 2, zero, lambda x, y, z: 0),
                      make_pass(VELOCITY, 2, 1, 2, zero, lambda x, y, z: 0)], 0, plain)
+
+    # signed zeros in every adder, with material of either sign
+    signed = special.table([1, 2, 3])
+    for row in (1, 2, 3):
+        signed[row] = [word ^ (rng.getrandbits(1) << 31) for word in signed[row]]
+    pick = random_indices(rng, [1, 2, 3])
+    special.segment([make_pass(STRESS, 32, 2, 3, zero, pick),
+                     make_pass(VELOCITY, 32, 2, 3, zero, pick)], 1, signed)
+
+    # few significant bits: exact cancellations and exact zero sums
+    rows = list(range(8))
+    sparse = [[sparse_word(rng, zeros=0.1) for _ in range(model.ROW_WORDS)] for _ in rows]
+    sparse += [None] * (model.TABLE_ROWS - len(rows))
+    word = lambda: sparse_word(rng)
+    pick = random_indices(rng, rows)
+    special.segment([make_pass(STRESS, 64, 2, 3, word, pick),
+                     make_pass(VELOCITY, 64, 2, 3, word, pick)], 0, sparse)
+
+    # product ties and sums decided by a sticky bit, at every multiplier and adder position
+    for number in range(4):
+        pas, table = rounding_pass(rng, STRESS, 64, 1, 5 * number, 6 * number)
+        special.segment(pas, 0, table)
+    for number in range(2):
+        pas, table = rounding_pass(rng, STRESS, 64, 1, 0, 12 * number, larger_old=True)
+        special.segment(pas, 0, table)
+    for number in range(2):
+        pas, table = rounding_pass(rng, VELOCITY, 64, 1, 10 * number, 12 * number)
+        special.segment(pas, 0, table)
+        pas, table = rounding_pass(rng, VELOCITY, 64, 1, 0, 12 * number, larger_old=True)
+        special.segment(pas, 0, table)
+    summarize(special)
     cases.append(special)
     return cases
 
