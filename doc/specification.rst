@@ -193,6 +193,17 @@ write-back column             east of the tiles, ``m_axis`` pins at mid-height
 register strip                south edge, under the feeder column
 ============================  ================================================
 
+The tile is sized from its synthesized netlist with every flip-flop counted as
+its scan twin. Run r01 gives 15,535 um2 of cells with 18,706 scan flip-flops.
+At 58% utilization and a width of 1.5 times the height, the core is
+sqrt(15,535 / 0.58 / 1.5) = 133.7 um high (rounded up to whole rows) and
+200.5 um wide, and the die adds two rows of margin on each side (201.6 by
+134.7 um). Eight tiles with seven channels of 12 um then make a tile column of
+8 x 134.7 + 7 x 12 = 1,162 um. The plan's estimate of about 107 by 71 um for the
+tile and 195 by 670 um for the cluster rested on 7,000 flip-flops a tile and no
+longer holds. The cluster outline is set from the tile's outline when the
+cluster is first placed.
+
 Tile pins are on M4 and M6: the operand link, ``clk``, ``clk_en`` and scan on
 the west edge, the result link and ``busy`` on the east edge. Tiles route on M1
 to M6 and put their supply pins on M6. The top routes signals on M2 to M7, and

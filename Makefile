@@ -1,0 +1,146 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD ?= build
+export NUM_CORES
+
+# the platform sets its own list after the design's, so ours goes on the command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+esc_tile_rtl ?= $(shell jq -r '.files[]' designs/esc_tile.json)
+esc_cluster_rtl ?= $(shell jq -r '.files[]' designs/esc_cluster.json)
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+TILE := $(call results,esc_tile)
+CLUSTER := $(call results,esc_cluster)
+TILE_RESULTS := $(TILE)
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_SDC=$(BUILD)/$(1)/flow.sdc \
+	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)' SDC_FILE=$(BUILD)/$(1)/flow.sdc VERILOG_FILES='$($(1)_rtl)' \
+	TILE_RESULTS=$(TILE_RESULTS)
+
+# A stamp holds the hash of a stage's inputs and settings and is rewritten only
+# when that hash changes, so a stage reruns on a change of content, not of date.
+define stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do [ -f "$$file" ] || { echo "$@: input $$file is missing" >&2; exit 1; }; done
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# flow constraints: functional mode with the scan ports, both enables left free
+$(BUILD)/%/flow.sdc: FORCE
+	@mkdir -p $(@D)
+	@cat constraints/$*.sdc constraints/$*.scan.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call level,NAME,FLOORPLAN_INPUTS): synthesis, floorplan and placement of one level
+define level
+$(BUILD)/$(1)/netlist.stamp: FORCE
+	$$(call stamp,$$($(1)_rtl) flow/$(1)/config.mk,$(DONT_USE))
+
+$(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/netlist.stamp | $(BUILD)/$(1)/flow.sdc
+	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+
+$(BUILD)/$(1)/synth.stamp: $(call results,$(1))/1_2_yosys.v $(BUILD)/$(1)/flow.sdc $(2) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/$(1)/setup.tcl)
+
+$(call results,$(1))/1_synth.odb: $(BUILD)/$(1)/synth.stamp
+	cp $(BUILD)/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc
+	$$(call orfs,$(1)) do-1_synth
+
+$(BUILD)/$(1)/floorplan.stamp: $(call results,$(1))/1_synth.odb FORCE
+	$$(call stamp,$$< $(call results,$(1))/1_synth.sdc $(2) flow/$(1)/config.mk flow/$(1)/setup.tcl \
+		flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/lib/pins.tcl flow/lib/scan.tcl,)
+
+$(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/$(1)/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
+
+$(BUILD)/$(1)/place.stamp: $(call results,$(1))/2_floorplan.odb FORCE
+	$$(call stamp,$$< $(call results,$(1))/2_floorplan.sdc flow/$(1)/config.mk flow/$(1)/setup.tcl \
+		flow/$(1)/scan.tcl flow/lib/scan.tcl,)
+
+$(call results,$(1))/3_place.odb: $(BUILD)/$(1)/place.stamp
+	$$(call orfs,$(1)) do-place
+endef
+
+TILE_VIEWS := $(TILE)/esc_tile.lef $(TILE)/esc_tile_slow.lib $(TILE)/esc_tile_fast.lib $(TILE)/esc_tile_typ.lib
+
+$(eval $(call level,esc_tile,))
+$(eval $(call level,esc_cluster,$(TILE_VIEWS)))
+
+# the cluster's netlist needs no tile views: esc_tile stays a black box
+$(CLUSTER)/1_2_yosys.v: private TILE_RESULTS :=
+
+# tile views for the top, one corner a session
+$(BUILD)/esc_tile/views.stamp: $(TILE)/3_place.odb FORCE
+	$(call stamp,$< constraints/esc_tile.sdc constraints/esc_tile.scan.sdc flow/lib/views.tcl,)
+
+$(TILE_VIEWS) &: $(BUILD)/esc_tile/views.stamp
+	for corner in slow fast typ; do \
+		$(call orfs,esc_tile) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_SOURCE=3_place; \
+	done
+
+.PHONY: tile-synth tile-floorplan tile-place tile-views
+tile-synth: $(TILE)/1_synth.odb
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-place: $(TILE)/3_place.odb
+tile-views: $(TILE_VIEWS)
+
+.PHONY: cluster-netlist cluster-synth cluster-floorplan cluster-place
+cluster-netlist: $(CLUSTER)/1_2_yosys.v
+cluster-synth: $(CLUSTER)/1_synth.odb
+cluster-floorplan: $(CLUSTER)/2_floorplan.odb
+cluster-place: $(CLUSTER)/3_place.odb
+
+.PHONY: synth floorplan place
+synth: tile-synth cluster-synth
+floorplan: tile-floorplan cluster-floorplan
+place: tile-place cluster-place
+
+.PHONY: cts route finish signoff
+cts route finish signoff:
+	@echo "make $@: the flow stops after placement for now (tile-place, tile-views, cluster-place)" >&2
+	@exit 1
+
+# placement checks against the floorplan and scan plan
+.PHONY: check-floorplan check-floorplan-cluster
+check-floorplan: $(TILE)/3_place.odb
+	LEVEL=esc_tile DATABASE=$< openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+check-floorplan-cluster: $(CLUSTER)/3_place.odb
+	LEVEL=esc_cluster DATABASE=$< openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+# continuous integration
+.PHONY: ci ci-flow
+ci-flow: tile-place
+
+ci:
+	python3 -m unittest discover -s model
+	tests/unit/run_fp.sh
+	python3 scripts/check_schedule.py
+	python3 scripts/check_schedule.py --selftest
+	$(MAKE) -j 3 --output-sync=target ci-tile-bench ci-cluster-bench ci-layout
+
+# benches and mutants of both levels run beside the layout steps
+.PHONY: ci-tile-bench ci-cluster-bench ci-layout
+ci-tile-bench:
+	signoff run signoff/esc_tile.toml --only lock,design,bench,mutants -j 3 --out $(BUILD)/ci/tile-bench
+
+ci-cluster-bench:
+	signoff run signoff/esc_cluster.toml --only lock,design,bench,mutants -j 3 --out $(BUILD)/ci/cluster-bench
+
+ci-layout:
+	$(MAKE) ci-flow
+	signoff run signoff/esc_tile.toml --early $(TILE)/3_place.odb --out $(BUILD)/ci/tile-early
+	$(MAKE) cluster-netlist
+	signoff run signoff/esc_cluster.toml --early $(CLUSTER)/1_2_yosys.v --out $(BUILD)/ci/cluster-early
+	$(MAKE) check-floorplan

@@ -1,0 +1,31 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2 and straps on M5 feed the top's cells. The mesh of M8
+# and M9 covers the whole die, and its M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# tiles: M7 straps over their M6 supply pins, joined up to the mesh
+define_pdn_grid -name tile -macro -cells esc_tile -voltage_domains CORE
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M7 M8}
+
+# SRAMs: M5 straps across their M4 supply pins, joined up to the mesh
+define_pdn_grid -name ram -macro -cells fakeram7_64x256 -voltage_domains CORE
+add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M8} -cut_pitch 0.078
+
+pdngen

@@ -1,0 +1,32 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# one corner a session: with several loaded, every view gets the slow clock-to-output
+set view_corner $::env(VIEW_CORNER)
+set ::env(CORNERS) $view_corner
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+
+set ::env(TIMING_VIEW) 1
+foreach file [glob constraints/$::env(DESIGN_NAME).sdc constraints/$::env(DESIGN_NAME).scan.sdc] {
+  read_sdc $file
+}
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# write_timing_model counts source latency into the arcs
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+
+# the block owns every layer up to its top routing layer, wired yet or not
+if {$view_corner eq "slow"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set top [[[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

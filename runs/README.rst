@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow. A run that decided something has a record
+beside this file. Slack figures are at the SS corner in ``func`` mode, in ps.
+Overflow is the global router's, and DRC the detailed router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
