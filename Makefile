@@ -48,6 +48,7 @@ $(BUILD)/$(1)/netlist.stamp: FORCE
 
 $(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/netlist.stamp | $(BUILD)/$(1)/flow.sdc
 	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+	python3 scripts/strip_block_parameters.py $$@ esc_tile
 
 $(BUILD)/$(1)/synth.stamp: $(call results,$(1))/1_2_yosys.v $(BUILD)/$(1)/flow.sdc $(2) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/$(1)/setup.tcl)

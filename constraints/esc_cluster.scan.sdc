@@ -3,8 +3,12 @@ source /opt/signoff/sdc.tcl
 # scan ports in functional mode; chain 20 runs on reg_clk
 set core_outside [at_mean_arrival clk]
 set register_outside [at_mean_arrival reg_clk]
-set core_scan_in [concat [get_ports {scan_en test_mode}] [get_ports -regexp {scan_in\[(1?[0-9])\]}]]
-set core_scan_out [get_ports -regexp {scan_out\[(1?[0-9])\]}]
+set core_chains {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in [concat [get_ports {scan_en test_mode}] [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$core_outside -max 450 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 400 $core_scan_out
@@ -14,9 +18,11 @@ set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$register_outside -max 400 [get_ports {scan_out[20]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[20]}]
 
-# Scan enable and test mode never change in functional operation. They
-# change only between shifts, when every clock runs at the shift rate of a
-# tenth of the core clock, so their paths get ten cycles and keep their
-# hold check at the launch edge.
-set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+# scan enable and test mode never change in functional operation, and the
+# scan ports carry data only while scan enable is high. Both happen only at
+# the shift rate, a tenth of the core clock, so these paths get ten cycles
+# and keep their hold check at the launch edge.
+set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode scan_in[*]}]
+set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode scan_in[*]}]
+set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]

@@ -44,12 +44,12 @@ set_input_delay {*}$register_outside -min 0 [get_ports {reg_req reg_we reg_addr[
 set_output_delay {*}$register_outside -max 2000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Both resets are asynchronous at the pin and go only into their two-stage
+# both resets are asynchronous at the pin and go only into their two-stage
 # synchronizers, so they get a bound instead of a budget and no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# The register port crosses between clk and reg_clk as level request and
+# the register port crosses between clk and reg_clk as level request and
 # acknowledge through two-stage synchronizers, with address, data and read
 # data held while the levels cross. The bound keeps each crossing wire short
 # against the synchronizers' settling time; hold has no meaning between

@@ -28,12 +28,16 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # every port at the tester's budget, each on the clock of its registers
+set core_chains {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_chains $chain
+}
 set core_outside [at_mean_arrival clk]
 set register_outside [at_mean_arrival reg_clk]
 set core_inputs [concat [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}] \
-  [get_ports -regexp {scan_in\[(1?[0-9])\]}]]
+  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
 set core_outputs [concat [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}] \
-  [get_ports -regexp {scan_out\[(1?[0-9])\]}]]
+  [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]]
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[20]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[20]}]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
@@ -45,11 +49,11 @@ set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max 3000 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
-# The resets stay asynchronous in shift, bounded into their synchronizers.
+# the resets stay asynchronous in shift, bounded into their synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# The register port crossing keeps its functional bound in shift.
+# the register port crossing keeps its functional bound in shift.
 set register_domain [all_registers -clock reg_clk]
 set core_domain [all_registers -clock clk]
 set_max_delay 1000 -ignore_clock_latency -from $register_domain -to $core_domain

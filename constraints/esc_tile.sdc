@@ -21,13 +21,13 @@ set_load 10 [all_outputs]
 # operand link and control from the feeder
 set outside [at_mean_arrival clk]
 set link_inputs [get_ports {op_valid op_data[*] op_last rst_n clk_en}]
-set_input_delay {*}$outside -max 500 $link_inputs
+set_input_delay {*}$outside -max 300 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max 500 [get_ports op_ready]
+set_output_delay {*}$outside -max 400 [get_ports op_ready]
 set_output_delay {*}$outside -min 0 [get_ports op_ready]
 
 # result link and busy to the write-back
-set_output_delay {*}$outside -max 500 [get_ports {res_valid res_data[*] res_last busy}]
+set_output_delay {*}$outside -max 400 [get_ports {res_valid res_data[*] res_last busy}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*] res_last busy}]
-set_input_delay {*}$outside -max 500 [get_ports res_ready]
+set_input_delay {*}$outside -max 300 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]

@@ -19,3 +19,25 @@ Overflow is the global router's, and DRC the detailed router's count.
      - DRC
      - cell area (um2)
      - record
+   * - r01
+     - esc_tile
+     - fbadcfb
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 14,172
+     - r01_first_synthesis.rst
+   * - r02
+     - esc_tile
+     - c4fd37a
+     - global placement, stopped in the scan hook
+     - not measured
+     - not measured
+     - not measured
+     -
+     -
+     - 14,130 (before scan)
+     - r02_tile_placement.rst

@@ -1,7 +1,4 @@
-# Holds a placed database and the flow settings of its level to the floorplan
-# and scan plan. Run as
-#   LEVEL=esc_tile DATABASE=build/.../3_place.odb openroad -exit scripts/check_floorplan.tcl
-# It prints every miss and exits 1 if there is any.
+# usage: LEVEL=esc_tile DATABASE=build/.../3_place.odb openroad -exit scripts/check_floorplan.tcl
 
 set misses 0
 proc miss {message} {
@@ -212,7 +209,7 @@ if {$level eq "esc_tile"} {
   if {[setting FLOORPLAN_UTILIZATION] != 0.58 || [setting FLOORPLAN_ASPECT] != 1.5} {
     miss "floorplan set to [setting FLOORPLAN_UTILIZATION] utilization and [setting FLOORPLAN_ASPECT]:1, planned 0.58 and 1.5:1"
   }
-  # The core is sized for the scan netlist at 58% and rounded up to whole
+  # the core is sized for the scan netlist at 58% and rounded up to whole
   # rows and sites, which can take a point off. Placement then adds port
   # buffers and fanout repair; more than 6 points means the sizing missed.
   set utilization [expr {100.0 * $cell_area / (double($core_width) * $core_height)}]

@@ -36,7 +36,7 @@ set ram_master [$db findMaster fakeram7_64x256]
 set ram_width [um [$ram_master getWidth]]
 set ram_height [um [$ram_master getHeight]]
 
-# Macro origins sit on 0.192 um in y, a common multiple of the M4 and M6
+# macro origins sit on 0.192 um in y, a common multiple of the M4 and M6
 # pitches, so that the tiles' and SRAMs' pins land on the top's tracks.
 # In x they sit on 0.432 um, a multiple of the site and of the M5 pitch.
 set y_grid 0.192
@@ -52,7 +52,7 @@ set stack_height [expr {12 * $ram_stride - 2 * $halo}]
 set die_height [expr {ceil((max($column_height, $stack_height) + 2 * $margin + $y_grid) / 0.27) * 0.27}]
 set column_bottom [expr {ceil(max($margin, ($die_height - $column_height) / 2.0) / $y_grid) * $y_grid}]
 
-# The feeder and write-back columns are sized from the top's own cells
+# the feeder and write-back columns are sized from the top's own cells
 # (with scan flops) at FLOORPLAN_UTILIZATION over the die height, shared by
 # their registers, and are never narrower than the plan's minimum widths.
 set cell_area 0.0
@@ -100,7 +100,7 @@ for {set i 0} {$i < 8} {incr i} {
   place_macro -macro_name u_tile$i -location [list $tile_x $y] -orientation R0 -exact
 }
 
-# Each bank sits at the tile boundary it serves (bank k between tiles k-1
+# each bank sits at the tile boundary it serves (bank k between tiles k-1
 # and k, banks 0 and 8 at the column's ends) and each material SRAM midway
 # between its neighbours. Positions closest to those targets that keep the
 # stream order and a gap of two halos come from isotonic regression.
@@ -166,7 +166,7 @@ repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */$tiehi/[lin
 source $::env(TAPCELL_TCL)
 source flow/esc_cluster/pdn.tcl
 
-# The field input crosses the SRAM column on M6, above the macros' M1 to M4.
+# the field input crosses the SRAM column on M6, above the macros' M1 to M4.
 # It enters around mid-height, where the ingress sits, with clk at the middle.
 set west_low [concat [bus_ports s_axis_tdata 0 127] s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tready \
   rst_n scan_en test_mode]

@@ -3,7 +3,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2 and straps on M5 feed the top's cells. The mesh of M8
+# rails on M1 and M2 and straps on M5 feed the top's cells. The mesh of M8
 # and M9 covers the whole die, and its M9 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -1,6 +1,6 @@
 source flow/lib/scan.tcl
 
-# Each tile's two chains run from its own cluster ports through the tile and
+# each tile's two chains run from its own cluster ports through the tile and
 # are wired in the RTL; the top's registers get chains 16 to 19 on clk and
 # chain 20 on reg_clk.
 set domains {clk {16 17 18 19} reg_clk {20}}

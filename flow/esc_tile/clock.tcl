@@ -1,4 +1,4 @@
-# Port budgets count from the mean arrival at the registers, which exists
+# port budgets count from the mean arrival at the registers, which exists
 # only now that the tree is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -1,4 +1,4 @@
-# Spread ports evenly along one die edge between two fractions of its length,
+# spread ports evenly along one die edge between two fractions of its length,
 # in the order given (south to north, or west to east), cycling through the
 # layers. A position on a track that a supply strap of the same layer crosses
 # moves to the nearest free track.
@@ -86,7 +86,7 @@ proc free_track {layer side target} {
   utl::error FLW 911 "no free [$layer getName] track on the $side edge"
 }
 
-# Spans across the edge that supply wires on the layer occupy near it,
+# spans across the edge that supply wires on the layer occupy near it,
 # widened by one pitch, so that a pin never faces a strap on its own layer.
 proc strap_spans {layer side} {
   set key "$side [$layer getName]"
@@ -128,7 +128,7 @@ proc strap_spans {layer side} {
   return $spans
 }
 
-# Bus bits in index order, as the port names of one bus.
+# bus bits in index order, as the port names of one bus.
 proc bus_ports {name first last} {
   set ports {}
   for {set i $first} {$i <= $last} {incr i} {

@@ -41,50 +41,38 @@ proc signal_input {inst} {
   return ""
 }
 
-# The port that clocks a register, and whether the clock reaches it inverted,
-# traced back through buffers, inverters and clock gates.
+# the port that clocks a register, and whether the clock reaches it inverted,
+# traced back through buffers, inverters and clock gates. Clock nets have
+# thousands of loads, so each net's answer is kept.
+set ::clock_sources {}
+
 proc clock_source {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return [list "" 0]
   }
-  set key [$net getName]
-  if {![info exists ::scan_clock_source($key)]} {
-    set ::scan_clock_source($key) [trace_clock_source $iterm]
+  if {[dict exists $::clock_sources $net]} {
+    return [dict get $::clock_sources $net]
   }
-  return $::scan_clock_source($key)
-}
-
-# A clock net's driver is found by a walk over all its pins, so the result is
-# kept per net above: the root gate's net has every flop of the tile on it.
-proc trace_clock_source {iterm} {
-  set inverted 0
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return [list "" $inverted]
-    }
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} {
-      return [list [[lindex $bterms 0] getName] $inverted]
-    }
+  set source [list "" 0]
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    set source [list [[lindex $bterms 0] getName] 0]
+  } else {
     set driver [driver_of $net]
-    if {$driver eq ""} {
-      return [list "" $inverted]
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match ICG* $master_name]} {
-      set iterm [$inst findITerm CLK]
-    } elseif {[is_repeater $inst]} {
-      if {[string match INV* $master_name]} {
-        set inverted [expr {!$inverted}]
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match ICG* $master_name]} {
+        set source [clock_source [$inst findITerm CLK]]
+      } elseif {[is_repeater $inst]} {
+        lassign [clock_source [signal_input $inst]] port inverted
+        set source [list $port [expr {$inverted ^ [string match INV* $master_name]}]]
       }
-      set iterm [signal_input $inst]
-    } else {
-      return [list "" $inverted]
     }
   }
+  dict set ::clock_sources $net $source
+  return $source
 }
 
 proc falling_edge {inst} {
@@ -93,7 +81,7 @@ proc falling_edge {inst} {
   return [expr {$falling ^ $inverted}]
 }
 
-# The net behind an input port's buffer, where the design's own loads sit.
+# the net behind an input port's buffer, where the design's own loads sit.
 proc port_load_net {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -130,7 +118,7 @@ proc port_location {bterm} {
   return [list $x $y]
 }
 
-# Replace a plain flop by its scan twin, keeping name, place and nets.
+# replace a plain flop by its scan twin, keeping name, place and nets.
 proc swap_scan_flop {inst scan_enable scan_input} {
   set block [ord::get_db_block]
   set name [$inst getName]
@@ -161,7 +149,7 @@ proc swap_scan_flop {inst scan_enable scan_input} {
   return $inst
 }
 
-# The output net of a flop, made if its QN was left open.
+# the output net of a flop, made if its QN was left open.
 proc flop_output {inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -172,7 +160,7 @@ proc flop_output {inst} {
   return $net
 }
 
-# Drive an output port from a net through a buffer of its own, and remove the
+# drive an output port from a net through a buffer of its own, and remove the
 # tie cell that held the port low in the RTL.
 proc drive_port {port_name net} {
   set block [ord::get_db_block]
@@ -215,7 +203,7 @@ proc remove_if_unloaded {net} {
   odb::dbNet_destroy $net
 }
 
-# Order registers along horizontal strips, alternating direction, so that a
+# order registers along horizontal strips, alternating direction, so that a
 # chain starts and ends at the west side. The strip count is even and about
 # the one that gives the shortest chain: strips times width against registers
 # times a third of a strip's height.
@@ -249,7 +237,7 @@ proc serpentine {insts} {
   return $order
 }
 
-# Split registers into count groups by height, south first.
+# split registers into count groups by height, south first.
 proc split_by_height {insts count} {
   set sorted [lsort -integer -command {apply {{a b} {
     expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
