@@ -122,7 +122,11 @@ check-floorplan-cluster: $(CLUSTER)/3_place.odb
 
 # continuous integration
 .PHONY: ci ci-flow
-ci-flow: tile-place
+ci-flow: $(TILE)/3_3_place_gp.odb
+
+# global placement alone, with the scan hook, for CI
+$(TILE)/3_3_place_gp.odb: $(BUILD)/esc_tile/place.stamp
+	$(call orfs,esc_tile) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 ci:
 	python3 -m unittest discover -s model
@@ -141,7 +145,7 @@ ci-cluster-bench:
 
 ci-layout:
 	$(MAKE) ci-flow
-	signoff run signoff/esc_tile.toml --early $(TILE)/3_place.odb --out $(BUILD)/ci/tile-early
+	signoff run signoff/esc_tile.toml --early $(TILE)/3_3_place_gp.odb --out $(BUILD)/ci/tile-early
 	$(MAKE) cluster-netlist
 	signoff run signoff/esc_cluster.toml --early $(CLUSTER)/1_2_yosys.v --out $(BUILD)/ci/cluster-early
-	$(MAKE) check-floorplan
+	LEVEL=esc_tile DATABASE=$(TILE)/3_3_place_gp.odb openroad -no_splash -exit -threads 1 scripts/check_floorplan.tcl

@@ -211,6 +211,26 @@ its grid on M8 and M9 covers the whole die and joins the tile pins and the SRAM
 grids. The static IR-drop limit of 3% per rail is shared between the levels:
 1.0% in the tile and 2.0% at the top.
 
+Tile link budgets
+-----------------
+
+Every signal of the operand and result links leaves a flip-flop on one side and
+enters a flip-flop on the other, across a channel of at most 12 um. The 1,000 ps
+cycle is split at the tile's pins, against the mean clock arrival:
+
+===========================  ==================  ==================
+signals                      tile side           top side
+===========================  ==================  ==================
+``op_*``, ``rst_n``,         700 ps from pin to  300 ps from clock
+``clk_en``, ``res_ready``    flip-flop           to pin
+``op_ready``, ``res_*``,     600 ps from clock   400 ps from pin to
+``busy``                     to pin              flip-flop
+===========================  ==================  ==================
+
+The tile's SDC sets these as input delays of 300 ps and output delays of
+400 ps. The top's side is checked only by flat timing of both levels, which is
+not yet written.
+
 Scan
 ----
 

@@ -15,7 +15,7 @@ arithmetic, registers and resets).
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit. The tile's
 layout has reached global placement and the cluster has been synthesized; nothing
-has been routed. Figures below come from commit COMMIT_ID and the runs named beside them (records in `runs/`).
+has been routed. Figures below come from the RTL of commit fbadcfb, the testbenches of commit 6f5ea71 and the runs named beside them (records in `runs/`).
 
 ## Targets and results
 
@@ -59,6 +59,9 @@ Open, each with its figure in `signoff/pending`:
   project's own scripts (scan shift, four-state reset, flat timing) are still
   to come.
 - Coverage is not yet measured; it is taken from RTL freeze on.
+- The tile's locked limits give a planned size of 52,000 cells, twice the
+  requirement's 26,000. The figure only bounds the size check from above, so it
+  was not changed; it is noted here as a possible misstatement.
 
 ## Tools
 
