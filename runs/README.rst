@@ -33,7 +33,7 @@ Overflow is the global router's, and DRC the detailed router's count.
    * - r02
      - esc_tile
      - c4fd37a
-     - global placement, stopped in the scan hook
+     - global placement with scan chains; detailed placement not finished
      - not measured
      - not measured
      - not measured

@@ -33,11 +33,24 @@ script, and both are fixed:
   plain ``set`` at the top of the script makes a local variable. The table is
   now created in the global namespace.
 
-Placement was restarted with both fixes and had not finished at the commit that
-the README names. Worst setup slack after placement, detailed placement,
-legality and the floorplan check are therefore not measured for this commit.
+With both fixes, global placement and the scan hook completed:
 
-.. image:: r02_tile_floorplan.png
+::
 
-The picture shows the floorplan: the operand link and control pins on the west
-edge, the result link on the east edge, and the tap columns.
+   [INFO GPL-1001] Global placement finished at iteration 452
+   [INFO GPL-0106] Timing-driven: worst slack -3e-10
+   [INFO FLW-0903] scan chain 0: 9353 registers
+   [INFO FLW-0903] scan chain 1: 9353 registers
+
+The floorplan check passes on that database::
+
+   utilization 57.0%, core 200.50 x 133.65 um, aspect 1.500:1
+   check_floorplan: esc_tile meets the floorplan and scan plan
+
+Detailed placement had not finished at the landing, so worst setup slack after
+placement is not measured. The placer's estimate of -300 ps is no timing result.
+
+.. image:: r02_tile_global_place.png
+
+The cells fill the core with a few gaps at the east edge, near the result
+link.

@@ -10,7 +10,7 @@ twelve 64x256 SRAMs. The design is specified in `doc/specification.rst` (the
 plan, floorplan and clocking) and `doc/interface.rst` (ports, stream format,
 arithmetic, registers and resets).
 
-![The tile's floorplan, 201.6 by 134.7 um, with the link pins on the west and east edges (run r02)](runs/r02_tile_floorplan.png)
+![The tile after global placement, 201.6 by 134.7 um, with the link pins on the west and east edges (run r02)](runs/r02_tile_global_place.png)
 
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit. The tile's
@@ -26,7 +26,8 @@ has been routed. Figures below come from the RTL of commit fbadcfb, the testbenc
 | mutants caught | 85% of 30, 70% of 20 in control | tile 28 of 30 (93%), control 18 of 20; cluster 23 of 30 (77%), control passes | `signoff --only mutants` |
 | tile size (LANES = 2) | 26,000 cells planned (lock: 52,000, times 1.5) | 111,849 cells, 18,706 flops, 14,172 um2 | r01 |
 | tile outline | 58% at 1.5:1 | core 200.5 by 133.7 um, die 201.6 by 134.7 um | r01 |
-| core clock at placement | worst setup slack no worse than -50 ps at SS | not measured: placement did not finish at this commit | r02 |
+| core clock at placement | worst setup slack no worse than -50 ps at SS | not measured: detailed placement did not finish at this commit; the global placer's own estimate was -300 ps | r02 |
+| tile floorplan and scan | 58%, 1.5:1, pins by side, two chains | 57.0% after global placement, 1.500:1, two chains of 9,353 flops; floorplan check passes | r02 |
 | cluster synthesis | 14,000 cells planned (lock: 28,000, times 1.5) | 78,539 standard cells with the tiles as black boxes, about 10,300 um2 of cells | cluster netlist, `make cluster-netlist` |
 | gated flops | at least 90% | tile 100% by structure (one root gate), top 99.1%, feeder 93.5%, by synthesis | unit syntheses |
 | operand isolation | under 20% | 3.1% on the RTL tile (lane registers only), not on a netlist | local RTL simulation |
