@@ -18,7 +18,9 @@ TILE := $(call results,esc_tile)
 CLUSTER := $(call results,esc_cluster)
 TILE_RESULTS := $(TILE)
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_SDC=$(BUILD)/$(1)/flow.sdc \
+# -j 1: the stages named on one line depend on each other through files that
+# the flow's makefile does not declare, so they must run in order even under make -j
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_SDC=$(BUILD)/$(1)/flow.sdc \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)' SDC_FILE=$(BUILD)/$(1)/flow.sdc VERILOG_FILES='$($(1)_rtl)' \
 	TILE_RESULTS=$(TILE_RESULTS)
@@ -68,8 +70,16 @@ $(BUILD)/$(1)/place.stamp: $(call results,$(1))/2_floorplan.odb FORCE
 	$$(call stamp,$$< $(call results,$(1))/2_floorplan.sdc flow/$(1)/config.mk flow/$(1)/setup.tcl \
 		flow/$(1)/scan.tcl flow/lib/scan.tcl,)
 
-$(call results,$(1))/3_place.odb: $(BUILD)/$(1)/place.stamp
-	$$(call orfs,$(1)) do-place
+$(call results,$(1))/3_5_place_dp.odb: $(BUILD)/$(1)/place.stamp
+	$$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+		do-3_5_place_dp
+
+$(BUILD)/$(1)/repair.stamp: $(call results,$(1))/3_5_place_dp.odb FORCE
+	$$(call stamp,$$< flow/$(1)/config.mk flow/$(1)/setup.tcl flow/lib/place_repair.tcl,)
+
+$(call results,$(1))/3_place.odb: $(BUILD)/$(1)/repair.stamp
+	cp $(call results,$(1))/2_floorplan.sdc $(call results,$(1))/3_place.sdc
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/lib/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 endef
 
 TILE_VIEWS := $(TILE)/esc_tile.lef $(TILE)/esc_tile_slow.lib $(TILE)/esc_tile_fast.lib $(TILE)/esc_tile_typ.lib

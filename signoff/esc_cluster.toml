@@ -52,13 +52,13 @@ reason = "in shift the tester holds both resets and every flop, the synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.regfile_rst_n"]
+from = ["u_ctrl.feeder_rst_n"]
 to = ["u_ctrl.u_core_to_reg.stage1"]
-reason = "the core domain's reset state, seen by the register port"
+reason = "the core domain's reset state (regfile_rst_n, which synthesis merges with its equal feeder_rst_n), seen by the register port"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.u_reg_reset.stage2"]
+from = ["u_ctrl.u_reg_reset.q"]
 to = ["u_ctrl.u_reg_to_core.stage1"]
 reason = "the register-port domain's reset state, seen by the core"
 

@@ -15,8 +15,40 @@ estimate_parasitics -placement
 
 # write_timing_model counts source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+set view_lib $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner $view_lib
+
+# Before the tree is built, write_timing_model takes the clock pin's tree
+# path from the root gate driving every flop unbuffered (tens of ns). The
+# model of a placed block drops those arcs, so it keeps an ideal clock like
+# the rest of the timing before the tree.
+if {[string match {[123]_*} $::env(VIEW_SOURCE)]} {
+  set channel [open $view_lib]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth > 0} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0 && ![regexp {clock_tree_path} [join $group \n]]} {
+        lappend kept {*}$group
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set channel [open $view_lib w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+}
 
 # the block owns every layer up to its top routing layer, wired yet or not
 if {$view_corner eq "slow"} {
