@@ -1,223 +1,244 @@
 module esc_opstore
   import esc_sched_pkg::*;
-#(
-  parameter int BUFFER_BITS = $clog2(BUFFERS),
-  parameter int CLAIM_BITS = $clog2(RESULTS + 1)
-) (
-  input  logic                   clk,
-  input  logic                   rst_n,
+(
+  input  logic                clk,
+  input  logic                rst_n,
 
-  input  logic                   op_valid,
-  output logic                   op_ready,
-  input  logic [255:0]           op_data,
-  input  logic                   op_last,
+  input  logic                op_valid,
+  output logic                op_ready,
+  input  logic [255:0]        op_data,
+  input  logic                op_last,
 
-  input  logic                   start,
-  input  logic                   buffer_free,
-  input  logic                   result_pop,
-  input  logic [BUFFER_BITS-1:0] stage_buffer [STAGES],
+  output logic                packet_ready,
+  output logic                packet_velocity,
+  output logic                packet_last,
+  output logic                pending,
+  input  logic                start,
+  input  logic                boundary,
+  input  logic [STAGES-1:0]   stage_valid,
+  input  vadd_control_t [2:0] vadd_control,
 
-  output logic                   pending,
-  output logic                   pending_velocity,
-  output logic                   pending_last,
-  output logic [BUFFER_BITS-1:0] start_buffer,
-  output logic                   holding,
-  output logic [31:0]            views [STAGES][FIELDS]
+  output logic [31:0]         window_a [3],
+  output logic [31:0]         window_b [3],
+  output logic [31:0]         old [OLD_STAGES][6],
+  output logic [31:0]         coefficient [21]
 );
 
-  logic [31:0] beat_words [8];
+  // link register
+  logic         link_valid;
+  logic         link_last;
+  logic         link_cell;
+  logic [255:0] link_data;
+  logic         link_first;
+  logic         link_packet_cell;
+  logic [31:0]  link_word [8];
 
-  for (genvar w = 0; w < 8; w++) begin : g_words
-    assign beat_words[w] = op_data[32*w +: 32];
-  end
+  // staging buffer, one region per beat of a packet
+  logic [2:0]   staged;
+  logic         staged_full;
+  logic         staged_velocity;
+  logic         staged_priming;
+  logic         staged_last;
+  logic         staged_cell;
+  logic [31:0]  region [6][8];
 
-  // packet framing
-  logic [2:0] beat;
-  logic       packet_velocity;
-  logic       packet_priming;
-  logic       packet_last;
-  logic       accept;
-  logic       first;
-  logic       velocity;
-  logic       priming;
-  logic       last_cell;
-  logic       cell_done;
-  logic [2:0] beat_next;
+  // corner window, current column x and previous column m; a priming
+  // column waits in primer until the first cell of its plane starts
+  logic [31:0]  arranged [4][6];
+  logic [31:0]  x [4][6];
+  logic [31:0]  m [4][6];
+  logic [31:0]  primer [4][6];
+  logic         primed;
+  logic         prime;
+  logic [31:0]  corner_word [48];
 
-  assign accept = op_valid & op_ready;
-  assign first = beat == 3'd0;
-  assign velocity = first ? op_data[192] : packet_velocity;
-  assign priming = first ? op_data[193] : packet_priming;
-  assign last_cell = first ? op_data[194] : packet_last;
-  assign cell_done = accept & op_last & ~priming;
+  logic ready;
+  logic accept;
+  logic drain;
+  logic consume;
+  logic link_valid_next;
+  logic link_cell_next;
+  logic staged_full_next;
+  logic staged_cell_next;
+
+  // the reset is synchronous, so the registered ready is masked in the first
+  // cycle of a reset, when no beat may be taken
+  assign op_ready = ready && rst_n;
+
+  assign accept = op_valid && op_ready;
+  assign drain = link_valid && !staged_full;
+
+  assign prime = staged_full && staged_priming && !primed;
+  assign consume = start || prime;
+
+  assign link_valid_next = accept || (link_valid && !drain);
+  assign staged_full_next = (staged_full && !consume) || (drain && link_last);
 
   always_comb begin
-    beat_next = beat;
+    link_cell_next = 1'b0;
     if (accept) begin
-      beat_next = op_last ? 3'd0 : beat + 3'd1;
+      link_cell_next = link_first ? !op_data[193] : link_packet_cell;
+    end else if (link_valid && !drain) begin
+      link_cell_next = link_cell;
     end
   end
+
+  assign staged_cell_next = !consume && (staged_cell || (drain && link_cell));
+
+  assign pending = (link_valid_next && link_cell_next) || staged_cell_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat <= '0;
+      link_valid <= 1'b0;
+      link_cell <= 1'b0;
+      link_first <= 1'b1;
+      link_packet_cell <= 1'b0;
+      ready <= 1'b0;
+      staged <= '0;
+      staged_full <= 1'b0;
+      staged_cell <= 1'b0;
+      primed <= 1'b0;
     end else begin
-      beat <= beat_next;
+      link_valid <= link_valid_next;
+      link_cell <= link_cell_next;
+      ready <= !link_valid_next || !staged_full_next;
+      staged_full <= staged_full_next;
+      staged_cell <= staged_cell_next;
+      if (prime) begin
+        primed <= 1'b1;
+      end else if (start) begin
+        primed <= 1'b0;
+      end
+      if (accept) begin
+        link_first <= op_last;
+        if (link_first) begin
+          link_packet_cell <= !op_data[193];
+        end
+      end
+      if (consume) begin
+        staged <= '0;
+      end else if (drain) begin
+        staged <= staged + 3'd1;
+      end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (accept & first) begin
-      packet_velocity <= op_data[192];
-      packet_priming <= op_data[193];
-      packet_last <= op_data[194];
-    end
-  end
-
-  // corners of the previous column
-  logic [3:0][5:0][31:0] last_corners;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      for (int n = 0; n < 4; n++) begin
-        for (int w = 0; w < 6; w++) begin
-          if (velocity & beat == 3'(n)) begin
-            last_corners[n][w] <= beat_words[w];
-          end
-          if (~velocity & beat == 3'(n / 2) & w < 3) begin
-            last_corners[n][w] <= beat_words[3 * (n % 2) + w];
-          end
-        end
-      end
+      link_data <= op_data;
+      link_last <= op_last;
     end
   end
 
-  // fields carried by the current beat
-  logic [FIELDS-1:0]        field_write;
-  logic [FIELDS-1:0][31:0]  field_data;
+  for (genvar i = 0; i < 8; i++) begin : g_link_word
+    assign link_word[i] = link_data[32 * i +: 32];
+  end
 
+  // beat regions; words that no beat carries are never read
+  always_ff @(posedge clk) begin
+    if (drain) begin
+      region[staged] <= link_word;
+    end
+    if (drain && staged == '0) begin
+      staged_velocity <= link_data[192];
+      staged_priming <= link_data[193];
+      staged_last <= link_data[194];
+    end
+  end
+
+  assign packet_ready = staged_full && !staged_priming;
+  assign packet_velocity = staged_velocity;
+  assign packet_last = staged_last;
+
+  // a stress packet carries two corners per beat, a velocity packet one, so
+  // the first three words of corners 1 to 3 depend on the pass
   always_comb begin
-    field_write = '0;
-    field_data = '0;
-    if (velocity) begin
-      for (int n = 0; n < 4; n++) begin
-        if (beat == 3'(n)) begin
-          for (int w = 0; w < 6; w++) begin
-            field_write[24 + 6*n + w] = 1'b1;
-            field_data[24 + 6*n + w] = beat_words[w];
-            field_write[6*n + w] = 1'b1;
-            field_data[6*n + w] = last_corners[n][w];
+    for (int w = 0; w < 6; w++) begin
+      arranged[0][w] = region[0][w];
+      arranged[1][w] = region[1][w];
+      arranged[2][w] = region[2][w];
+      arranged[3][w] = region[3][w];
+    end
+    if (!staged_velocity) begin
+      for (int w = 0; w < 3; w++) begin
+        arranged[1][w] = region[0][w + 3];
+        arranged[2][w] = region[1][w];
+        arranged[3][w] = region[1][w + 3];
+      end
+    end
+  end
+
+  // the upper three words exist in the velocity pass only
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int w = 0; w < 6; w++) begin
+        if (w < 3 || staged_velocity) begin
+          if (prime) begin
+            primer[k][w] <= arranged[k][w];
           end
-        end
-      end
-      if (beat == 3'd4) begin
-        for (int w = 0; w < 3; w++) begin
-          field_write[OLD_FIELD + w] = 1'b1;
-          field_data[OLD_FIELD + w] = beat_words[w];
-        end
-        field_write[COEF_FIELD + 21] = 1'b1;
-        field_data[COEF_FIELD + 21] = beat_words[3];
-      end
-    end else begin
-      for (int n = 0; n < 4; n++) begin
-        if (beat == 3'(n / 2)) begin
-          for (int w = 0; w < 3; w++) begin
-            field_write[24 + 6*n + w] = 1'b1;
-            field_data[24 + 6*n + w] = beat_words[3 * (n % 2) + w];
-            field_write[6*n + w] = 1'b1;
-            field_data[6*n + w] = last_corners[n][w];
-          end
-        end
-      end
-      if (beat == 3'd2) begin
-        for (int w = 0; w < 6; w++) begin
-          field_write[OLD_FIELD + w] = 1'b1;
-          field_data[OLD_FIELD + w] = beat_words[w];
-        end
-      end
-      for (int n = 0; n < 3; n++) begin
-        if (beat == 3'(n + 3)) begin
-          for (int w = 0; w < 8; w++) begin
-            if (8*n + w < 22) begin
-              field_write[COEF_FIELD + 8*n + w] = 1'b1;
-              field_data[COEF_FIELD + 8*n + w] = beat_words[w];
-            end
+          if (start) begin
+            x[k][w] <= arranged[k][w];
+            m[k][w] <= primed ? primer[k][w] : x[k][w];
           end
         end
       end
     end
   end
 
-  // operand buffers
-  logic [BUFFERS-1:0][FIELDS-1:0][31:0] store;
-  logic [BUFFERS-1:0]                   store_velocity;
-  logic [BUFFERS-1:0]                   store_last;
-  logic [BUFFER_BITS-1:0]               write_pointer;
+  for (genvar k = 0; k < 4; k++) begin : g_corner
+    for (genvar w = 0; w < 6; w++) begin : g_word
+      assign corner_word[6 * k + w] = x[k][w];
+      assign corner_word[24 + 6 * k + w] = m[k][w];
+    end
+  end
 
-  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffers
-    logic selected;
+  // window ports, loaded the cycle before each difference
+  for (genvar u = 0; u < 3; u++) begin : g_port
+    logic [31:0] a_candidate [WINDOW_SOURCES];
+    logic [31:0] b_candidate [WINDOW_SOURCES];
 
-    assign selected = accept & ~priming & (write_pointer == BUFFER_BITS'(b));
-
-    for (genvar f = 0; f < FIELDS; f++) begin : g_fields
-      always_ff @(posedge clk) begin
-        if (selected & field_write[f]) begin
-          store[b][f] <= field_data[f];
-        end
-      end
+    for (genvar i = 0; i < WINDOW_SOURCES; i++) begin : g_source
+      assign a_candidate[i] = corner_word[int'(WINDOW_A_SOURCES[u][i]) - int'(X0_0)];
+      assign b_candidate[i] = corner_word[int'(WINDOW_B_SOURCES[u][i]) - int'(X0_0)];
     end
 
     always_ff @(posedge clk) begin
-      if (selected & op_last) begin
-        store_velocity[b] <= velocity;
-        store_last[b] <= last_cell;
+      if (vadd_control[u].window_load) begin
+        window_a[u] <= a_candidate[vadd_control[u].window_a_select];
+        window_b[u] <= b_candidate[vadd_control[u].window_b_select];
       end
     end
   end
 
-  for (genvar k = 0; k < STAGES; k++) begin : g_views
-    for (genvar f = 0; f < FIELDS; f++) begin : g_fields
-      assign views[k][f] = store[stage_buffer[k]][f];
-    end
-  end
-
-  // buffer and result accounting
-  logic [BUFFER_BITS-1:0] start_pointer;
-  logic [BUFFER_BITS:0]   buffer_count;
-  logic [BUFFER_BITS:0]   buffer_count_next;
-  logic [BUFFER_BITS:0]   pending_count;
-  logic [CLAIM_BITS-1:0]  claims;
-  logic [CLAIM_BITS-1:0]  claims_next;
-
-  assign buffer_count_next = buffer_count + (BUFFER_BITS+1)'(cell_done) - (BUFFER_BITS+1)'(buffer_free);
-  assign claims_next = claims + CLAIM_BITS'(cell_done) - CLAIM_BITS'(result_pop);
-
+  // old values travel with their cell, one stage per interval
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      start_pointer <= '0;
-      buffer_count <= '0;
-      pending_count <= '0;
-      claims <= '0;
-      op_ready <= 1'b0;
-    end else begin
-      if (cell_done) begin
-        write_pointer <= write_pointer == BUFFER_BITS'(BUFFERS - 1) ? '0 : write_pointer + 1'b1;
+    if (start) begin
+      for (int w = 0; w < 4; w++) begin
+        old[0][w] <= staged_velocity ? region[4][w] : region[2][w];
       end
-      if (start) begin
-        start_pointer <= start_pointer == BUFFER_BITS'(BUFFERS - 1) ? '0 : start_pointer + 1'b1;
+      old[0][4] <= region[2][4];
+      old[0][5] <= region[2][5];
+    end
+    if (boundary) begin
+      for (int s = 1; s < OLD_STAGES; s++) begin
+        if (stage_valid[s - 1]) begin
+          old[s] <= old[s - 1];
+        end
       end
-      buffer_count <= buffer_count_next;
-      pending_count <= pending_count + (BUFFER_BITS+1)'(cell_done) - (BUFFER_BITS+1)'(start);
-      claims <= claims_next;
-      op_ready <= (buffer_count_next < (BUFFER_BITS+1)'(BUFFERS)) & (claims_next < CLAIM_BITS'(RESULTS));
     end
   end
 
-  assign pending = pending_count != '0;
-  assign pending_velocity = store_velocity[start_pointer];
-  assign pending_last = store_last[start_pointer];
-  assign start_buffer = start_pointer;
-  assign holding = (beat_next != 3'd0) | (claims_next != '0);
+  // coefficients of the starting cell, copied into the lanes in its first interval
+  always_ff @(posedge clk) begin
+    if (start && !staged_velocity) begin
+      for (int i = 0; i < 8; i++) begin
+        coefficient[i] <= region[3][i];
+        coefficient[8 + i] <= region[4][i];
+      end
+      for (int i = 0; i < 5; i++) begin
+        coefficient[16 + i] <= region[5][i];
+      end
+    end
+  end
 
 endmodule

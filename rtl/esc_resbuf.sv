@@ -1,87 +1,123 @@
 module esc_resbuf
   import esc_sched_pkg::*;
-#(
-  parameter int ENTRY_BITS = $clog2(RESULTS)
-) (
-  input  logic                  clk,
-  input  logic                  rst_n,
+(
+  input  logic          clk,
+  input  logic          rst_n,
 
-  input  logic                  start,
-  input  logic                  start_velocity,
-  input  logic                  start_last,
-  output logic [ENTRY_BITS-1:0] allocate_entry,
+  input  logic          start,
+  input  logic          velocity,
+  input  logic          cell_last,
+  input  logic [5:0]    result_write,
+  input  logic [31:0]   sum [3],
+  input  logic [31:0]   row_sum [2],
+  output logic          result_space,
+  output logic          pending,
 
-  input  logic                  velocity,
-  input  logic                  result_write [RESULT_WORDS],
-  input  logic [ENTRY_BITS-1:0] result_entry [RESULT_WORDS],
-  input  logic                  result_done,
-  input  logic [31:0]           unit_y [UNITS],
-  output logic                  result_pop,
-
-  input  logic                  holding,
-  output logic                  busy,
-
-  output logic                  res_valid,
-  input  logic                  res_ready,
-  output logic [191:0]          res_data,
-  output logic                  res_last
+  output logic          res_valid,
+  input  logic          res_ready,
+  output logic [191:0]  res_data,
+  output logic          res_last
 );
 
-  logic [RESULTS-1:0][RESULT_WORDS-1:0][31:0] entries;
-  logic [RESULTS-1:0]                         entry_velocity;
-  logic [RESULTS-1:0]                         entry_last;
+  localparam int ENTRIES = RESULT_PLACES - 1;
 
-  for (genvar e = 0; e < RESULTS; e++) begin : g_entries
-    // allocation at cell start
-    always_ff @(posedge clk) begin
-      if (start & allocate_entry == ENTRY_BITS'(e)) begin
-        entry_velocity[e] <= start_velocity;
-        entry_last[e] <= start_last;
+  // collection of the cell at its result stage
+  logic [31:0]  collect [6];
+  logic [5:0]   collected;
+  logic         collect_velocity;
+  logic         collect_last;
+  logic         complete;
+  logic [191:0] collect_data;
+
+  // queue of finished cells, entry 0 drives the link
+  logic         entry_valid [ENTRIES];
+  logic [191:0] entry_data [ENTRIES];
+  logic         entry_last [ENTRIES];
+
+  logic [2:0]   reserved;
+  logic [2:0]   reserved_next;
+  logic [1:0]   count;
+  logic [1:0]   remaining;
+  logic         pop;
+  logic         push;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 6; w++) begin
+      if (result_write[w]) begin
+        collect[w] <= velocity && w < 3 ? sum[w] : row_sum[w / 3];
       end
     end
+    if (result_write != '0) begin
+      collect_velocity <= velocity;
+      collect_last <= cell_last;
+    end
+  end
 
-    for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_words
-      always_ff @(posedge clk) begin
-        if (result_write[w] & result_entry[w] == ENTRY_BITS'(e)) begin
-          entries[e][w] <= velocity ? unit_y[RESULT_SOURCE[1][w]] : unit_y[RESULT_SOURCE[0][w]];
+  assign complete = collected == (collect_velocity ? 6'b000111 : 6'b111111);
+
+  // a velocity beat carries zeros above its three words
+  for (genvar w = 0; w < 6; w++) begin : g_collect
+    assign collect_data[32 * w +: 32] = collect_velocity && w >= 3 ? '0 : collect[w];
+  end
+
+  always_comb begin
+    count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      count = count + 2'(entry_valid[i]);
+    end
+  end
+
+  assign pop = res_valid && res_ready;
+  assign remaining = count - 2'(pop);
+  assign push = complete && int'(remaining) < ENTRIES;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      collected <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_valid[i] <= 1'b0;
+        entry_last[i] <= 1'b0;
+      end
+    end else begin
+      collected <= (push ? 6'b0 : collected) | result_write;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (push && int'(remaining) == i) begin
+          entry_valid[i] <= 1'b1;
+          entry_last[i] <= collect_last;
+        end else if (pop) begin
+          entry_valid[i] <= i + 1 < ENTRIES ? entry_valid[i + 1] : 1'b0;
+          entry_last[i] <= i + 1 < ENTRIES ? entry_last[i + 1] : 1'b0;
         end
       end
     end
   end
 
-  // completed entries and the output register
-  logic [ENTRY_BITS-1:0] read_entry;
-  logic [ENTRY_BITS:0]   done_count;
-  logic                  res_valid_next;
-
-  assign result_pop = (done_count != '0) & (~res_valid | res_ready);
-  assign res_valid_next = result_pop | (res_valid & ~res_ready);
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      allocate_entry <= '0;
-      read_entry <= '0;
-      done_count <= '0;
-      res_valid <= 1'b0;
-      busy <= 1'b0;
-    end else begin
-      if (start) begin
-        allocate_entry <= allocate_entry == ENTRY_BITS'(RESULTS - 1) ? '0 : allocate_entry + 1'b1;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (push && int'(remaining) == i) begin
+        entry_data[i] <= collect_data;
+      end else if (pop && i + 1 < ENTRIES) begin
+        entry_data[i] <= entry_data[i + 1];
       end
-      if (result_pop) begin
-        read_entry <= read_entry == ENTRY_BITS'(RESULTS - 1) ? '0 : read_entry + 1'b1;
-      end
-      done_count <= done_count + (ENTRY_BITS+1)'(result_done) - (ENTRY_BITS+1)'(result_pop);
-      res_valid <= res_valid_next;
-      busy <= holding | res_valid_next;
     end
   end
 
+  // masked in the first cycle of a reset, as op_ready is
+  assign res_valid = entry_valid[0] && rst_n;
+  assign res_data = entry_data[0];
+  assign res_last = entry_last[0];
+
+  // every started cell holds a place until its beat is taken
+  assign reserved_next = reserved + 3'(start) - 3'(pop);
+  assign pending = reserved_next != '0;
+
   always_ff @(posedge clk) begin
-    if (result_pop) begin
-      res_data[95:0] <= {entries[read_entry][2], entries[read_entry][1], entries[read_entry][0]};
-      res_data[191:96] <= entry_velocity[read_entry] ? 96'd0 : {entries[read_entry][5], entries[read_entry][4], entries[read_entry][3]};
-      res_last <= entry_last[read_entry];
+    if (!rst_n) begin
+      reserved <= '0;
+      result_space <= 1'b0;
+    end else begin
+      reserved <= reserved_next;
+      result_space <= int'(reserved_next) < RESULT_PLACES;
     end
   end
 

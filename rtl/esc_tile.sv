@@ -22,9 +22,7 @@ module esc_tile
   output logic [1:0]   scan_out
 );
 
-  localparam int BUFFER_BITS = $clog2(BUFFERS);
-  localparam int ENTRY_BITS = $clog2(RESULTS);
-
+  // chains are stitched by the flow
   assign scan_out = 2'b00;
 
   // root clock gate
@@ -37,150 +35,150 @@ module esc_tile
     .gated_clk  (gated_clk)
   );
 
-  // operand store
-  logic                   start;
-  logic                   velocity;
-  logic                   buffer_free;
-  logic                   result_pop;
-  logic                   pending;
-  logic                   pending_velocity;
-  logic                   pending_last;
-  logic                   holding;
-  logic [BUFFER_BITS-1:0] start_buffer;
-  logic [BUFFER_BITS-1:0] stage_buffer [STAGES];
-  logic [31:0]            views [STAGES][FIELDS];
+  logic              start;
+  logic              boundary;
+  logic [STAGES-1:0] stage_valid;
+  logic              velocity;
+  logic              cell_last;
+  control_t          control;
+  logic              packet_ready;
+  logic              packet_velocity;
+  logic              packet_last;
+  logic              result_space;
+  logic              store_pending;
+  logic              result_pending;
+
+  logic [31:0]       window_a [3];
+  logic [31:0]       window_b [3];
+  logic [31:0]       old [OLD_STAGES][6];
+  logic [31:0]       coefficient [21];
+  logic [31:0]       sum [3];
+  logic [31:0]       value [3][VALUE_REGISTERS];
+  logic [31:0]       product [2];
+  logic [31:0]       row_sum [2];
+  logic [31:0]       places [PLACES];
 
   esc_opstore u_opstore (
-    .clk             (gated_clk),
-    .rst_n           (rst_n),
-    .op_valid        (op_valid),
-    .op_ready        (op_ready),
-    .op_data         (op_data),
-    .op_last         (op_last),
-    .start           (start),
-    .buffer_free     (buffer_free),
-    .result_pop      (result_pop),
-    .stage_buffer    (stage_buffer),
-    .pending         (pending),
-    .pending_velocity(pending_velocity),
-    .pending_last    (pending_last),
-    .start_buffer    (start_buffer),
-    .holding         (holding),
-    .views           (views)
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .op_valid       (op_valid),
+    .op_ready       (op_ready),
+    .op_data        (op_data),
+    .op_last        (op_last),
+    .packet_ready   (packet_ready),
+    .packet_velocity(packet_velocity),
+    .packet_last    (packet_last),
+    .pending        (store_pending),
+    .start          (start),
+    .boundary       (boundary),
+    .stage_valid    (stage_valid),
+    .vadd_control   (control.vadd),
+    .window_a       (window_a),
+    .window_b       (window_b),
+    .old            (old),
+    .coefficient    (coefficient)
   );
-
-  // schedule
-  logic [ENTRY_BITS-1:0]  allocate_entry;
-  logic                   unit_load [UNITS];
-  logic                   unit_subtract [UNITS];
-  logic [SELECT_BITS-1:0] unit_select_a [UNITS];
-  logic [SELECT_BITS-1:0] unit_select_b [UNITS];
-  logic                   register_write [REGISTERS];
-  logic                   result_write [RESULT_WORDS];
-  logic [ENTRY_BITS-1:0]  result_entry [RESULT_WORDS];
-  logic                   result_done;
 
   esc_sched u_sched (
-    .clk             (gated_clk),
-    .rst_n           (rst_n),
-    .pending         (pending),
-    .pending_velocity(pending_velocity),
-    .start_buffer    (start_buffer),
-    .allocate_entry  (allocate_entry),
-    .start           (start),
-    .velocity        (velocity),
-    .stage_buffer    (stage_buffer),
-    .unit_load       (unit_load),
-    .unit_subtract   (unit_subtract),
-    .unit_select_a   (unit_select_a),
-    .unit_select_b   (unit_select_b),
-    .register_write  (register_write),
-    .result_write    (result_write),
-    .result_entry    (result_entry),
-    .result_done     (result_done),
-    .buffer_free     (buffer_free)
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .packet_ready   (packet_ready),
+    .packet_velocity(packet_velocity),
+    .packet_last    (packet_last),
+    .result_space   (result_space),
+    .start          (start),
+    .boundary       (boundary),
+    .stage_valid    (stage_valid),
+    .velocity       (velocity),
+    .cell_last      (cell_last),
+    .control        (control)
   );
 
-  // value registers and the buses around them
-  logic [31:0] unit_y [UNITS];
-  logic [31:0] registers [REGISTERS];
-  logic [31:0] sources [SOURCES];
-  logic [31:0] words [WORDS];
-
-  for (genvar u = 0; u < UNITS; u++) begin : g_unit_sources
-    assign sources[u] = unit_y[u];
-  end
-
-  for (genvar r = 0; r < REGISTERS; r++) begin : g_register_words
-    assign words[r] = registers[r];
-  end
-
-  for (genvar k = 0; k < STAGES; k++) begin : g_view_stages
-    for (genvar f = 0; f < FIELDS; f++) begin : g_view_fields
-      assign sources[UNITS + k*FIELDS + f] = views[k][f];
-      assign words[REGISTERS + k*FIELDS + f] = views[k][f];
+  // operands shared by the adders of esc_vadd
+  always_comb begin
+    for (int p = 0; p < PLACES; p++) begin
+      places[p] = '0;
+    end
+    for (int u = 0; u < 3; u++) begin
+      places[int'(SUM0) + u] = sum[u];
+      for (int j = 0; j < VALUE_REGISTERS; j++) begin
+        places[int'(R0_0) + VALUE_REGISTERS * u + j] = value[u][j];
+      end
+    end
+    places[PRODUCT0] = product[0];
+    for (int s = 0; s < OLD_STAGES; s++) begin
+      for (int w = 0; w < 6; w++) begin
+        places[int'(OLD0_0) + 6 * s + w] = old[s][w];
+      end
     end
   end
 
-  esc_valreg u_valreg (
-    .clk           (gated_clk),
-    .velocity      (velocity),
-    .register_write(register_write),
-    .sources       (sources),
-    .registers     (registers)
-  );
-
-  // arithmetic
   esc_vadd u_vadd (
     .clk     (gated_clk),
-    .load    (unit_load[0:2]),
-    .subtract(unit_subtract[0:2]),
-    .select_a(unit_select_a[0:2]),
-    .select_b(unit_select_b[0:2]),
-    .words   (words),
-    .y       (unit_y[0:2])
+    .control (control.vadd),
+    .window_a(window_a),
+    .window_b(window_b),
+    .places  (places),
+    .sum     (sum)
   );
 
-  esc_lane #(.LANE(0)) u_lane0 (
-    .clk     (gated_clk),
-    .load    (unit_load[3:5]),
-    .subtract(unit_subtract[3:5]),
-    .select_a(unit_select_a[3:5]),
-    .select_b(unit_select_b[3:5]),
-    .words   (words),
-    .y       (unit_y[3:5])
+  esc_valreg u_valreg (
+    .clk    (gated_clk),
+    .control(control.vadd),
+    .sum    (sum),
+    .value  (value)
   );
 
-  esc_lane #(.LANE(1)) u_lane1 (
-    .clk     (gated_clk),
-    .load    (unit_load[6:8]),
-    .subtract(unit_subtract[6:8]),
-    .select_a(unit_select_a[6:8]),
-    .select_b(unit_select_b[6:8]),
-    .words   (words),
-    .y       (unit_y[6:8])
-  );
+  for (genvar l = 0; l < esc_pkg::LANES; l++) begin : g_lane
+    logic [31:0] lane_coefficient [LANE_COEFFICIENTS];
+    logic [31:0] lane_strain [6];
+    logic [31:0] lane_old [3];
 
-  // results
+    for (genvar i = 0; i < LANE_COEFFICIENTS; i++) begin : g_coefficient
+      assign lane_coefficient[i] = coefficient[int'(LANE_COEFFICIENT_SOURCES[l][i]) - int'(C0)];
+    end
+    for (genvar j = 0; j < 6; j++) begin : g_strain
+      assign lane_strain[j] = sum[int'(STRAIN_UNITS[j]) - int'(VADD0)];
+    end
+    for (genvar r = 0; r < 3; r++) begin : g_old
+      assign lane_old[r] = old[LANE_OLD_STAGE][3 * l + r];
+    end
+
+    esc_lane u_lane (
+      .clk        (gated_clk),
+      .control    (control.lane[l]),
+      .coefficient(lane_coefficient),
+      .scale      (places[SCALE_SOURCE]),
+      .strain     (lane_strain),
+      .old        (lane_old),
+      .product    (product[l]),
+      .row_sum    (row_sum[l])
+    );
+  end
+
   esc_resbuf u_resbuf (
-    .clk           (gated_clk),
-    .rst_n         (rst_n),
-    .start         (start),
-    .start_velocity(pending_velocity),
-    .start_last    (pending_last),
-    .allocate_entry(allocate_entry),
-    .velocity      (velocity),
-    .result_write  (result_write),
-    .result_entry  (result_entry),
-    .result_done   (result_done),
-    .unit_y        (unit_y),
-    .result_pop    (result_pop),
-    .holding       (holding),
-    .busy          (busy),
-    .res_valid     (res_valid),
-    .res_ready     (res_ready),
-    .res_data      (res_data),
-    .res_last      (res_last)
+    .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .start       (start),
+    .velocity    (velocity),
+    .cell_last   (cell_last),
+    .result_write(control.result_write),
+    .sum         (sum),
+    .row_sum     (row_sum),
+    .result_space(result_space),
+    .pending     (result_pending),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .res_last    (res_last)
   );
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= store_pending || result_pending;
+    end
+  end
 
 endmodule

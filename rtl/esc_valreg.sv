@@ -1,17 +1,19 @@
 module esc_valreg
   import esc_sched_pkg::*;
 (
-  input  logic        clk,
-  input  logic        velocity,
-  input  logic        register_write [REGISTERS],
-  input  logic [31:0] sources [SOURCES],
-  output logic [31:0] registers [REGISTERS]
+  input  logic                clk,
+  input  vadd_control_t [2:0] control,
+  input  logic [31:0]         sum [3],
+  output logic [31:0]         value [3][VALUE_REGISTERS]
 );
 
-  for (genvar r = 0; r < REGISTERS; r++) begin : g_registers
-    always_ff @(posedge clk) begin
-      if (register_write[r]) begin
-        registers[r] <= velocity ? sources[REGISTER_SOURCE[1][r]] : sources[REGISTER_SOURCE[0][r]];
+  // register j of adder u holds results of that adder only
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 3; u++) begin
+      for (int j = 0; j < VALUE_REGISTERS; j++) begin
+        if (control[u].value_write[j]) begin
+          value[u][j] <= sum[u];
+        end
       end
     end
   end
