@@ -2,8 +2,8 @@
 
 module esc_tile_tb;
 
-  localparam int PACKET_DEPTH = 8192;
-  localparam int RESULT_DEPTH = 2048;
+  localparam int PACKET_DEPTH = 16384;
+  localparam int RESULT_DEPTH = 4096;
   localparam int META_WORDS = 128;
   localparam int META_SEGMENT_SIZES = 8;
   localparam int MAX_SEGMENTS = 28;
@@ -97,11 +97,19 @@ module esc_tile_tb;
   int  quiet = 0;
   bit  last_priming = 1'b0;
   bit  hold_inputs = 1'b0;
+  int  prime_wait_percent = 0;
+  bit  prime_wait = 1'b0;
+
+  function automatic bit waits_for_empty_tile(int beat);
+    bit first = beat == 0 || packet_mem[beat - 1][256];
+    return prime_wait && first && packet_mem[beat][193] && quiet <= 8;
+  endfunction
 
   always @(posedge clk) begin
     if (op_valid && op_ready) begin
       drive_next = drive_next + 1;
       if (op_last && packet_gap > 0) gap_left = $urandom_range(packet_gap);
+      if (op_last) prime_wait = $urandom_range(99) < prime_wait_percent;
     end
     if (hold_inputs) begin
       op_valid <= 1'b0;
@@ -111,6 +119,10 @@ module esc_tile_tb;
       if (gap_left > 0) begin
         gap_left = gap_left - 1;
         op_valid <= 1'b0;
+      end
+      else if (drive_next < drive_stop && waits_for_empty_tile(drive_next)) begin
+        op_valid <= 1'b0;
+        {op_last, op_data} <= '0;
       end
       else if (drive_next < drive_stop && $urandom_range(99) >= gap_percent) begin
         op_valid <= 1'b1;
@@ -162,14 +174,18 @@ module esc_tile_tb;
         fail($sformatf("no transfer for %0d cycles with result %0d outstanding", PROGRESS_LIMIT, check_next));
     end
 
-    // busy covers every cell from its first beat until its result is taken
+    // busy covers every cell from its first beat until its result is taken,
+    // and a priming packet is no cell: busy stays low while one passes
+    // through an empty tile
     if (armed && rst_n && !reset_before) begin
       if (outstanding > 0 && busy !== 1'b1) fail("busy low with a cell in the tile");
-      if (quiet > 4 && busy !== 1'b0) fail("busy high with nothing in the tile");
+      if (quiet > 4 && busy !== 1'b0)
+        fail(last_priming ? "busy high with only a priming packet in the tile" : "busy high with nothing in the tile");
     end
     if (!rst_n) begin
       outstanding = 0;
       packet_start = 1'b1;
+      quiet = 1000;
     end
     else begin
       if (op_valid && op_ready) begin
@@ -178,9 +194,9 @@ module esc_tile_tb;
         packet_start = op_last;
       end
       if (res_valid && res_ready) outstanding = outstanding - 1;
+      if (outstanding == 0) quiet = quiet + 1;
+      else quiet = 0;
     end
-    if (outstanding == 0 && !op_valid && rst_n && packet_start && !last_priming) quiet = quiet + 1;
-    else quiet = 0;
     reset_before = !rst_n && armed;
   end
 
@@ -309,8 +325,9 @@ module esc_tile_tb;
   endtask
 
   task automatic test_reset();
+    // in mid-pass and in mid-packet, with a beat of the packet still to come
     start(0, 1);
-    while (check_next < 20) @(negedge clk);
+    while (check_next < 20 || packet_start || op_last) @(negedge clk);
     reset_into(1);
     wait_results();
 
@@ -400,6 +417,7 @@ module esc_tile_tb;
       "gaps": begin
         gap_percent = 40;
         packet_gap = 30;
+        prime_wait_percent = 50;
         run_segments(0, segment_count);
       end
       "stalls": test_stalls();

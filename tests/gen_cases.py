@@ -29,8 +29,8 @@ MAX_GROUPS = 32
 STREAM_DEPTH = 16384
 EXPECT_DEPTH = 8192
 ROW_DEPTH = 256
-PACKET_DEPTH = 8192
-RESULT_DEPTH = 2048
+PACKET_DEPTH = 16384
+RESULT_DEPTH = 4096
 
 
 def write_hex(path, values, bits):
@@ -204,6 +204,232 @@ def rounding_pass(rng, kind, width, height, first_sticky, first_distance, larger
             old[0][x][y] = [addend(rng, sums[n], distance) if n == target or rng.random() < 0.5
                             else sparse_word(rng) for n in range(len(sums))]
     return pas, table
+
+
+# designed adder operands
+
+def fraction_bits(word):
+    return HIDDEN | (word & (HIDDEN - 1))
+
+
+def exponent_bits(word):
+    return (word >> 23) & 0xFF
+
+
+def sticky_inverted(word, distance):
+    """word with the bits that an alignment by distance shifts out changed, so that its sticky bit inverts."""
+    shifted_out = (1 << (distance - 2)) - 1
+    if word & shifted_out:
+        return word & ~shifted_out
+    return word | (1 << (distance - 3))
+
+
+def cancelled_zeros(large, small):
+    """Leading zeros of the adders' 27-bit difference after the alignment of small to large."""
+    distance = exponent_bits(large) - exponent_bits(small)
+    shifted = (fraction_bits(small) << 2) >> distance
+    sticky = fraction_bits(small) & ((1 << max(distance - 2, 0)) - 1) != 0
+    total = (fraction_bits(large) << 3) - ((shifted << 1) | sticky)
+    return 26 - (total.bit_length() - 1)
+
+
+def adder_tasks(rng):
+    """Operand shapes for one adder: sticky bits decided by the trailing zero count on either side,
+    alignments past the mantissa and cancellations to every leading zero count."""
+    tasks = []
+    for trailing in range(24):
+        for distance in (trailing + 2, trailing + 3):
+            if 3 <= distance <= 25:
+                tasks += [("align", trailing, distance, side) for side in "ab"]
+    tasks += [("align", rng.randrange(24), distance, rng.choice("ab")) for distance in (26, 27, 30, 33)]
+    tasks += [("cancel", zeros, rng.choice("ab")) for zeros in range(2, 25)]
+    rng.shuffle(tasks)
+    return tasks
+
+
+def design_operands(rng, task, subtract):
+    """Words (a, b) of one adder operation of the given shape; side names the smaller operand."""
+    operation = model.fsub if subtract else model.fadd
+    if task[0] == "cancel":
+        _kind, zeros, side = task
+        exponent = rng.randint(135, 150)
+        if zeros in (2, 24) or rng.random() < 0.3:
+            distance = 1
+            top = 26 - zeros
+            delta = rng.randrange(1 << (top - 2), 1 << (top - 1))
+            large = rng.randint(HIDDEN, HIDDEN + (delta - 1) // 2)
+            small = 2 * large - delta
+        else:
+            distance = 0
+            top = 23 - zeros
+            delta = rng.randrange(1 << top, 1 << (top + 1))
+            large = rng.randrange(HIDDEN + delta, 1 << 24)
+            small = large - delta
+        sign = rng.getrandbits(1)
+        large = pack(sign, exponent, large)
+        small = pack(sign ^ (not subtract), exponent - distance, small)
+        assert cancelled_zeros(large, small) == zeros
+        return (small, large) if side == "a" else (large, small)
+
+    # past a distance of about 20 only a power of two or a mantissa of ones rounds on the sticky bit
+    _kind, trailing, distance, side = task
+    for _ in range(400):
+        exponent = rng.randint(135, 150)
+        fraction = rng.choice([rng.getrandbits(23), 0, HIDDEN - 1, rng.getrandbits(23) & ~7])
+        large = pack(rng.getrandbits(1), exponent, fraction)
+        upper = rng.getrandbits(22 - trailing) << (trailing + 1) if trailing < 22 else 0
+        small = pack(rng.getrandbits(1), exponent - distance, HIDDEN | upper | (1 << trailing))
+        pair = (small, large) if side == "a" else (large, small)
+        if distance > 25:
+            return pair
+        other = sticky_inverted(small, distance)
+        flipped = (other, large) if side == "a" else (large, other)
+        if operation(*pair) != operation(*flipped):
+            return pair
+    return pair
+
+
+def diagonal_probe(rng, kind, width, queues, carry=None):
+    """A layer of cells whose body diagonals each put one designed operation on each adder of esc_vadd.
+
+    In every cell and for word u of each adder u, one diagonal is designed and the other three
+    are differences of equal corners, so the strain rates (stress) or the divergence (velocity)
+    carry the designed difference alone. The designed diagonal moves through the four chains
+    of corners that pass from column to column: a chain is first set to the operation's b or a
+    word and, four cells later, meets the other word. carry holds the chains between passes."""
+    corner_words = model.CORNER_WORDS[kind]
+    columns = [carry or [[normal_word(rng, 135, 150) for _ in range(corner_words)] for _ in range(4)]]
+    partner = {3: 0, 1: 2, 2: 1, 0: 3}
+    # designed corner of column x+1 by diagonal, and whether it is the adder's a operand
+    designed = {1: (3, True), 2: (1, True), 3: (2, True), 4: (0, False)}
+    pending = {}
+    for x in range(width):
+        previous = columns[-1]
+        column = [list(previous[partner[k]]) for k in range(4)]
+        diagonal = (1, 2, 4, 3)[x % 4]
+        corner, x_is_a = designed[diagonal]
+        for unit in range(3):
+            key = (unit, diagonal)
+            if key in pending:
+                a, b = pending.pop(key)
+                column[corner][unit] = a if x_is_a else b
+            elif queues[unit]:
+                a, b = design_operands(rng, queues[unit].pop(), True)
+                pending[key] = (a, b)
+                column[corner][unit] = b if x_is_a else a
+        columns.append(column)
+    corners = [[[columns[x][2 * p + y] for y in range(2)] for x in range(width + 1)] for p in range(2)]
+    old = [[[[0] * model.OLD_WORDS[kind]] for _ in range(width)]]
+    index = [[[0] for _ in range(width)]]
+    return model.Pass(kind, width, 1, 2, corners, index, old), columns[-1]
+
+
+def diagonal_probes(rng, kind, passes):
+    """Passes of diagonal_probe until each adder has had every shape of adder_tasks."""
+    queues = [adder_tasks(rng) for _ in range(3)]
+    result = []
+    carry = None
+    for _ in range(passes):
+        pas, carry = diagonal_probe(rng, kind, 64, queues, carry)
+        result.append(pas)
+    assert not any(queues)
+    identity = [0] * model.ROW_WORDS
+    for n in (0, 6, 11, 21):
+        identity[n] = 0x3F800000
+    return result, [identity] + [None] * (model.TABLE_ROWS - 1)
+
+
+def float_word(value):
+    """The binary32 word of a small nonnegative integer."""
+    if value == 0:
+        return 0
+    exponent = value.bit_length() - 1
+    return pack(0, 127 + exponent, value << (23 - exponent))
+
+
+def plan_lane(rng, target, queues, lane):
+    """Products of row target by position and the old value, for the next shape of the lane's
+    pair adder or row adder, whichever has more left; also the number of that queue."""
+    queue = 2 * lane + (len(queues[2 * lane + 1]) > len(queues[2 * lane]))
+    if not queues[queue]:
+        return {}, None, None
+    a, b = design_operands(rng, queues[queue][-1], False)
+    if queue % 2 == 0:
+        pair = 2 * rng.randrange(3)
+        return {pair: a, pair + 1: b}, None, queue
+    step = rng.randrange(3)
+    if step == 0:
+        return {rng.randrange(2): a, rng.randrange(2, 4): b}, None, queue
+    if step == 1:
+        return {rng.randrange(4): a, rng.randrange(4, 6): b}, None, queue
+    return {rng.randrange(6): a}, b, queue
+
+
+def product_probe(rng, queues):
+    """A layer of 64 stress cells with designed operands on the pair and row adders of both lanes.
+
+    Every corner word is x + y + p, so all cells have the strain rates (4, 4, 4, 8, 8, 8) and each
+    product is its coefficient scaled by a power of two. Each cell has its own material row, in
+    which one row of each lane has one or two nonzero products and the other coefficients are
+    zero, so the designed pair sum, partial row sum or update reaches the result exactly. A
+    lane's row is kept out of the other lane's product positions, since C is symmetric."""
+    width = 64
+    rates = [4, 4, 4, 8, 8, 8]
+    corners = [[[[float_word(x + y + p)] * 3 for y in range(2)] for x in range(width + 1)]
+               for p in range(2)]
+    table = [None] * model.TABLE_ROWS
+    old = [[None] for _ in range(width)]
+    for x in range(width):
+        while True:
+            rows = (rng.randrange(3), rng.randrange(3, 6))
+            plans = [plan_lane(rng, rows[lane], queues, lane) for lane in range(2)]
+            if rows[1] not in plans[0][0] and rows[0] not in plans[1][0]:
+                break
+        row = [0] * model.ROW_WORDS
+        cell_old = [0] * 6
+        for lane, (products, update, queue) in enumerate(plans):
+            for position, word in products.items():
+                shift = 2 if rates[position] == 4 else 3
+                row[model.coef_index(rows[lane], position)] = word - (shift << 23)
+            if update is not None:
+                cell_old[rows[lane]] = update
+            if queue is not None:
+                queues[queue].pop()
+        table[x] = row
+        old[x][0] = cell_old
+    index = [[[x] for x in range(width)]]
+    pas = model.Pass(STRESS, width, 1, 2, corners, index, [old])
+    assert model.strain_rates(model.cell_corners(pas, 0, 0, 0)) == [float_word(rate) for rate in rates]
+    return pas, table
+
+
+def infinity_pass(rng, kind, table_rows):
+    """Cells whose material has one infinite coefficient (stress) or an infinite buoyancy
+    (velocity), with small finite strain rates or divergences and, where a column pair of
+    corners is zero in some words, zero ones."""
+    def word(x, w):
+        if (x >> 1) % 5 == 0 or ((x >> 1) + w) % 4 == 0:
+            return 0
+        return normal_word(rng, 100, 120)
+    width, planes = 16, 3
+    corner_words = model.CORNER_WORDS[kind]
+    corners = [[[[word(x, w) for w in range(corner_words)] for _ in range(2)] for x in range(width + 1)]
+               for _ in range(planes)]
+    index = [[[rng.choice(table_rows)] for _ in range(width)] for _ in range(planes - 1)]
+    old = [[[[normal_word(rng, 100, 120) for _ in range(model.OLD_WORDS[kind])]] for _ in range(width)]
+           for _ in range(planes - 1)]
+    return model.Pass(kind, width, 1, planes, corners, index, old)
+
+
+def infinity_table(rng, rows):
+    """Rows of finite coefficients but one, which is infinite, and an infinite buoyancy."""
+    table = [None] * model.TABLE_ROWS
+    for row in rows:
+        words = [normal_word(rng, 120, 130) for _ in range(model.ROW_WORDS)]
+        words[rng.randrange(21)] = (rng.getrandbits(1) << 31) | 0x7F800000
+        words[21] = (rng.getrandbits(1) << 31) | 0x7F800000
+        table[row] = words
+    return table
 
 
 # cluster cases
@@ -552,7 +778,7 @@ def tile_cases():
         tile_common("gaps", 204, [[(STRESS, 16, 4, 3, 1)], [(VELOCITY, 16, 4, 3, 1)]]),
         tile_common("stalls", 205, [[(STRESS, 16, 4, 3, 2)], [(VELOCITY, 16, 4, 3, 2)],
                                     [(STRESS, 8, 4, 3, 3)], [(VELOCITY, 8, 4, 3, 3)]]),
-        tile_common("reset", 206, [[(STRESS, 16, 8, 3, 5)], [(VELOCITY, 8, 8, 3, 5)],
+        tile_common("reset", 206, [[(STRESS, 16, 8, 3, 5)], [(VELOCITY, 8, 8, 3, 5), (STRESS, 6, 8, 3, 5)],
                                    [(VELOCITY, 16, 8, 3, 5)], [(STRESS, 4, 8, 3, 5)]]),
         tile_common("clkgate", 207, [[(STRESS, 24, 2, 3, 1)], [(VELOCITY, 8, 2, 3, 1)],
                                      [(STRESS, 1, 2, 3, 0)]]),
@@ -606,6 +832,21 @@ def tile_cases():
         special.segment(pas, 0, table)
         pas, table = rounding_pass(rng, VELOCITY, 64, 1, 0, 12 * number, larger_old=True)
         special.segment(pas, 0, table)
+
+    # infinite coefficients and buoyancy against small and zero strain rates and divergences
+    rows = list(range(8))
+    table = infinity_table(rng, rows)
+    special.segment([infinity_pass(rng, STRESS, rows), infinity_pass(rng, VELOCITY, rows)], 0, table)
+
+    # sticky bits, alignments and cancellations on every adder of both passes
+    for kind in (STRESS, VELOCITY):
+        passes, table = diagonal_probes(rng, kind, 4)
+        special.segment(passes, 0, table)
+    queues = [adder_tasks(rng) for _ in range(4)]
+    for _ in range(4):
+        pas, table = product_probe(rng, queues)
+        special.segment(pas, 0, table)
+    assert not any(queues)
     summarize(special)
     cases.append(special)
     return cases
@@ -621,5 +862,13 @@ def main():
         case.write()
 
 
+def write_tile_cases():
+    for case in tile_cases():
+        case.write()
+
+
 if __name__ == "__main__":
-    main()
+    if sys.argv[1:] == ["tile"]:
+        write_tile_cases()
+    else:
+        main()
