@@ -80,6 +80,31 @@ $(BUILD)/$(1)/repair.stamp: $(call results,$(1))/3_5_place_dp.odb FORCE
 $(call results,$(1))/3_place.odb: $(BUILD)/$(1)/repair.stamp
 	cp $(call results,$(1))/2_floorplan.sdc $(call results,$(1))/3_place.sdc
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/lib/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
+
+$(BUILD)/$(1)/cts.stamp: $(call results,$(1))/3_place.odb FORCE
+	$$(call stamp,$$< $(call results,$(1))/3_place.sdc flow/$(1)/config.mk flow/$(1)/setup.tcl \
+		flow/$(1)/clock.tcl,)
+
+$(call results,$(1))/4_cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$(call orfs,$(1)) do-4_1_cts do-4_cts
+
+$(BUILD)/$(1)/grt.stamp: $(call results,$(1))/4_cts.odb FORCE
+	$$(call stamp,$$< flow/$(1)/config.mk flow/$(1)/setup.tcl flow/lib/route_layers.tcl,)
+
+$(call results,$(1))/5_1_grt.odb: $(BUILD)/$(1)/grt.stamp
+	$$(call orfs,$(1)) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=flow/lib/route_layers.tcl
+
+$(BUILD)/$(1)/route.stamp: $(call results,$(1))/5_1_grt.odb FORCE
+	$$(call stamp,$$< flow/$(1)/config.mk,)
+
+$(call results,$(1))/5_route.odb: $(BUILD)/$(1)/route.stamp
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BUILD)/$(1)/final.stamp: $(call results,$(1))/5_route.odb FORCE
+	$$(call stamp,$$< flow/$(1)/config.mk flow/$(1)/eco.tcl,)
+
+$(call results,$(1))/6_final.gds: $(BUILD)/$(1)/final.stamp
+	$$(call orfs,$(1)) do-finish do-gds
 endef
 
 TILE_VIEWS := $(TILE)/esc_tile.lef $(TILE)/esc_tile_slow.lib $(TILE)/esc_tile_fast.lib $(TILE)/esc_tile_typ.lib
@@ -117,9 +142,22 @@ synth: tile-synth cluster-synth
 floorplan: tile-floorplan cluster-floorplan
 place: tile-place cluster-place
 
-.PHONY: cts route finish signoff
-cts route finish signoff:
-	@echo "make $@: the flow stops after placement for now (tile-place, tile-views, cluster-place)" >&2
+.PHONY: tile-cts tile-grt tile-route tile-final cluster-cts cluster-grt cluster-route cluster-final
+tile-cts: $(TILE)/4_cts.odb
+tile-grt: $(TILE)/5_1_grt.odb
+tile-route: $(TILE)/5_route.odb
+tile-final: $(TILE)/6_final.gds
+cluster-cts: $(CLUSTER)/4_cts.odb
+cluster-grt: $(CLUSTER)/5_1_grt.odb
+cluster-route: $(CLUSTER)/5_route.odb
+cluster-final: $(CLUSTER)/6_final.gds
+
+.PHONY: cts route final signoff
+cts: tile-cts cluster-cts
+route: tile-route cluster-route
+final: tile-final cluster-final
+signoff:
+	@echo "make signoff: the sign-off runs are not scripted yet" >&2
 	@exit 1
 
 # placement checks against the floorplan and scan plan

@@ -194,12 +194,12 @@ register strip                south edge, under the feeder column
 ============================  ================================================
 
 The tile is sized from its synthesized netlist with every flip-flop counted as
-its scan twin. Run r01 gives 15,535 um2 of cells with 18,706 scan flip-flops.
-At 58% utilization and a width of 1.5 times the height, the core is
-sqrt(15,535 / 0.58 / 1.5) = 133.7 um high (rounded up to whole rows) and
-200.5 um wide, and the die adds two rows of margin on each side (201.6 by
-134.7 um). Eight tiles with seven channels of 12 um then make a tile column of
-8 x 134.7 + 7 x 12 = 1,162 um. The plan's estimate of about 107 by 71 um for the
+its scan twin. Run r03 gives 62,216 cells and 8,520 um2 with 9,902 scan
+flip-flops. At 58% utilization and a width of 1.5 times the height, the core
+is sqrt(8,520 / 0.58 / 1.5) = 99.1 um high (rounded up to whole rows) and
+148.7 um wide, and the die adds two rows of margin on each side (149.7 by
+100.2 um). Eight tiles with seven channels of 12 um then make a tile column of
+8 x 100.2 + 7 x 12 = 885 um. The plan's estimate of about 107 by 71 um for the
 tile and 195 by 670 um for the cluster rested on 7,000 flip-flops a tile and no
 longer holds. The cluster outline is set from the tile's outline when the
 cluster is first placed.

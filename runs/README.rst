@@ -41,3 +41,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      - 14,130 (before scan)
      - r02_tile_placement.rst
+   * - r03
+     - esc_tile
+     - 385ec06
+     - placement, the smaller tile
+     - +39.4
+     - 0
+     - not measured
+     -
+     -
+     - 8,441
+     - r03_tile_replaced.rst
