@@ -272,6 +272,37 @@ module esc_cluster_tb;
     req_before = reg_req;
   end
 
+  // read data held while acknowledged
+  logic [31:0] acked_rdata;
+  bit          read_acked = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (reg_armed && !reg_in_reset && reg_rst_n && reg_ack === 1'b1 && !reg_we) begin
+      if (read_acked && reg_rdata !== acked_rdata)
+        fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", acked_rdata, reg_rdata));
+      acked_rdata = reg_rdata;
+      read_acked = 1'b1;
+    end
+    else begin
+      read_acked = 1'b0;
+    end
+  end
+
+  // result beats and passes sent since the core reset, as the counters see them
+  longint sent_beats = 0;
+  longint sent_passes = 0;
+
+  always @(posedge clk) begin
+    if (core_in_reset) begin
+      sent_beats = 0;
+      sent_passes = 0;
+    end
+    else if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      sent_beats = sent_beats + 1;
+      if (m_axis_tlast) sent_passes = sent_passes + 1;
+    end
+  end
+
   // watchdog
   real limit_us = 400.0;
 
@@ -421,6 +452,26 @@ module esc_cluster_tb;
     expect_read(ADDR_PASS_COUNT, passes, "PASS_COUNT");
   endtask
 
+  // a counter read while it may change returns a value it held during the transfer
+  task automatic expect_counter_between(input logic [11:0] address, output logic [31:0] data);
+    bit     acked;
+    longint low;
+    longint high;
+    reg_raise(1'b0, address, '0);
+    low = address == ADDR_CELL_COUNT ? sent_beats : sent_passes;
+    reg_wait_ack(REG_LIMIT, acked, data);
+    if (!acked) fail($sformatf("no reg_ack for the counter read at 0x%03h", address));
+    high = address == ADDR_CELL_COUNT ? sent_beats : sent_passes;
+    reg_release();
+    if (longint'(data) < low || longint'(data) > high)
+      fail($sformatf("counter at 0x%03h read %0d, outside %0d to %0d during the transfer", address, data, low, high));
+  endtask
+
+  task automatic expect_counters_now();
+    expect_read(ADDR_CELL_COUNT, 32'(sent_beats), "CELL_COUNT against the beats sent");
+    expect_read(ADDR_PASS_COUNT, 32'(sent_passes), "PASS_COUNT against the passes sent");
+  endtask
+
   task automatic expect_quiet(input int cycles);
     int start = check_next;
     ready_mode = READY_HIGH;
@@ -526,6 +577,26 @@ module esc_cluster_tb;
     expect_read(12'hFFC, 0, "unlisted address");
     expect_read(ADDR_COMMIT, 0, "COMMIT");
 
+    // staging words read back to back, each read with a value unlike the one before
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] written [ROW_WORDS];
+      for (int word = 0; word < ROW_WORDS; word++) begin
+        written[word] = $urandom();
+        reg_write(ADDR_STAGE + 12'(4 * word), written[word]);
+      end
+      for (int step = 0; step < ROW_WORDS; step++) begin
+        int word = round == 0 ? ROW_WORDS - 1 - step : (7 * step) % ROW_WORDS;
+        expect_read(ADDR_STAGE + 12'(4 * word), written[word], "staging word written before");
+        if (step % 3 == 2) expect_read(ADDR_ID, CLUSTER_ID, "ID between staging reads");
+      end
+      for (int word = 0; word < ROW_WORDS; word += 2) begin
+        reg_write(ADDR_STAGE + 12'(4 * word), ~written[word]);
+        expect_read(ADDR_STAGE + 12'(4 * word), ~written[word], "staging word just rewritten");
+        expect_read(ADDR_STAGE + 12'(4 * word + 4), written[word + 1], "staging word beside it");
+      end
+    end
+    expect_read(ADDR_STATUS, 0, "STATUS after the staging reads");
+
     // table loaded from idle, staging row read back
     load_group(0);
     record = group_first[1] - 1;
@@ -584,7 +655,34 @@ module esc_cluster_tb;
     expect_read(ADDR_STATUS, INDEX_ERROR, "STATUS after an out-of-range index");
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     expect_read(ADDR_STATUS, 0, "STATUS after writing ones");
+    expect_counters(results_in(0, 5), passes_in(0, 5));
+
+    // counters and STATUS read back to back while a stalled pass drains
+    expect_segments(5, 1);
+    ready_mode = READY_PATTERN;
+    stall_period = 9;
+    stall_length = 8;
+    send(5, 1);
+    wait_taken(stream_first[5] + 1);
+    expect_read(ADDR_STATUS, BUSY, "STATUS during the last pass");
+    while (check_next < check_stop - 24) begin
+      expect_counter_between(ADDR_CELL_COUNT, data);
+      expect_counter_between(ADDR_PASS_COUNT, data);
+      if (data != passes_in(0, 5)) fail("PASS_COUNT moved before the last pass ended");
+      expect_read(ADDR_ID, CLUSTER_ID, "ID between counter reads");
+    end
+    for (int poll = 0; ; poll++) begin
+      expect_counter_between(ADDR_CELL_COUNT, data);
+      reg_read(ADDR_STATUS, data);
+      if (data == 0 && check_next != check_stop) fail("BUSY fell before the last result beat");
+      if (data == 0) break;
+      if (data != BUSY) fail($sformatf("STATUS 0x%08h while the last pass drained", data));
+      if (poll == 50) fail("BUSY stayed set after the last pass");
+    end
+    wait_results();
     expect_counters(results_in(0, segment_count), passes_in(0, segment_count));
+    expect_read(ADDR_ID, CLUSTER_ID, "ID after the counters");
+    expect_counters_now();
   endtask
 
   task automatic test_stream(input string name);
@@ -605,6 +703,7 @@ module esc_cluster_tb;
 
   task automatic test_stalls();
     bit input_stalled = 1'b0;
+    int held;
     load_group(0);
     expect_segments(0, segment_count);
 
@@ -643,6 +742,31 @@ module esc_cluster_tb;
     ready_mode = READY_PATTERN;
     stall_period = 2;
     stall_length = 1;
+    while (check_next < expect_first[4]) @(negedge clk);
+
+    // every tile's queue fills behind a stalled output, then drains in short bursts
+    gap_percent = 0;
+    ready_mode = READY_HIGH;
+    while (check_next < expect_first[4] + 40) @(negedge clk);
+    ready_mode = READY_LOW;
+    input_stalled = 1'b0;
+    repeat (400) @(negedge clk);
+    held = check_next;
+    expect_counters_now();
+    expect_read(ADDR_STATUS, BUSY, "STATUS with the output stalled");
+    repeat (1600) begin
+      @(negedge clk);
+      if (s_axis_tvalid && !s_axis_tready) input_stalled = 1'b1;
+    end
+    if (!input_stalled) fail("s_axis_tready stayed high with every queue full");
+    if (check_next != held) fail("result beats sent while m_axis_tready was low");
+    expect_counters_now();
+    ready_mode = READY_RANDOM;
+    ready_percent = 15;
+    while (check_next < expect_first[5] - 300) @(negedge clk);
+    ready_mode = READY_PATTERN;
+    stall_period = 40;
+    stall_length = 31;
     wait_results();
     gap_percent = 0;
     expect_read(ADDR_STATUS, 0, "STATUS after the passes");

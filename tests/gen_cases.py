@@ -206,6 +206,83 @@ def rounding_pass(rng, kind, width, height, first_sticky, first_distance, larger
     return pas, table
 
 
+# mixed fields
+
+class Field:
+    """Words over a wide exponent range in every mantissa style. Corners often follow a slowly
+    changing base, so that neighbours nearly cancel; old values are distinct from each other
+    and from every corner word."""
+
+    def __init__(self, rng, spread=40, smooth=0.35):
+        self.rng = rng
+        self.spread = spread
+        self.smooth = smooth
+        self.base = {}
+        self.used = set()
+        self.olds = set()
+
+    def mantissa(self):
+        rng = self.rng
+        style = rng.randrange(7)
+        if style < 2:
+            return rng.getrandbits(23)
+        if style == 2:
+            bits = rng.randint(1, 6)
+            return rng.getrandbits(bits) << (23 - bits)
+        if style == 3:
+            return 0
+        if style == 4:
+            return rng.getrandbits(rng.randint(1, 10))
+        if style == 5:
+            return (HIDDEN - 1) ^ rng.getrandbits(rng.randint(0, 6))
+        return rng.getrandbits(23) & ~((1 << rng.randint(8, 20)) - 1)
+
+    def word(self, low=None, high=None):
+        rng = self.rng
+        if low is None:
+            low, high = 127 - self.spread, 127 + self.spread
+        return pack(rng.getrandbits(1), rng.randint(low, high), self.mantissa())
+
+    def corner(self, component):
+        rng = self.rng
+        value = None
+        while value is None or value in self.olds:
+            if rng.random() >= self.smooth:
+                value = self.word()
+            else:
+                if component not in self.base or rng.random() < 0.08:
+                    self.base[component] = self.word()
+                value = self.base[component] ^ rng.getrandbits(rng.choice([0, 2, 6, 12, 20]))
+        self.used.add(value)
+        return value
+
+    def old(self):
+        while True:
+            value = pack(self.rng.getrandbits(1), self.rng.randint(127 - self.spread, 127 + self.spread),
+                         self.rng.getrandbits(23))
+            if value not in self.used:
+                self.used.add(value)
+                self.olds.add(value)
+                return value
+
+    def row(self):
+        """A material row: coefficients and buoyancy of every mantissa style, scaled down."""
+        return [self.word(100, 133) for _ in range(model.ROW_WORDS)]
+
+
+def field_pass(kind, width, height, planes, field, index):
+    """A pass whose corners and old values come from field and whose indices from index(x, y, z)."""
+    corner_words = model.CORNER_WORDS[kind]
+    old_words = model.OLD_WORDS[kind]
+    corners = [[[[field.corner(n) for n in range(corner_words)] for _ in range(height + 1)]
+                for _ in range(width + 1)] for _ in range(planes)]
+    indices = [[[index(x, y, z) for y in range(height)] for x in range(width)]
+               for z in range(planes - 1)]
+    old = [[[[field.old() for _ in range(old_words)] for _ in range(height)] for _ in range(width)]
+           for _ in range(planes - 1)]
+    return model.Pass(kind, width, height, planes, corners, indices, old)
+
+
 # cluster cases
 
 class ClusterCase:
@@ -214,6 +291,7 @@ class ClusterCase:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
+        self.field = Field(self.rng)
         self.table = [None] * model.TABLE_ROWS
         self.groups = []
         self.segments = []
@@ -275,29 +353,29 @@ class ClusterCase:
 
 def cluster_workload():
     case = ClusterCase("workload", 101)
+    field = case.field
     rows = list(range(8))
-    case.load({row: case.random_row() for row in rows})
-    word = word_source(case.rng)
-    stress = make_pass(STRESS, 64, 8, 3, word, random_indices(case.rng, rows))
-    velocity = make_pass(VELOCITY, 64, 8, 3, word, random_indices(case.rng, rows))
+    case.load({row: field.row() for row in rows})
+    stress = field_pass(STRESS, 64, 8, 3, field, random_indices(case.rng, rows))
+    velocity = field_pass(VELOCITY, 64, 8, 3, field, random_indices(case.rng, rows))
     case.segment([stress, velocity])
     return case
 
 
 def cluster_material():
     case = ClusterCase("material", 102)
-    word = word_source(case.rng)
+    field = case.field
     rows = [0, 1, 2, 3]
-    case.load({row: case.random_row() for row in rows})
+    case.load({row: field.row() for row in rows})
 
     # loaded from idle
-    case.segment(make_pass(STRESS, 8, 4, 3, word, random_indices(case.rng, rows)))
+    case.segment(field_pass(STRESS, 8, 4, 3, field, random_indices(case.rng, rows)))
 
     # row 2 committed in mid-pass: old row for this pass, new row for the next
-    replacement = case.random_row()
-    case.segment(make_pass(VELOCITY, 16, 8, 3, word, random_indices(case.rng, rows)))
+    replacement = field.row()
+    case.segment(field_pass(VELOCITY, 16, 8, 3, field, random_indices(case.rng, rows)))
     case.load({2: replacement})
-    case.segment(make_pass(STRESS, 8, 8, 3, word, lambda x, y, z: 2 if (x + y) % 2 else (x + z) % 4))
+    case.segment(field_pass(STRESS, 8, 8, 3, field, lambda x, y, z: 2 if (x + y) % 2 else (x + z) % 4))
 
     # the write held behind the pending commit lands in the staging row afterwards
     case.params[0] = case.rng.getrandbits(32)
@@ -305,18 +383,21 @@ def cluster_material():
     # out-of-range indices in updated cells
     bad = [64, 255, 100, 127, 128, 200]
     pick = lambda x, y, z: bad[(x + y + z) % len(bad)] if (x + 2 * y) % 3 == 0 else rows[(x + y) % 4]
-    case.segment(make_pass(STRESS, 5, 3, 3, word, pick))
-    case.segment(make_pass(VELOCITY, 5, 3, 3, word, pick))
+    case.segment(field_pass(STRESS, 5, 3, 3, field, pick))
+    case.segment(field_pass(VELOCITY, 5, 3, 3, field, pick))
     assert not case.index_error(0) and not case.index_error(1) and not case.index_error(2)
     assert case.index_error(3) and case.index_error(4)
+
+    # a short pass for the counter reads and the lookups at its end
+    case.segment(field_pass(VELOCITY, 6, 8, 2, field, lambda x, y, z: rows[(x + 3 * y) % 4]))
     return case
 
 
 def cluster_geometry():
     case = ClusterCase("geometry", 103)
-    word = word_source(case.rng)
+    field = case.field
     rows = [3, 17, 40, 63]
-    case.load({row: case.random_row() for row in rows})
+    case.load({row: field.row() for row in rows})
     pick = random_indices(case.rng, rows)
     shapes = [
         (STRESS, 1, 1, 5),
@@ -328,7 +409,7 @@ def cluster_geometry():
         (STRESS, 64, 8, 2),
     ]
     for kind, width, height, planes in shapes:
-        case.segment(make_pass(kind, width, height, planes, word, pick))
+        case.segment(field_pass(kind, width, height, planes, field, pick))
 
     # tlast and tuser on data beats and nonzero unused header bits are ignored
     def disturb(beats):
@@ -342,69 +423,88 @@ def cluster_geometry():
                 user = 1
             edited.append((user, last, data))
         return edited
-    case.segment(make_pass(VELOCITY, 37, 5, 3, word, pick), edit=disturb)
+    case.segment(field_pass(VELOCITY, 37, 5, 3, field, pick), edit=disturb)
     case.params[0] = 5
+
+    # every height, changing from pass to pass with no gap, in both passes
+    for heights in ([3, 8, 2, 6, 1, 7, 4, 5], [5, 1, 8, 4, 7, 2, 6, 3]):
+        passes = []
+        for number, height in enumerate(heights):
+            kind = (number + heights[0]) % 2
+            width = 2 + (3 * number + height) % 9
+            passes.append(field_pass(kind, width, height, 3, field, pick))
+        case.segment(passes)
     return case
 
 
 def cluster_variation():
     case = ClusterCase("variation", 104)
-    word = word_source(case.rng)
+    field = case.field
     rows = list(range(0, 48, 2))
-    case.load({row: case.random_row() for row in rows})
+    case.load({row: field.row() for row in rows})
     pick = lambda x, y, z: rows[(x + 5 * y + 11 * z) % len(rows)]
-    case.segment(make_pass(STRESS, 16, 8, 4, word, pick))
-    case.segment(make_pass(VELOCITY, 16, 8, 4, word, pick))
+    case.segment(field_pass(STRESS, 16, 8, 4, field, pick))
+    case.segment(field_pass(VELOCITY, 16, 8, 4, field, pick))
+
+    # wider exponents and more cancellation
+    steep = Field(case.rng, spread=60, smooth=0.6)
+    steep.used = field.used
+    steep.olds = field.olds
+    case.segment(field_pass(STRESS, 24, 8, 3, steep, pick))
+    case.segment(field_pass(VELOCITY, 24, 8, 3, steep, pick))
     return case
 
 
 def cluster_stalls():
     case = ClusterCase("stalls", 105)
-    word = word_source(case.rng)
+    field = case.field
     rows = [5, 6, 7, 8, 9]
-    case.load({row: case.random_row() for row in rows})
+    case.load({row: field.row() for row in rows})
     pick = random_indices(case.rng, rows)
-    case.segment(make_pass(STRESS, 24, 8, 3, word, pick))
-    case.segment(make_pass(VELOCITY, 24, 8, 3, word, pick))
-    case.segment(make_pass(STRESS, 64, 4, 3, word, pick))
-    case.segment(make_pass(VELOCITY, 8, 8, 3, word, pick))
+    case.segment(field_pass(STRESS, 24, 8, 3, field, pick))
+    case.segment(field_pass(VELOCITY, 24, 8, 3, field, pick))
+    case.segment(field_pass(STRESS, 64, 4, 3, field, pick))
+    case.segment(field_pass(VELOCITY, 8, 8, 3, field, pick))
+
+    # every tile producing into a stalled output
+    case.segment([field_pass(VELOCITY, 32, 8, 3, field, pick), field_pass(STRESS, 16, 8, 3, field, pick)])
     return case
 
 
 def cluster_reset():
     case = ClusterCase("reset", 106)
-    word = word_source(case.rng)
+    field = case.field
     rows = [10, 11, 12, 13]
-    case.load({row: case.random_row() for row in rows})
+    case.load({row: field.row() for row in rows})
     pick = random_indices(case.rng, rows)
     early_bad = lambda x, y, z: 99 if (x, y, z) == (0, 1, 0) else pick(x, y, z)
-    case.segment(make_pass(STRESS, 16, 8, 4, word, early_bad))
-    case.segment(make_pass(VELOCITY, 12, 8, 3, word, pick))
-    case.segment(make_pass(VELOCITY, 16, 8, 3, word, pick))
-    case.segment(make_pass(STRESS, 8, 8, 3, word, pick))
-    case.segment(make_pass(STRESS, 8, 8, 3, word, pick))
-    case.segment(make_pass(VELOCITY, 8, 4, 3, word, pick))
+    case.segment(field_pass(STRESS, 16, 8, 4, field, early_bad))
+    case.segment(field_pass(VELOCITY, 12, 8, 3, field, pick))
+    case.segment(field_pass(VELOCITY, 16, 8, 3, field, pick))
+    case.segment(field_pass(STRESS, 8, 8, 3, field, pick))
+    case.segment(field_pass(STRESS, 8, 8, 3, field, pick))
+    case.segment(field_pass(VELOCITY, 8, 4, 3, field, pick))
     assert case.index_error(0) and not any(case.index_error(n) for n in range(1, 6))
     return case
 
 
 def cluster_regreset():
     case = ClusterCase("regreset", 107)
-    word = word_source(case.rng)
+    field = case.field
     row = 5
-    first = case.random_row()
-    second = case.random_row()
-    case.load({row: first, 4: case.random_row()})
+    first = field.row()
+    second = field.row()
+    case.load({row: first, 4: field.row()})
     case.load({row: second})
     case.load({row: first})
-    check = [make_pass(STRESS, 1, 1, 2, word, lambda x, y, z: row),
-             make_pass(VELOCITY, 1, 1, 2, word, lambda x, y, z: row)]
+    check = [field_pass(STRESS, 1, 1, 2, field, lambda x, y, z: row),
+             field_pass(VELOCITY, 1, 1, 2, field, lambda x, y, z: row)]
     for words in (first, second):
         table = list(case.table)
         table[row] = words
         case.segment(check, table=table)
     # a long pass that holds a commit pending, on row 4 so that the result is known
-    case.segment(make_pass(STRESS, 8, 8, 3, word, lambda x, y, z: 4))
+    case.segment(field_pass(STRESS, 8, 8, 3, field, lambda x, y, z: 4))
     case.params[0] = case.rng.getrandbits(32)
     case.params[1] = case.rng.getrandbits(32)
     return case
@@ -412,12 +512,12 @@ def cluster_regreset():
 
 def cluster_tworow():
     case = ClusterCase("tworow", 108)
-    word = word_source(case.rng)
+    field = case.field
     rows = [20, 21, 22]
-    case.load({row: case.random_row() for row in rows})
+    case.load({row: field.row() for row in rows})
     pick = random_indices(case.rng, rows)
-    case.segment([make_pass(STRESS, 64, 2, 4, word, pick), make_pass(VELOCITY, 64, 2, 4, word, pick)])
-    case.segment(make_pass(STRESS, 8, 2, 3, word, pick))
+    case.segment([field_pass(STRESS, 64, 2, 4, field, pick), field_pass(VELOCITY, 64, 2, 4, field, pick)])
+    case.segment(field_pass(STRESS, 8, 2, 3, field, pick))
     return case
 
 
