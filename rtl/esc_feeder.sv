@@ -53,6 +53,8 @@ module esc_feeder
   logic [8:0]        slice_enable;
   logic [8:0]        halo_clk;
   logic [8:0]        halo_load;
+  logic [8:0]        echo_clk;
+  logic [8:0]        echo_load;
   logic [7:0]        packer_clk;
   logic [7:0]        packer_enable;
 
@@ -171,11 +173,19 @@ module esc_feeder
       .gated_clk  (halo_clk[k])
     );
 
+    esc_clock_gate u_echo_gate (
+      .clk        (clk),
+      .enable     (echo_load[k] || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (echo_clk[k])
+    );
+
     esc_rowslice #(
       .SLICE(k)
     ) u_slice (
       .clk               (slice_clk[k]),
       .halo_clk          (halo_clk[k]),
+      .echo_clk          (echo_clk[k]),
       .rst_n             (rst_n),
       .bus_valid         (k < 5 ? south_valid : north_valid),
       .bus_tag           (k < 5 ? south_tag : north_tag),
@@ -197,6 +207,7 @@ module esc_feeder
       .new_upper_take    (k > 0 ? new_upper_take[(k + 7) % 8] : 1'b0),
       .corner_release    (corner_release[k]),
       .halo_load         (halo_load[k]),
+      .echo_load         (echo_load[k]),
       .index_valid       (index_valid[k]),
       .index_value       (index_value[k]),
       .index_pass        (index_pass[k]),

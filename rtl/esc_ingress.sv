@@ -40,6 +40,15 @@ module esc_ingress
   output logic         stream_busy
 );
 
+  typedef struct packed {
+    logic       last_beat;
+    logic       short_beat;
+    logic [8:0] corner_first;
+    logic [7:0] old_first;
+    logic       south_touch;
+    logic       north_touch;
+  } beat_flags_t;
+
   // input buffer
   logic [1:0]         fill;
   logic [1:0]         fill_next;
@@ -85,10 +94,13 @@ module esc_ingress
   logic [7:0][31:0]   merged;
   logic [7:0][31:0]   rotated;
   logic               priming;
+  logic               first_plane;
   logic               last_beat;
   logic               last_column;
+  logic               last_cell;
   logic               last_plane;
   logic               pass_end;
+  beat_flags_t        flags;
 
   // destinations
   logic [8:0]         corner_busy;
@@ -157,27 +169,64 @@ module esc_ingress
   assign header_take = !active && head_valid && head_user && !queue_valid[1] && header_room;
   assign header_drop = !active && head_valid && !head_user;
 
-  // column geometry
-  assign priming = column == 7'd0;
-  assign last_column = column == width;
-  assign last_plane = plane == planes - 16'd1;
-
-  always_comb begin
+  // decodes of the next beat, registered with the beat counter
+  function automatic beat_flags_t beat_flags(logic velocity, logic [3:0] height, logic [3:0] beat, logic priming,
+                                             logic first_plane);
+    beat_flags_t result;
     if (velocity) begin
-      last_beat = priming ? beat == 4'd6 : beat == 4'd9;
-      needed = 4'd8;
+      result.last_beat = priming ? beat == 4'd6 : beat == 4'd9;
     end
     else begin
-      last_beat = priming ? beat == 4'd3 : beat == 4'd9;
-      needed = last_beat ? 4'd5 : 4'd8;
+      result.last_beat = priming ? beat == 4'd3 : beat == 4'd9;
     end
-  end
+    result.short_beat = !velocity && result.last_beat;
+    result.corner_first = '0;
+    result.old_first = '0;
+    result.south_touch = 1'b0;
+    result.north_touch = 1'b0;
+    for (int k = 0; k < 9; k++) begin
+      if (k <= int'(height) && int'(beat) == corner_word(velocity, k, 0) / 8) begin
+        result.corner_first[k] = 1'b1;
+      end
+      if (k <= int'(height) && int'(beat) >= corner_word(velocity, k, 0) / 8 && int'(beat) <= index_word(velocity, 0) / 8) begin
+        if (k < 5) begin
+          result.south_touch = 1'b1;
+        end
+        else begin
+          result.north_touch = 1'b1;
+        end
+      end
+    end
+    for (int y = 0; y < 8; y++) begin
+      if (y < int'(height) && !priming && !first_plane) begin
+        if (int'(beat) == old_word(velocity, y, 0) / 8) begin
+          result.old_first[y] = 1'b1;
+        end
+        if (int'(beat) >= old_word(velocity, y, 0) / 8 && int'(beat) <= old_word(velocity, y, velocity ? 2 : 5) / 8) begin
+          if (y < 4) begin
+            result.south_touch = 1'b1;
+          end
+          else begin
+            result.north_touch = 1'b1;
+          end
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  assign last_beat = flags.last_beat;
+  assign needed = flags.short_beat ? 4'd5 : 4'd8;
+  assign corner_first = flags.corner_first;
+  assign old_first = flags.old_first;
+  assign south_touch = flags.south_touch;
+  assign north_touch = flags.north_touch;
 
   assign pass_end = last_beat && last_column && last_plane;
 
   // merge the unread carry words with the head beat, then rotate
   assign available = carry_valid ? 4'd8 - {1'b0, offset} : 4'd0;
-  assign use_head = needed > available;
+  assign use_head = !carry_valid || (flags.short_beat ? offset[2] : offset != 3'd0);
   assign rest = needed - available;
   assign consumed = {1'b0, offset} + needed;
   assign rotation = carry_valid ? offset : 3'd0;
@@ -188,49 +237,6 @@ module esc_ingress
     end
     for (int i = 0; i < 8; i++) begin
       rotated[i] = merged[3'(rotation + 3'(i))];
-    end
-  end
-
-  // first beat of each destination in this column
-  always_comb begin
-    corner_first = '0;
-    old_first = '0;
-    for (int k = 0; k < 9; k++) begin
-      if (k <= int'(height) && int'(beat) == corner_word(velocity, k, 0) / 8) begin
-        corner_first[k] = 1'b1;
-      end
-    end
-    for (int y = 0; y < 8; y++) begin
-      if (y < int'(height) && !priming && plane != 16'd0 && int'(beat) == old_word(velocity, y, 0) / 8) begin
-        old_first[y] = 1'b1;
-      end
-    end
-  end
-
-  // halves with words in this beat; each bus copy loads only its own beats
-  always_comb begin
-    south_touch = 1'b0;
-    north_touch = 1'b0;
-    for (int k = 0; k < 9; k++) begin
-      if (k <= int'(height) && int'(beat) >= corner_word(velocity, k, 0) / 8 && int'(beat) <= index_word(velocity, 0) / 8) begin
-        if (k < 5) begin
-          south_touch = 1'b1;
-        end
-        else begin
-          north_touch = 1'b1;
-        end
-      end
-    end
-    for (int y = 0; y < 8; y++) begin
-      if (y < int'(height) && !priming && plane != 16'd0 && int'(beat) >= old_word(velocity, y, 0) / 8
-          && int'(beat) <= old_word(velocity, y, velocity ? 2 : 5) / 8) begin
-        if (y < 4) begin
-          south_touch = 1'b1;
-        end
-        else begin
-          north_touch = 1'b1;
-        end
-      end
     end
   end
 
@@ -267,6 +273,38 @@ module esc_ingress
         linger <= linger - 2'd1;
       end
       stream_enable <= active_next || linger != 2'd0 || corner_busy != '0 || old_busy != '0;
+    end
+  end
+
+  // column and plane flags, updated with the counters
+  always_ff @(posedge clk) begin
+    if (header_take) begin
+      flags <= beat_flags(head_data[0], head_data[19:16], 4'd0, 1'b1, 1'b1);
+      priming <= 1'b1;
+      first_plane <= 1'b1;
+      last_column <= 1'b0;
+      last_cell <= head_data[14:8] == 7'd1;
+      last_plane <= head_data[47:32] == 16'd1;
+    end
+    else if (emit) begin
+      if (last_beat) begin
+        flags <= beat_flags(velocity, height, 4'd0, last_column, first_plane && !last_column);
+        if (last_column) begin
+          priming <= 1'b1;
+          first_plane <= 1'b0;
+          last_column <= 1'b0;
+          last_cell <= width == 7'd1;
+          last_plane <= plane + 16'd2 == planes;
+        end
+        else begin
+          priming <= 1'b0;
+          last_column <= column + 7'd1 == width;
+          last_cell <= column + 7'd2 == width;
+        end
+      end
+      else begin
+        flags <= beat_flags(velocity, height, beat + 4'd1, priming, first_plane);
+      end
     end
   end
 
@@ -358,10 +396,10 @@ module esc_ingress
     tag.velocity = velocity;
     tag.beat = beat;
     tag.priming = priming;
-    tag.first_plane = plane == 16'd0;
+    tag.first_plane = first_plane;
     tag.last_plane = last_plane;
     tag.last_column = last_column;
-    tag.last_cell = column == width - 7'd1;
+    tag.last_cell = last_cell;
     tag.column = column;
     tag.height = height;
     tag.pass = pass_number;

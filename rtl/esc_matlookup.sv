@@ -55,22 +55,17 @@ module esc_matlookup (
   logic               commit_seen;
   logic               commit_busy;
   logic               commit_allowed;
+  logic               commit_armed;
   logic               commit_go;
 
   // staging
   logic [21:0][31:0]  staging;
   logic               stage_seen;
   logic               stage_apply;
-  logic               gate_open;
   logic [1:0]         linger;
   logic               activity;
 
   // index slots
-  logic [7:0]         input_valid;
-  logic [7:0][7:0]    input_value;
-  logic [7:0][1:0]    input_pass;
-  logic [7:0]         input_last;
-  logic [7:0][3:0]    input_height;
   logic [7:0][1:0]    slot_count;
   logic [7:0][1:0]    slot_count_next;
   logic [7:0][1:0][14:0] slot_entry;
@@ -104,17 +99,25 @@ module esc_matlookup (
   logic [2:0]         issue_row;
   logic [7:0]         issue_index;
   logic               issue_zero;
-  logic [2:0]         next_row;
+  logic [1:0][1:0]    next_pointer;
+  logic [1:0][7:0]    head_index;
+  logic [7:0]         row_final;
+  logic               row_end;
+  logic               last_read;
+  logic               sent_valid;
+  logic               sent_half;
+  logic [2:0]         sent_row;
+  logic               sent_zero;
   logic               out_valid;
   logic               out_half;
   logic [2:0]         out_row;
   logic               out_zero;
   logic               out_free;
 
-  // macro ports, one falling-edge copy beside each macro
-  logic [2:0]         mat_enable;
-  logic [2:0]         mat_write;
-  logic [2:0][5:0]    mat_address;
+  // macro ports, shared by the three macros
+  logic               mat_enable;
+  logic               mat_write;
+  logic [5:0]         mat_address;
   logic [2:0][255:0]  mat_rdata;
   logic [703:0]       out_word;
 
@@ -123,17 +126,20 @@ module esc_matlookup (
 
   always_comb begin
     in_use_next = in_use;
-    if (header_valid && !(issue_any && slot_last[issue_row] && last_reads + 4'd1 == slot_height[issue_row])) begin
+    if (header_valid && !last_read) begin
       in_use_next = in_use + 2'd1;
     end
-    else if (!header_valid && issue_any && slot_last[issue_row] && last_reads + 4'd1 == slot_height[issue_row]) begin
+    else if (!header_valid && last_read) begin
       in_use_next = in_use - 2'd1;
     end
   end
 
   assign barred = barrier_valid && barrier_pass == finished;
   assign commit_allowed = in_use == 2'd0 || barred;
-  assign commit_go = commit_seen && !commit_busy && commit_allowed && !out_valid && gate_open && material_enable;
+
+  // The commit is armed a cycle after it is allowed, and an armed commit holds further
+  // issues, so it goes as soon as the reads in flight have left the macros.
+  assign commit_go = commit_armed && !sent_valid && !out_valid && material_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,6 +150,7 @@ module esc_matlookup (
       barrier_pass <= '0;
       commit_seen <= 1'b0;
       commit_busy <= 1'b0;
+      commit_armed <= 1'b0;
       commit_done <= 1'b0;
       table_in_use <= 1'b0;
       header_room <= 1'b0;
@@ -156,6 +163,7 @@ module esc_matlookup (
       stage_seen <= stage_write;
       stage_apply <= stage_seen;
       commit_done <= commit_go;
+      commit_armed <= commit_seen && !commit_busy && commit_allowed && !commit_go;
       table_in_use <= in_use_next != 2'd0;
       header_room <= in_use_next < 2'd2;
       index_error <= issue_any && issue_zero;
@@ -163,14 +171,12 @@ module esc_matlookup (
       if (header_valid) begin
         header_count <= header_count + 2'd1;
       end
-      if (issue_any && slot_last[issue_row]) begin
-        if (last_reads + 4'd1 == slot_height[issue_row]) begin
-          last_reads <= '0;
-          finished <= finished + 2'd1;
-        end
-        else begin
-          last_reads <= last_reads + 4'd1;
-        end
+      if (last_read) begin
+        last_reads <= '0;
+        finished <= finished + 2'd1;
+      end
+      else if (row_end) begin
+        last_reads <= last_reads + 4'd1;
       end
 
       // a header that arrives while a commit waits holds its pass's reads
@@ -190,16 +196,15 @@ module esc_matlookup (
     end
   end
 
-  // clock gate enable and a copy of it for the cycle the gated edges belong to
-  assign activity = in_use_next != 2'd0 || header_valid || relay_valid != '0 || out_valid
-                 || input_valid != '0 || slot_valid != '0 || commit_valid || commit_seen || commit_busy
+  // clock gate enable
+  assign activity = in_use_next != 2'd0 || header_valid || relay_valid != '0 || sent_valid || out_valid
+                 || index_valid != '0 || slot_valid != '0 || commit_valid || commit_seen || commit_busy
                  || stage_write || stage_seen || stage_apply;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       linger <= '0;
       material_enable <= 1'b0;
-      gate_open <= 1'b0;
     end
     else begin
       if (activity) begin
@@ -209,16 +214,15 @@ module esc_matlookup (
         linger <= linger - 2'd1;
       end
       material_enable <= activity || linger != 2'd0;
-      gate_open <= material_enable;
     end
   end
 
-  // staging row, beside the macros because it is their write data
-  always_ff @(negedge material_clk) begin
+  // staging row, the macros' write data
+  always_ff @(posedge material_clk) begin
     if (!rst_n) begin
       staging <= '0;
     end
-    else if (stage_apply && gate_open && stage_index < 5'd22) begin
+    else if (stage_apply && stage_index < 5'd22) begin
       staging[stage_index] <= stage_wdata;
     end
   end
@@ -230,8 +234,8 @@ module esc_matlookup (
   // index queues, two per row because a row's next bank read may come before its lookup
   always_comb begin
     for (int y = 0; y < 8; y++) begin
-      input_entry[y] = {input_value[y], input_pass[y], input_last[y], input_height[y]};
-      slot_push[y] = input_valid[y];
+      input_entry[y] = {index_value[y], index_pass[y], index_last[y], index_height[y]};
+      slot_push[y] = index_valid[y];
       slot_pop[y] = issue_any && issue_row == 3'(y);
       slot_count_next[y] = slot_count[y] + 2'(slot_push[y]) - 2'(slot_pop[y]);
       slot_valid[y] = slot_count[y] != 2'd0;
@@ -241,22 +245,16 @@ module esc_matlookup (
 
   always_ff @(posedge material_clk) begin
     if (!rst_n) begin
-      input_valid <= '0;
       slot_count <= '0;
       index_pop <= '0;
     end
     else begin
-      input_valid <= index_valid;
       slot_count <= slot_count_next;
       index_pop <= slot_pop;
     end
   end
 
   always_ff @(posedge material_clk) begin
-    input_value <= index_value;
-    input_pass <= index_pass;
-    input_last <= index_last;
-    input_height <= index_height;
     for (int y = 0; y < 8; y++) begin
       if (slot_pop[y]) begin
         slot_entry[y][0] <= slot_count[y] == 2'd2 ? slot_entry[y][1] : input_entry[y];
@@ -281,7 +279,7 @@ module esc_matlookup (
 
   always_comb begin
     for (int y = 0; y < 8; y++) begin
-      slot_ready[y] = slot_valid[y] && slot_pass[y] == finished && !barred;
+      slot_ready[y] = slot_valid[y] && slot_pass[y] == finished && !(barrier_valid && slot_pass[y] == barrier_pass);
     end
   end
 
@@ -295,14 +293,25 @@ module esc_matlookup (
     end
   end
 
-  // a read may wait in the macro's output only for a row that needs nothing but op_ready
-  assign out_free = !out_valid || !relay_valid[out_half];
-  assign candidate[0] = slot_ready[row_south] && relay_room[0] && !(out_valid && !out_half);
-  assign candidate[1] = slot_ready[row_north] && relay_room[1] && !(out_valid && out_half);
+  // A read reaches the macro two cycles after its issue and waits in the macro's output
+  // for its relay. A new read is issued only if every earlier one is certain to be
+  // captured before the new one overwrites that output: the read in flight needs its
+  // relay empty in the next cycle, a waiting one needs it empty now.
+  always_comb begin
+    if (sent_valid) begin
+      out_free = !relay_valid[sent_half] && !(out_valid && out_half == sent_half);
+    end
+    else begin
+      out_free = !out_valid || !relay_valid[out_half];
+    end
+  end
+
+  assign candidate[0] = slot_ready[row_south] && relay_room[0] && !(out_valid && !out_half) && !(sent_valid && !sent_half);
+  assign candidate[1] = slot_ready[row_north] && relay_room[1] && !(out_valid && out_half) && !(sent_valid && sent_half);
 
   always_comb begin
     issue = '0;
-    if (out_free && gate_open && material_enable && !commit_busy && !commit_go) begin
+    if (out_free && material_enable && !commit_busy && !commit_armed) begin
       if (candidate[0] && candidate[1]) begin
         issue[0] = turn;
         issue[1] = !turn;
@@ -316,21 +325,35 @@ module esc_matlookup (
   assign issue_any = issue != 2'b00;
   assign issue_half = issue[1];
   assign issue_row = issue_half ? row_north : row_south;
-  assign issue_index = slot_value[issue_row];
+  assign issue_index = issue_half ? head_index[1] : head_index[0];
   assign issue_zero = issue_index[7:6] != 2'b00;
 
+  // head entry, next pointer and last read of each half
+  assign head_index[0] = slot_value[row_south];
+  assign head_index[1] = slot_value[row_north];
+
   always_comb begin
-    next_row = issue_row + 3'd1;
-    if (next_row[1:0] == 2'd0 || {1'b0, next_row} >= slot_height[issue_row]) begin
-      next_row = {issue_row[2], 2'b00};
+    for (int h = 0; h < 2; h++) begin
+      next_pointer[h] = (h == 0 ? pointer_south : pointer_north) + 2'd1;
+      if (next_pointer[h] == 2'd0 || {2'(h), next_pointer[h]} >= slot_height[h == 0 ? row_south : row_north]) begin
+        next_pointer[h] = 2'd0;
+      end
+    end
+    for (int y = 0; y < 8; y++) begin
+      row_final[y] = slot_last[y] && last_reads + 4'd1 == slot_height[y];
     end
   end
+
+  // a pass's reads end with the last cell of each of its rows
+  assign row_end = (issue[0] && slot_last[row_south]) || (issue[1] && slot_last[row_north]);
+  assign last_read = (issue[0] && row_final[row_south]) || (issue[1] && row_final[row_north]);
 
   always_ff @(posedge material_clk) begin
     if (!rst_n) begin
       pointer_south <= '0;
       pointer_north <= '0;
       turn <= 1'b0;
+      sent_valid <= 1'b0;
       out_valid <= 1'b0;
       relay_valid <= '0;
       wait_seen <= '0;
@@ -346,13 +369,14 @@ module esc_matlookup (
       if (issue_any) begin
         turn <= issue_half;
         if (issue_half) begin
-          pointer_north <= next_row[1:0];
+          pointer_north <= next_pointer[1];
         end
         else begin
-          pointer_south <= next_row[1:0];
+          pointer_south <= next_pointer[0];
         end
       end
-      if (issue_any) begin
+      sent_valid <= issue_any;
+      if (sent_valid) begin
         out_valid <= 1'b1;
       end
       else if (capture != 2'b00) begin
@@ -371,9 +395,14 @@ module esc_matlookup (
 
   always_ff @(posedge material_clk) begin
     if (issue_any) begin
-      out_half <= issue_half;
-      out_row <= issue_row;
-      out_zero <= issue_zero;
+      sent_half <= issue_half;
+      sent_row <= issue_row;
+      sent_zero <= issue_zero;
+    end
+    if (sent_valid) begin
+      out_half <= sent_half;
+      out_row <= sent_row;
+      out_zero <= sent_zero;
     end
     if (capture[0]) begin
       relay_row[0] <= out_row;
@@ -392,43 +421,46 @@ module esc_matlookup (
   assign north_row = relay_row[1];
 
   // macro commands
-  always_ff @(negedge material_clk) begin
-    for (int m = 0; m < 3; m++) begin
-      if (!rst_n) begin
-        mat_enable[m] <= 1'b0;
-        mat_write[m] <= 1'b0;
-      end
-      else begin
-        mat_enable[m] <= commit_go || (issue_any && !issue_zero);
-        mat_write[m] <= commit_go;
-      end
-      mat_address[m] <= commit_go ? commit_row : issue_index[5:0];
+  always_ff @(posedge material_clk) begin
+    if (!rst_n) begin
+      mat_enable <= 1'b0;
+      mat_write <= 1'b0;
+    end
+    else begin
+      mat_enable <= commit_go || (issue_any && !issue_zero);
+      mat_write <= commit_go;
+    end
+    if (commit_go) begin
+      mat_address <= commit_row;
+    end
+    else begin
+      mat_address <= issue_index[5:0];
     end
   end
 
   esc_sram u_mat0 (
     .clk       (clk),
-    .enable    (mat_enable[0]),
-    .write     (mat_write[0]),
-    .address   (mat_address[0]),
+    .enable    (mat_enable),
+    .write     (mat_write),
+    .address   (mat_address),
     .write_data(staging[7:0]),
     .read_data (mat_rdata[0])
   );
 
   esc_sram u_mat1 (
     .clk       (clk),
-    .enable    (mat_enable[1]),
-    .write     (mat_write[1]),
-    .address   (mat_address[1]),
+    .enable    (mat_enable),
+    .write     (mat_write),
+    .address   (mat_address),
     .write_data(staging[15:8]),
     .read_data (mat_rdata[1])
   );
 
   esc_sram u_mat2 (
     .clk       (clk),
-    .enable    (mat_enable[2]),
-    .write     (mat_write[2]),
-    .address   (mat_address[2]),
+    .enable    (mat_enable),
+    .write     (mat_write),
+    .address   (mat_address),
     .write_data({64'd0, staging[21:16]}),
     .read_data (mat_rdata[2])
   );

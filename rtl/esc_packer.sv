@@ -66,6 +66,13 @@ module esc_packer
   logic         can_load;
   logic         available;
   logic         load;
+  logic [2:0]   beat_step;
+  logic         old_keep;
+  logic         old_step;
+  logic         final_keep;
+  logic         final_step;
+  logic         wait_keep;
+  logic         wait_step;
   logic [255:0] next_data;
   logic         next_last;
 
@@ -143,17 +150,17 @@ module esc_packer
   end
 
   assign load = can_load && available;
-  assign beat_next = load ? (next_last ? 3'd0 : beat + 3'd1) : beat;
+  assign beat_step = next_last ? 3'd0 : beat + 3'd1;
+  assign beat_next = load ? beat_step : beat;
 
-  always_comb begin
-    old_pending_next = old_pending;
-    if (old_done) begin
-      old_pending_next = 1'b1;
-    end
-    else if (load && ((!packet_velocity && beat == 3'd2) || (packet_velocity && beat == 3'd4))) begin
-      old_pending_next = 1'b0;
-    end
-  end
+  // material flags for both outcomes of the load, which depends on op_ready
+  assign old_keep = old_done || old_pending;
+  assign old_step = old_done || (old_pending && !((!packet_velocity && beat == 3'd2) || (packet_velocity && beat == 3'd4)));
+  assign old_pending_next = load ? old_step : old_keep;
+  assign final_keep = beat == 3'd4 && !priming && (!velocity || old_keep);
+  assign final_step = beat_step == 3'd4 && !priming && (!velocity || old_step);
+  assign wait_keep = !packet_priming && (packet_velocity ? beat == 3'd4 && old_keep : beat == 3'd3 || beat == 3'd4);
+  assign wait_step = !packet_priming && (packet_velocity ? beat_step == 3'd4 && old_step : beat_step == 3'd3 || beat_step == 3'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,8 +190,8 @@ module esc_packer
       new_lower_take <= load && (packet_velocity ? beat == 3'd2 : beat == 3'd1);
       new_upper_take <= load && (packet_velocity ? beat == 3'd3 : beat == 3'd1);
       old_release <= load && !packet_priming && (packet_velocity ? beat == 3'd4 : beat == 3'd5);
-      material_final <= beat_next == 3'd4 && !priming && (!velocity || old_pending_next);
-      material_wait <= !packet_priming && (packet_velocity ? beat_next == 3'd4 && old_pending_next : beat_next == 3'd3 || beat_next == 3'd4);
+      material_final <= load ? final_step : final_keep;
+      material_wait <= load ? wait_step : wait_keep;
       pass_done <= op_valid && op_ready && op_last && op_pass_last;
     end
   end

@@ -5,6 +5,7 @@ module esc_rowslice
 ) (
   input  logic         clk,
   input  logic         halo_clk,
+  input  logic         echo_clk,
   input  logic         rst_n,
 
   // column bus
@@ -32,6 +33,7 @@ module esc_rowslice
   input  logic         new_upper_take,
   output logic         corner_release,
   output logic         halo_load,
+  output logic         echo_load,
 
   // material index read with the previous plane
   output logic         index_valid,
@@ -64,17 +66,27 @@ module esc_rowslice
   logic [191:0] new_corner;
   logic [7:0]   new_index;
   column_tag_t  new_tag;
-  column_tag_t  column_tag;
+  logic         new_lower;
+  logic         new_upper;
+  logic         new_needs_index;
+  logic         new_halo;
   logic         column_busy;
   logic         corner_complete;
   logic         group_done;
   logic         read_due;
   logic         write_due;
 
-  // column on the bank output
+  // column on the output
+  logic         read_sent;
+  logic         prev_ready;
+  logic         echo_full;
+  logic         echo_due;
+  logic         output_new;
   logic         output_halo;
-  logic         output_written;
-  logic         reread_due;
+  logic         output_lower;
+  logic         output_upper;
+  logic         output_needs_index;
+  logic [191:0] echo;
   logic [191:0] halo;
   logic [199:0] output_word;
 
@@ -83,19 +95,12 @@ module esc_rowslice
   logic         pop_seen;
   logic         capture;
 
-  logic         lower_consumer;
-  logic         upper_consumer;
-  logic         output_lower;
-  logic         output_upper;
-  logic         needs_index;
-  logic         halo_column;
-  logic         read_pending;
   logic         prev_done;
   logic         new_done;
-  logic         output_free;
+  logic         show_prev;
+  logic         show_new;
   logic         do_read;
   logic         do_write;
-  logic         do_reread;
 
   // bus pickup
   assign participating = bus_valid && SLICE <= int'(bus_tag.height);
@@ -104,7 +109,7 @@ module esc_rowslice
   assign group_beat = participating && int'(bus_tag.beat) == (bus_tag.velocity ? VELOCITY_GROUP : STRESS_GROUP);
   assign index_beat = group_beat && SLICE < 8;
 
-  always_ff @(negedge clk) begin
+  always_ff @(posedge clk) begin
     if (participating) begin
       for (int j = 0; j < 6; j++) begin
         if (bus_tag.velocity) begin
@@ -130,41 +135,46 @@ module esc_rowslice
   end
 
   // row SLICE uses this corner row as its lower one and row SLICE-1 as its upper one
-  assign column_tag = first_touch ? bus_tag : new_tag;
-  assign lower_consumer = SLICE < 8 && SLICE < int'(column_tag.height) && !column_tag.first_plane;
-  assign upper_consumer = SLICE >= 1 && SLICE <= int'(column_tag.height) && !column_tag.first_plane;
-  assign output_lower = SLICE < 8 && SLICE < int'(corner_tag.height);
-  assign output_upper = SLICE >= 1 && SLICE <= int'(corner_tag.height);
-  assign needs_index = lower_consumer && !column_tag.last_column;
-  assign halo_column = column_tag.column == 7'd64;
+  always_ff @(posedge clk) begin
+    if (first_touch) begin
+      new_tag <= bus_tag;
+      new_lower <= SLICE < 8 && SLICE < int'(bus_tag.height) && !bus_tag.first_plane;
+      new_upper <= SLICE >= 1 && !bus_tag.first_plane;
+      new_needs_index <= SLICE < 8 && SLICE < int'(bus_tag.height) && !bus_tag.first_plane && !bus_tag.last_column;
+      new_halo <= bus_tag.column == 7'd64;
+    end
+  end
 
-  // per column the previous plane is read, the new one written and then read back for
-  // the packets, so the new corner register is free as soon as it is written
-  assign read_pending = read_due || (first_touch && !bus_tag.first_plane);
-  assign prev_done = (!prev_lower_pending || prev_lower_take) && (!prev_upper_pending || prev_upper_take);
-  assign do_read = read_pending && output_free && (credit != 2'd0 || !needs_index);
+  // Per column the previous plane is read and the new one written, and the packets get
+  // the previous corner from the bank output and then the new one from the echo
+  // register. The bank answers two cycles after the read, so the next column's read
+  // waits only until the previous corner has been taken.
+  assign prev_done = !read_sent && !prev_ready && (!prev_lower_pending || prev_lower_take)
+                  && (!prev_upper_pending || prev_upper_take);
   assign new_done = (!new_lower_pending || new_lower_take) && (!new_upper_pending || new_upper_take);
-  assign output_free = prev_done && new_done && !reread_due;
-  assign do_write = write_due && !read_due && (corner_complete || complete) && (group_done || group_beat)
-                 && !(reread_due && output_written)
-                 && (!halo_column || (prev_done && new_done));
-  assign do_reread = reread_due && output_written && prev_done;
+  assign show_prev = prev_ready && new_done;
+  assign show_new = echo_full && prev_done;
+  assign do_read = read_due && prev_done && (credit != 2'd0 || !new_needs_index);
+  assign do_write = write_due && !read_due && corner_complete && group_done
+                 && (!echo_due || (!echo_full && new_done))
+                 && (!new_halo || prev_done);
 
-  always_ff @(negedge clk) begin
+  // The ingress registers the release, and its next beat for this slice reaches the
+  // pickup two edges after that, by which time the bank and the echo register have
+  // taken the new corner.
+  assign corner_release = do_write;
+
+  // bank port registers
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_enable <= 1'b0;
       bank_write <= 1'b0;
     end
     else begin
-      bank_enable <= ((do_read || do_write) && !halo_column) || (do_reread && !output_halo);
+      bank_enable <= (do_read || do_write) && !new_halo;
       bank_write <= do_write;
     end
-    if (do_reread) begin
-      bank_address <= corner_tag.column[5:0];
-    end
-    else begin
-      bank_address <= column_tag.column[5:0];
-    end
+    bank_address <= new_tag.column[5:0];
   end
 
   assign bank_wdata = {56'd0, new_index, new_corner};
@@ -175,8 +185,13 @@ module esc_rowslice
     halo <= new_corner;
   end
 
+  // the echo register loads one edge later, as the halo does, and is shown no earlier
+  always_ff @(posedge echo_clk) begin
+    echo <= new_corner;
+  end
+
   assign output_word = output_halo ? {8'd0, halo} : bank_rdata[199:0];
-  assign corner = output_word[191:0];
+  assign corner = output_new ? echo : output_word[191:0];
 
   // column state
   always_ff @(posedge clk) begin
@@ -186,24 +201,28 @@ module esc_rowslice
       group_done <= 1'b0;
       read_due <= 1'b0;
       write_due <= 1'b0;
-      reread_due <= 1'b0;
-      output_written <= 1'b0;
+      read_sent <= 1'b0;
+      prev_ready <= 1'b0;
+      echo_full <= 1'b0;
+      echo_due <= 1'b0;
+      output_new <= 1'b0;
       output_halo <= 1'b0;
       new_lower_pending <= 1'b0;
       new_upper_pending <= 1'b0;
       prev_lower_pending <= 1'b0;
       prev_upper_pending <= 1'b0;
-      corner_release <= 1'b0;
       halo_load <= 1'b0;
+      echo_load <= 1'b0;
       credit <= 2'd2;
       pop_seen <= 1'b0;
       capture <= 1'b0;
       index_valid <= 1'b0;
     end
     else begin
-      corner_release <= 1'b0;
-      halo_load <= do_write && halo_column;
+      halo_load <= do_write && new_halo;
+      echo_load <= do_write && echo_due;
       pop_seen <= index_pop;
+      read_sent <= do_read;
 
       if (first_touch) begin
         column_busy <= 1'b1;
@@ -234,48 +253,53 @@ module esc_rowslice
 
       if (do_read) begin
         read_due <= 1'b0;
-        reread_due <= 1'b1;
-        output_written <= 1'b0;
-        output_halo <= halo_column;
-        prev_lower_pending <= lower_consumer;
-        prev_upper_pending <= upper_consumer;
+        echo_due <= 1'b1;
+        output_halo <= new_halo;
+      end
+      if (read_sent) begin
+        prev_ready <= 1'b1;
+      end
+      if (show_prev) begin
+        prev_ready <= 1'b0;
+        output_new <= 1'b0;
+        prev_lower_pending <= output_lower;
+        prev_upper_pending <= output_upper;
       end
 
+      // only a column that was read has packets waiting for its new corner
       if (do_write) begin
         write_due <= 1'b0;
         column_busy <= 1'b0;
         corner_complete <= 1'b0;
         group_done <= 1'b0;
-        corner_release <= 1'b1;
-        if (reread_due) begin
-          output_written <= 1'b1;
-        end
+        echo_full <= echo_due;
+        echo_due <= 1'b0;
       end
-
-      if (do_reread) begin
-        reread_due <= 1'b0;
+      if (show_new) begin
+        echo_full <= 1'b0;
+        output_new <= 1'b1;
         new_lower_pending <= output_lower;
         new_upper_pending <= output_upper;
       end
 
       // index credit towards the material lookup
-      capture <= do_read && needs_index;
+      capture <= read_sent && output_needs_index;
       index_valid <= capture;
-      if (do_read && needs_index && !pop_seen) begin
+      if (do_read && new_needs_index && !pop_seen) begin
         credit <= credit - 2'd1;
       end
-      else if (pop_seen && !(do_read && needs_index)) begin
+      else if (pop_seen && !(do_read && new_needs_index)) begin
         credit <= credit + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (first_touch) begin
-      new_tag <= bus_tag;
-    end
     if (do_read) begin
-      corner_tag <= column_tag;
+      corner_tag <= new_tag;
+      output_lower <= new_lower;
+      output_upper <= new_upper;
+      output_needs_index <= new_needs_index;
     end
     if (capture) begin
       index_value <= output_word[199:192];
@@ -285,9 +309,9 @@ module esc_rowslice
     end
   end
 
-  assign busy = column_busy || reread_due || prev_lower_pending || prev_upper_pending
+  assign busy = column_busy || read_sent || prev_ready || echo_full || prev_lower_pending || prev_upper_pending
              || new_lower_pending || new_upper_pending || credit != 2'd2 || capture || index_valid
-             || corner_release || halo_load || pop_seen;
+             || halo_load || echo_load || pop_seen;
 
   column_overrun: assert property (@(posedge clk) disable iff (!rst_n)
       !(first_touch && column_busy))
