@@ -115,14 +115,19 @@ $(eval $(call level,esc_cluster,$(TILE_VIEWS)))
 # the cluster's netlist needs no tile views: esc_tile stays a black box
 $(CLUSTER)/1_2_yosys.v: private TILE_RESULTS :=
 
-# tile views for the top, one corner a session
-$(BUILD)/esc_tile/views.stamp: $(TILE)/3_place.odb FORCE
-	$(call stamp,$< constraints/esc_tile.sdc constraints/esc_tile.scan.sdc flow/lib/views.tcl,)
+# tile views for the top, one corner a session; TILE_VIEW_SOURCE=3_place
+# lets the top be placed before the tile is routed
+TILE_VIEW_SOURCE ?= 6_final
+TILE_VIEW_INPUT := $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE)/6_final.gds,$(TILE)/$(TILE_VIEW_SOURCE).odb)
+
+$(BUILD)/esc_tile/views.stamp: $(TILE_VIEW_INPUT) FORCE
+	$(call stamp,$(TILE)/$(TILE_VIEW_SOURCE).odb constraints/esc_tile.sdc constraints/esc_tile.scan.sdc \
+		flow/lib/views.tcl,$(TILE_VIEW_SOURCE))
 
 $(TILE_VIEWS) &: $(BUILD)/esc_tile/views.stamp
 	for corner in slow fast typ; do \
 		$(call orfs,esc_tile) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_SOURCE=3_place; \
+			VIEW_CORNER=$$corner VIEW_SOURCE=$(TILE_VIEW_SOURCE); \
 	done
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views

@@ -17,14 +17,3 @@ set_input_delay {*}$register_outside -max 450 [get_ports {scan_in[20]}]
 set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$register_outside -max 400 [get_ports {scan_out[20]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[20]}]
-
-# scan enable and test mode never change in functional operation, and the
-# scan ports carry data only while scan enable is high. Both happen only at
-# the shift rate, a tenth of the core clock, so these paths get ten cycles
-# and keep their hold check at the launch edge. Both counts are in cycles of
-# the capturing clock, since scan enable, timed on clk, also reaches the
-# registers of reg_clk.
-set_multicycle_path -setup -end 10 -from [get_ports {scan_en test_mode scan_in[*]}]
-set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode scan_in[*]}]
-set_multicycle_path -setup -end 10 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold -end 9 -to [get_ports {scan_out[*]}]

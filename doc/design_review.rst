@@ -26,7 +26,7 @@ README names.
      - Every clock gate is also open while its domain is in reset. The
        minimum reset length covers the synchronizer, the distribution, the
        gates and one clearing edge (Interface specification, "Resets").
-     - Cluster testbench run ``test=reset`` (reset in mid-pass, then a clean
+     - Cluster testbench run ``reset`` (reset in mid-pass, then a clean
        pass). Four-state Icarus run from power-up with no traffic. Gate-level
        runs from random starts (sign-off ``gatesim``).
    * - R2
@@ -39,7 +39,7 @@ README names.
        both sides, with each domain's reset synchronized into the other. A
        transfer in flight at a one-sided reset is completed exactly once or
        reported in ``STATUS.REG_ABORT`` or ``STATUS.CORE_ABORT``.
-     - Cluster testbench run ``test=regreset``: each reset alone in every cycle
+     - Cluster testbench run ``regreset``: each reset alone in every cycle
        of a register transfer, then an access in the first cycle after the
        reset ends.
    * - R3
@@ -51,7 +51,7 @@ README names.
        ``m_axis_tvalid`` and ``reg_ack`` low. The latency is specified. A
        combinational path from the pin was rejected because it would glitch
        the neighbour's handshake.
-     - Cluster testbench run ``test=reset``: no transfer completes on any port
+     - Cluster testbench run ``reset``: no transfer completes on any port
        while its domain is in reset.
    * - R4
      - high
@@ -64,7 +64,7 @@ README names.
        is done, and ``reg_ack`` follows it. A commit during a pass waits until
        the pass's last material read. An out-of-range index selects the zero
        row and sets ``STATUS.INDEX_ERROR``, in the model too.
-     - Cluster testbench run ``test=material``: table loaded from idle, a
+     - Cluster testbench run ``material``: table loaded from idle, a
        commit during a pass, out-of-range indices, all against the model.
    * - R5
      - high
@@ -74,8 +74,8 @@ README names.
      - The stream is packed densely across beats: 10 beats a step in either
        pass, 7 or 4 beats to prime a plane, and the ingress buffers one priming
        column ahead.
-     - Cluster testbench run ``test=workload`` (``cell_interval``) and run
-       ``test=shapes`` (W = 1, H = 1, plane changes in both passes).
+     - Cluster testbench run ``workload`` (``cell_interval``) and run
+       ``geometry`` (W = 1, H = 1, plane changes in both passes).
    * - R6
      - high
      - Plane 5, step 10, tile 3: the index read from bank 3 entry 9 was never
@@ -83,7 +83,7 @@ README names.
        values, it would belong to the layer below.
      - Corner plane z carries the indices of layer z, stored with the corners
        in the bank's spare bits.
-     - Cluster testbench run ``test=materials`` (material changes between
+     - Cluster testbench run ``variation`` (material changes between
        planes and between rows).
    * - R7
      - high

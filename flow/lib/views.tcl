@@ -6,12 +6,22 @@ set ::env(CORNERS) $view_corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
+# a routed block is timed with its tree and extracted wires
+set routed [expr {$::env(VIEW_SOURCE) eq "6_final"}]
 set ::env(TIMING_VIEW) 1
+if {$routed} {
+  set ::clock_tree_built 1
+}
 foreach file [glob constraints/$::env(DESIGN_NAME).sdc constraints/$::env(DESIGN_NAME).scan.sdc] {
   read_sdc $file
 }
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # write_timing_model counts source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
