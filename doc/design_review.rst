@@ -132,9 +132,12 @@ README names.
        skew window. At FF the lead shrinks to about 30 ps while the SRAM hold
        (55 ps derated, plus 8 ps) does not, which leaves about 0 ps of hold on
        3,168 inputs.
-     - SRAMs are balanced with the registers. Every register that drives an
-       SRAM input is clocked on the falling edge and placed beside the macro,
-       for about 470 ps of hold and 300 ps of setup at SS.
+     - Every SRAM input is driven straight from a register beside the macro,
+       with no logic between, and the SRAM clock pins are on the register
+       tree. Hold at the SRAM pins is met by the tree and by hold repair at FF.
+       The first fix, falling-edge registers at the SRAM inputs, left half a
+       cycle for the bank decode and failed setup by 729 ps after placement,
+       so it was replaced.
      - Sign-off hold at FF on the SRAM pins, and the flat-timing skew report
        over registers and SRAM clock pins.
 

@@ -469,8 +469,7 @@ Both levels have a scan enable ``scan_en``, a test mode ``test_mode`` and
 chains between ``scan_in[n]`` and ``scan_out[n]``. ``esc_tile`` has 2 chains.
 ``esc_cluster`` has 21: chains 2t and 2t+1 are tile t's, chains 16 to 19
 belong to the cluster's ``clk`` registers and chain 20 to its ``reg_clk``
-registers. Every flip-flop is on exactly one chain, and falling-edge flip-flops
-come first in their chain. The scan flip-flop's output is inverted, so a chain
+registers. Every flip-flop is rising-edge and on exactly one chain. The scan flip-flop's output is inverted, so a chain
 may invert the data that it shifts. In functional operation ``scan_en`` and
 ``test_mode`` are low, and ``scan_out`` is undefined. In shift mode every clock
 runs at 100 MHz.

@@ -162,10 +162,12 @@ insertion delay, ``clk`` port to any register, SS  595 ps at most: top tree to
 skew over every register and SRAM clock pin        100 ps at most
 =================================================  ===========================
 
-The SRAMs are balanced with the registers. Every register that drives an SRAM
-input is clocked on the falling edge and placed beside the macro. This gives
-about 470 ps of hold and 300 ps of setup at SS against the SRAM's input
-constraints with no hold buffers.
+Every SRAM input is driven straight from a rising-edge register placed beside
+the macro, with no logic between. The SRAM's 50 ps hold requirement is met by
+the clock tree, which may clock the SRAMs slightly ahead of the registers
+within the skew budget, and by hold repair on these short paths. An earlier
+version clocked these registers on the falling edge, which left half a cycle
+for the bank decode and failed setup by up to 729 ps after placement.
 
 A root gate's clock pin sees the clock early, so its enable has about
 1000 - (450 - 150) ps, less setup and uncertainty. Root-gate enables therefore
@@ -236,7 +238,6 @@ Scan
 
 Each tile has two chains, which run to their own cluster ports. The top has
 four chains for ``clk`` and one for ``reg_clk``, and no chain mixes clocks. The
-flow swaps flip-flops for SDFH cells, and the falling-edge flip-flops beside
-the SRAMs for SDFL cells, and stitches the chains by placement with the
-project's own script. Falling-edge flip-flops come first in a chain. SDFH has
-only an inverted output, so the chains invert.
+flow swaps flip-flops for SDFH cells and stitches the chains by placement with
+the project's own script. Every flip-flop is rising-edge. SDFH has only an
+inverted output, so the chains invert.
