@@ -165,6 +165,35 @@ signoff:
 	@echo "make signoff: the sign-off runs are not scripted yet" >&2
 	@exit 1
 
+# scan shift through every chain and four-state reset, on the final databases
+# or, while those do not exist, on DFT_TILE=$(TILE)/4_cts.odb and the like
+DFT_TILE ?= $(TILE)/6_final.odb
+DFT_CLUSTER ?= $(CLUSTER)/6_final.odb
+$(TILE)/6_final.odb: $(TILE)/6_final.gds ;
+$(CLUSTER)/6_final.odb: $(CLUSTER)/6_final.gds ;
+
+.PHONY: dft dft-selftest dft-tile-scan dft-cluster-scan dft-tile-x dft-cluster-x
+dft-tile-scan: $(DFT_TILE)
+	scripts/dft/scan_shift.sh esc_tile $<
+
+dft-cluster-scan: $(DFT_CLUSTER)
+	scripts/dft/scan_shift.sh esc_cluster $<
+
+dft-tile-x: $(DFT_TILE)
+	scripts/dft/four_state.sh esc_tile $<
+
+dft-cluster-x: $(DFT_CLUSTER) $(DFT_TILE)
+	scripts/dft/four_state.sh esc_cluster $(DFT_CLUSTER) $(DFT_TILE)
+
+dft-selftest: $(DFT_TILE) $(DFT_CLUSTER)
+	scripts/dft/scan_shift.sh --selftest esc_tile $(DFT_TILE)
+	scripts/dft/four_state.sh --selftest esc_tile $(DFT_TILE)
+	scripts/dft/four_state.sh --selftest esc_cluster $(DFT_CLUSTER)
+
+# one at a time: each bench build takes four threads, and runs of one level share a folder
+dft:
+	$(MAKE) -j 1 dft-selftest dft-tile-scan dft-cluster-scan dft-tile-x dft-cluster-x
+
 # placement checks against the floorplan and scan plan
 .PHONY: check-floorplan check-floorplan-cluster
 check-floorplan: $(TILE)/3_place.odb

@@ -472,4 +472,6 @@ belong to the cluster's ``clk`` registers and chain 20 to its ``reg_clk``
 registers. Every flip-flop is rising-edge and on exactly one chain. The scan flip-flop's output is inverted, so a chain
 may invert the data that it shifts. In functional operation ``scan_en`` and
 ``test_mode`` are low, and ``scan_out`` is undefined. In shift mode every clock
-runs at 100 MHz.
+runs at 100 MHz, and ``rst_n`` and ``reg_rst_n`` are held high. The chains
+also shift with the resets held low, since reset acts only through the
+functional data input of each flip-flop and opens every clock gate.

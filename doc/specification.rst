@@ -240,4 +240,4 @@ Each tile has two chains, which run to their own cluster ports. The top has
 four chains for ``clk`` and one for ``reg_clk``, and no chain mixes clocks. The
 flow swaps flip-flops for SDFH cells and stitches the chains by placement with
 the project's own script. Every flip-flop is rising-edge. SDFH has only an
-inverted output, so the chains invert.
+inverted output, so a chain of odd length inverts the data that it shifts.

@@ -149,11 +149,24 @@ module esc_writeback (
     if (main_free) begin
       if (skid_valid) begin
         out_data <= skid_data;
-        out_last <= skid_last;
       end
       else begin
         out_data <= candidate[191:0];
-        out_last <= candidate_last;
+      end
+    end
+  end
+
+  // tlast is held low while no beat is offered, so that it is known from reset on
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end
+    else if (main_free) begin
+      if (skid_valid) begin
+        out_last <= skid_last;
+      end
+      else begin
+        out_last <= advance && candidate_last;
       end
     end
   end
