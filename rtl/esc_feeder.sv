@@ -89,6 +89,7 @@ module esc_feeder
   logic [8:0]        index_valid;
   logic [8:0][7:0]   index_value;
   logic [8:0][1:0]   index_pass;
+  logic [8:0]        index_velocity;
   logic [8:0]        index_last;
   logic [8:0][3:0]   index_height;
   logic [7:0]        index_pop;
@@ -100,16 +101,18 @@ module esc_feeder
   logic [7:0]        new_upper_take;
   logic [7:0]        old_release;
   logic [7:0]        material_final;
-  logic [7:0]        material_wait;
+  logic [7:0]        buoyancy_room;
   logic [7:0]        pass_done;
   logic [7:0]        packer_busy;
 
   // material words
   logic              material_south_valid;
   logic [2:0]        material_south_row;
+  logic              material_south_velocity;
   logic [703:0]      material_south_data;
   logic              material_north_valid;
   logic [2:0]        material_north_row;
+  logic              material_north_velocity;
   logic [703:0]      material_north_data;
 
   assign test_enable = scan_en || test_mode;
@@ -211,6 +214,7 @@ module esc_feeder
       .index_valid       (index_valid[k]),
       .index_value       (index_value[k]),
       .index_pass        (index_pass[k]),
+      .index_velocity    (index_velocity[k]),
       .index_last        (index_last[k]),
       .index_height      (index_height[k]),
       .index_pop         (k < 8 ? index_pop[k % 8] : 1'b0),
@@ -309,17 +313,20 @@ module esc_feeder
     .index_valid     (index_valid[7:0]),
     .index_value     (index_value[7:0]),
     .index_pass      (index_pass[7:0]),
+    .index_velocity  (index_velocity[7:0]),
     .index_last      (index_last[7:0]),
     .index_height    (index_height[7:0]),
     .index_pop       (index_pop),
     .south_valid     (material_south_valid),
     .south_row       (material_south_row),
+    .south_velocity  (material_south_velocity),
     .south_data      (material_south_data),
     .north_valid     (material_north_valid),
     .north_row       (material_north_row),
+    .north_velocity  (material_north_velocity),
     .north_data      (material_north_data),
     .material_final  (material_final),
-    .material_wait   (material_wait),
+    .buoyancy_room   (buoyancy_room),
     .op_valid        (op_valid),
     .op_ready        (op_ready),
     .stage_write     (stage_write),
@@ -365,9 +372,10 @@ module esc_feeder
       .old_release       (old_release[y]),
       .material_valid    (y < 4 ? material_south_valid : material_north_valid),
       .material_row      (y < 4 ? material_south_row : material_north_row),
+      .material_velocity (y < 4 ? material_south_velocity : material_north_velocity),
       .material_data     (y < 4 ? material_south_data : material_north_data),
       .material_final    (material_final[y]),
-      .material_wait     (material_wait[y]),
+      .buoyancy_room     (buoyancy_room[y]),
       .op_valid          (op_valid[y]),
       .op_ready          (op_ready[y]),
       .op_data           (op_data[y]),

@@ -11,6 +11,7 @@ module esc_matlookup (
   input  logic [7:0]        index_valid,
   input  logic [7:0][7:0]   index_value,
   input  logic [7:0][1:0]   index_pass,
+  input  logic [7:0]        index_velocity,
   input  logic [7:0]        index_last,
   input  logic [7:0][3:0]   index_height,
   output logic [7:0]        index_pop,
@@ -18,12 +19,14 @@ module esc_matlookup (
   // material words, rows 0 to 3 (south) and 4 to 7 (north)
   output logic              south_valid,
   output logic [2:0]        south_row,
+  output logic              south_velocity,
   output logic [703:0]      south_data,
   output logic              north_valid,
   output logic [2:0]        north_row,
+  output logic              north_velocity,
   output logic [703:0]      north_data,
   input  logic [7:0]        material_final,
-  input  logic [7:0]        material_wait,
+  input  logic [7:0]        buoyancy_room,
   input  logic [7:0]        op_valid,
   input  logic [7:0]        op_ready,
 
@@ -68,13 +71,14 @@ module esc_matlookup (
   // index slots
   logic [7:0][1:0]    slot_count;
   logic [7:0][1:0]    slot_count_next;
-  logic [7:0][1:0][14:0] slot_entry;
-  logic [7:0][14:0]   input_entry;
+  logic [7:0][1:0][15:0] slot_entry;
+  logic [7:0][15:0]   input_entry;
   logic [7:0]         slot_push;
   logic [7:0]         slot_pop;
   logic [7:0]         slot_valid;
   logic [7:0][7:0]    slot_value;
   logic [7:0][1:0]    slot_pass;
+  logic [7:0]         slot_velocity;
   logic [7:0]         slot_last;
   logic [7:0][3:0]    slot_height;
   logic [7:0]         slot_ready;
@@ -84,13 +88,17 @@ module esc_matlookup (
   logic [1:0]         pointer_north;
   logic [2:0]         row_south;
   logic [2:0]         row_north;
-  logic [7:0]         wait_seen;
   logic               turn;
   logic [1:0]         relay_valid;
   logic [1:0][2:0]    relay_row;
+  logic [1:0]         relay_velocity;
+  logic [1:0]         reserve_valid;
+  logic [1:0][2:0]    reserve_row;
+  logic [1:0]         reserve_velocity;
+  logic [1:0][703:0]  reserve_data;
   logic [1:0]         relay_room;
-  logic [1:0]         refilled;
   logic [1:0]         release_now;
+  logic [1:0]         advance;
   logic [1:0]         capture;
   logic [1:0]         candidate;
   logic [1:0]         issue;
@@ -99,6 +107,7 @@ module esc_matlookup (
   logic [2:0]         issue_row;
   logic [7:0]         issue_index;
   logic               issue_zero;
+  logic               issue_velocity;
   logic [1:0][1:0]    next_pointer;
   logic [1:0][7:0]    head_index;
   logic [7:0]         row_final;
@@ -108,11 +117,13 @@ module esc_matlookup (
   logic               sent_half;
   logic [2:0]         sent_row;
   logic               sent_zero;
+  logic               sent_velocity;
   logic               out_valid;
   logic               out_half;
   logic [2:0]         out_row;
   logic               out_zero;
-  logic               out_free;
+  logic               out_velocity;
+  logic [703:0]       out_data;
 
   // macro ports, shared by the three macros
   logic               mat_enable;
@@ -197,7 +208,7 @@ module esc_matlookup (
   end
 
   // clock gate enable
-  assign activity = in_use_next != 2'd0 || header_valid || relay_valid != '0 || sent_valid || out_valid
+  assign activity = in_use_next != 2'd0 || header_valid || relay_valid != '0 || reserve_valid != '0 || sent_valid || out_valid
                  || index_valid != '0 || slot_valid != '0 || commit_valid || commit_seen || commit_busy
                  || stage_write || stage_seen || stage_apply;
 
@@ -234,12 +245,12 @@ module esc_matlookup (
   // index queues, two per row because a row's next bank read may come before its lookup
   always_comb begin
     for (int y = 0; y < 8; y++) begin
-      input_entry[y] = {index_value[y], index_pass[y], index_last[y], index_height[y]};
+      input_entry[y] = {index_velocity[y], index_value[y], index_pass[y], index_last[y], index_height[y]};
       slot_push[y] = index_valid[y];
       slot_pop[y] = issue_any && issue_row == 3'(y);
       slot_count_next[y] = slot_count[y] + 2'(slot_push[y]) - 2'(slot_pop[y]);
       slot_valid[y] = slot_count[y] != 2'd0;
-      {slot_value[y], slot_pass[y], slot_last[y], slot_height[y]} = slot_entry[y][0];
+      {slot_velocity[y], slot_value[y], slot_pass[y], slot_last[y], slot_height[y]} = slot_entry[y][0];
     end
   end
 
@@ -283,35 +294,32 @@ module esc_matlookup (
     end
   end
 
+  // Each half relays its words through two entries, the relay seen by the packers and a
+  // reserve behind it, so a row whose tile is still full does not hold back the rows after
+  // it. A read is issued only while an entry is sure to be free when its word arrives,
+  // counting the reads in flight, so the macros' output is always taken at once.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      // refill in the cycle the row takes its last material beat, which keeps a row
-      // every two cycles per half. The path starts at op_ready.
-      release_now[h] = relay_valid[h] && material_final[relay_row[h]] && (!op_valid[relay_row[h]] || op_ready[relay_row[h]]);
-      relay_room[h] = !relay_valid[h] || wait_seen[relay_row[h]] && !refilled[h];
-      capture[h] = out_valid && out_half == 1'(h) && (!relay_valid[h] || release_now[h]);
+      // buoyancy is copied by the packer, stress words leave with the last coefficient beat
+      if (relay_velocity[h]) begin
+        release_now[h] = relay_valid[h] && buoyancy_room[relay_row[h]];
+      end
+      else begin
+        release_now[h] = relay_valid[h] && material_final[relay_row[h]] && (!op_valid[relay_row[h]] || op_ready[relay_row[h]]);
+      end
+      advance[h] = !relay_valid[h] || release_now[h];
+      capture[h] = out_valid && out_half == 1'(h);
+      relay_room[h] = 3'(relay_valid[h]) + 3'(reserve_valid[h]) + 3'(sent_valid && sent_half == 1'(h))
+                    + 3'(out_valid && out_half == 1'(h)) < 3'd2;
     end
   end
 
-  // A read reaches the macro two cycles after its issue and waits in the macro's output
-  // for its relay. A new read is issued only if every earlier one is certain to be
-  // captured before the new one overwrites that output: the read in flight needs its
-  // relay empty in the next cycle, a waiting one needs it empty now.
-  always_comb begin
-    if (sent_valid) begin
-      out_free = !relay_valid[sent_half] && !(out_valid && out_half == sent_half);
-    end
-    else begin
-      out_free = !out_valid || !relay_valid[out_half];
-    end
-  end
-
-  assign candidate[0] = slot_ready[row_south] && relay_room[0] && !(out_valid && !out_half) && !(sent_valid && !sent_half);
-  assign candidate[1] = slot_ready[row_north] && relay_room[1] && !(out_valid && out_half) && !(sent_valid && sent_half);
+  assign candidate[0] = slot_ready[row_south] && relay_room[0];
+  assign candidate[1] = slot_ready[row_north] && relay_room[1];
 
   always_comb begin
     issue = '0;
-    if (out_free && material_enable && !commit_busy && !commit_armed) begin
+    if (material_enable && !commit_busy && !commit_armed) begin
       if (candidate[0] && candidate[1]) begin
         issue[0] = turn;
         issue[1] = !turn;
@@ -327,6 +335,7 @@ module esc_matlookup (
   assign issue_row = issue_half ? row_north : row_south;
   assign issue_index = issue_half ? head_index[1] : head_index[0];
   assign issue_zero = issue_index[7:6] != 2'b00;
+  assign issue_velocity = issue_half ? slot_velocity[row_north] : slot_velocity[row_south];
 
   // head entry, next pointer and last read of each half
   assign head_index[0] = slot_value[row_south];
@@ -356,16 +365,9 @@ module esc_matlookup (
       sent_valid <= 1'b0;
       out_valid <= 1'b0;
       relay_valid <= '0;
-      wait_seen <= '0;
-      refilled <= '0;
+      reserve_valid <= '0;
     end
     else begin
-      // after a refill with the same row, the wait level seen for one cycle still
-      // belongs to that row's last packet
-      wait_seen <= material_wait;
-      for (int h = 0; h < 2; h++) begin
-        refilled[h] <= capture[h] && relay_valid[h] && out_row == relay_row[h];
-      end
       if (issue_any) begin
         turn <= issue_half;
         if (issue_half) begin
@@ -376,18 +378,14 @@ module esc_matlookup (
         end
       end
       sent_valid <= issue_any;
-      if (sent_valid) begin
-        out_valid <= 1'b1;
-      end
-      else if (capture != 2'b00) begin
-        out_valid <= 1'b0;
-      end
+      out_valid <= sent_valid;
       for (int h = 0; h < 2; h++) begin
-        if (capture[h]) begin
-          relay_valid[h] <= 1'b1;
+        if (advance[h]) begin
+          relay_valid[h] <= reserve_valid[h] || capture[h];
+          reserve_valid[h] <= reserve_valid[h] && capture[h];
         end
-        else if (release_now[h]) begin
-          relay_valid[h] <= 1'b0;
+        else if (capture[h]) begin
+          reserve_valid[h] <= 1'b1;
         end
       end
     end
@@ -398,27 +396,56 @@ module esc_matlookup (
       sent_half <= issue_half;
       sent_row <= issue_row;
       sent_zero <= issue_zero;
+      sent_velocity <= issue_velocity;
     end
     if (sent_valid) begin
       out_half <= sent_half;
       out_row <= sent_row;
       out_zero <= sent_zero;
+      out_velocity <= sent_velocity;
     end
-    if (capture[0]) begin
-      relay_row[0] <= out_row;
-      south_data <= out_zero ? '0 : out_word;
+  end
+
+  assign out_data = out_zero ? '0 : out_word;
+
+  // relay entries of both halves
+  always_ff @(posedge material_clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (advance[h] && reserve_valid[h]) begin
+        relay_row[h] <= reserve_row[h];
+        relay_velocity[h] <= reserve_velocity[h];
+      end
+      else if (advance[h] && capture[h]) begin
+        relay_row[h] <= out_row;
+        relay_velocity[h] <= out_velocity;
+      end
+      if (capture[h] && (reserve_valid[h] || !advance[h])) begin
+        reserve_row[h] <= out_row;
+        reserve_velocity[h] <= out_velocity;
+        reserve_data[h] <= out_data;
+      end
     end
-    if (capture[1]) begin
-      relay_row[1] <= out_row;
-      north_data <= out_zero ? '0 : out_word;
+    if (advance[0] && reserve_valid[0]) begin
+      south_data <= reserve_data[0];
+    end
+    else if (advance[0] && capture[0]) begin
+      south_data <= out_data;
+    end
+    if (advance[1] && reserve_valid[1]) begin
+      north_data <= reserve_data[1];
+    end
+    else if (advance[1] && capture[1]) begin
+      north_data <= out_data;
     end
   end
 
   assign out_word = {mat_rdata[2][191:0], mat_rdata[1], mat_rdata[0]};
   assign south_valid = relay_valid[0];
   assign south_row = relay_row[0];
+  assign south_velocity = relay_velocity[0];
   assign north_valid = relay_valid[1];
   assign north_row = relay_row[1];
+  assign north_velocity = relay_velocity[1];
 
   // macro commands
   always_ff @(posedge material_clk) begin

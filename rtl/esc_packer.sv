@@ -29,9 +29,10 @@ module esc_packer
   // material words of this half of the column
   input  logic         material_valid,
   input  logic [2:0]   material_row,
+  input  logic         material_velocity,
   input  logic [703:0] material_data,
   output logic         material_final,
-  output logic         material_wait,
+  output logic         buoyancy_room,
 
   // operand link
   output logic         op_valid,
@@ -62,6 +63,8 @@ module esc_packer
   logic         packet_velocity;
   logic         packet_priming;
   logic         material_mine;
+  logic         buoyancy_take;
+  logic [31:0]  buoyancy;
   logic [2:0]   control;
   logic         can_load;
   logic         available;
@@ -71,8 +74,6 @@ module esc_packer
   logic         old_step;
   logic         final_keep;
   logic         final_step;
-  logic         wait_keep;
-  logic         wait_step;
   logic [255:0] next_data;
   logic         next_last;
 
@@ -84,6 +85,7 @@ module esc_packer
   assign packet_velocity = beat == 3'd0 ? prev_tag.velocity : velocity;
   assign packet_priming = beat == 3'd0 ? prev_tag.priming : priming;
   assign material_mine = material_valid && material_row == 3'(ROW);
+  assign buoyancy_take = material_mine && material_velocity && buoyancy_room;
   assign control = {prev_tag.last_plane && prev_tag.last_column && !prev_tag.priming, prev_tag.priming, prev_tag.velocity};
   assign can_load = !op_valid || op_ready;
 
@@ -141,8 +143,8 @@ module esc_packer
           next_last = packet_priming;
         end
         default: begin
-          available = old_pending && material_mine;
-          next_data = {128'd0, material_data[703:672], old_value[95:0]};
+          available = old_pending && !buoyancy_room;
+          next_data = {128'd0, buoyancy, old_value[95:0]};
           next_last = 1'b1;
         end
       endcase
@@ -153,14 +155,12 @@ module esc_packer
   assign beat_step = next_last ? 3'd0 : beat + 3'd1;
   assign beat_next = load ? beat_step : beat;
 
-  // material flags for both outcomes of the load, which depends on op_ready
+  // flags for both outcomes of the load, which depends on op_ready
   assign old_keep = old_done || old_pending;
   assign old_step = old_done || (old_pending && !((!packet_velocity && beat == 3'd2) || (packet_velocity && beat == 3'd4)));
   assign old_pending_next = load ? old_step : old_keep;
-  assign final_keep = beat == 3'd4 && !priming && (!velocity || old_keep);
-  assign final_step = beat_step == 3'd4 && !priming && (!velocity || old_step);
-  assign wait_keep = !packet_priming && (packet_velocity ? beat == 3'd4 && old_keep : beat == 3'd3 || beat == 3'd4);
-  assign wait_step = !packet_priming && (packet_velocity ? beat_step == 3'd4 && old_step : beat_step == 3'd3 || beat_step == 3'd4);
+  assign final_keep = beat == 3'd4 && !priming && !velocity;
+  assign final_step = beat_step == 3'd4 && !priming && !velocity;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,7 +173,7 @@ module esc_packer
       new_upper_take <= 1'b0;
       old_release <= 1'b0;
       material_final <= 1'b0;
-      material_wait <= 1'b0;
+      buoyancy_room <= 1'b1;
       pass_done <= 1'b0;
     end
     else begin
@@ -191,7 +191,12 @@ module esc_packer
       new_upper_take <= load && (packet_velocity ? beat == 3'd3 : beat == 3'd1);
       old_release <= load && !packet_priming && (packet_velocity ? beat == 3'd4 : beat == 3'd5);
       material_final <= load ? final_step : final_keep;
-      material_wait <= load ? wait_step : wait_keep;
+      if (buoyancy_take) begin
+        buoyancy_room <= 1'b0;
+      end
+      else if (load && packet_velocity && beat == 3'd4) begin
+        buoyancy_room <= 1'b1;
+      end
       pass_done <= op_valid && op_ready && op_last && op_pass_last;
     end
   end
@@ -201,6 +206,11 @@ module esc_packer
       op_data <= next_data;
       op_last <= next_last;
       op_pass_last <= next_last && (beat == 3'd0 ? control[2] : last_cell);
+    end
+    // the buoyancy word is copied as soon as the relay shows it, which frees the relay
+    // without waiting for the link
+    if (buoyancy_take) begin
+      buoyancy <= material_data[703:672];
     end
     if (load && beat == 3'd0) begin
       velocity <= prev_tag.velocity;
@@ -226,7 +236,7 @@ module esc_packer
     end
   end
 
-  assign busy = op_valid || beat != 3'd0 || old_pending || prev_lower_take || prev_upper_take
+  assign busy = op_valid || beat != 3'd0 || old_pending || !buoyancy_room || prev_lower_take || prev_upper_take
              || new_lower_take || new_upper_take || old_release || pass_done;
 
 endmodule

@@ -39,6 +39,7 @@ module esc_rowslice
   output logic         index_valid,
   output logic [7:0]   index_value,
   output logic [1:0]   index_pass,
+  output logic         index_velocity,
   output logic         index_last,
   output logic [3:0]   index_height,
   input  logic         index_pop,
@@ -304,6 +305,7 @@ module esc_rowslice
     if (capture) begin
       index_value <= output_word[199:192];
       index_pass <= corner_tag.pass;
+      index_velocity <= corner_tag.velocity;
       index_last <= corner_tag.last_plane && corner_tag.last_cell;
       index_height <= corner_tag.height;
     end
