@@ -215,6 +215,7 @@ ci:
 	tests/unit/run_fp.sh
 	python3 scripts/check_schedule.py
 	python3 scripts/check_schedule.py --selftest
+	tests/assert/run_test_pins.sh
 	$(MAKE) -j 3 --output-sync=target ci-tile-bench ci-cluster-bench ci-layout
 
 # benches and mutants of both levels run beside the layout steps

@@ -241,3 +241,14 @@ four chains for ``clk`` and one for ``reg_clk``, and no chain mixes clocks. The
 flow swaps flip-flops for SDFH cells and stitches the chains by placement with
 the project's own script. Every flip-flop is rising-edge. SDFH has only an
 inverted output, so a chain of odd length inverts the data that it shifts.
+
+The functional constraints of both levels give the paths from ``scan_en``,
+``test_mode`` and ``scan_in`` and to ``scan_out`` ten cycles, with the hold
+check at the launch edge. ``scan_en`` and ``test_mode`` change at least ten
+cycles apart, which the assertion ``test_pins_settle`` in ``esc_cluster``
+checks in every cluster testbench run, and the tile's pins are driven from the
+cluster's through buffers only. ``scan_in`` reaches only the scan inputs of
+flip-flops, which capture only while ``scan_en`` is high, and then every clock
+runs at the shift rate. ``scan_out`` is undefined in functional operation.
+The assertion was seen to fire on a bench that changes ``scan_en`` nine
+cycles apart (``tests/assert/run_test_pins.sh``, run in CI).

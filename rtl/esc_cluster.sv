@@ -413,4 +413,19 @@ module esc_cluster (
     .table_in_use   (table_in_use)
   );
 
+  // The functional constraints give scan_en and test_mode ten cycles, so a
+  // change must follow the previous one by at least ten cycles.
+  test_pins_settle: assert property (@(posedge clk)
+      {scan_en, test_mode} != $past({scan_en, test_mode}, 1) |->
+      $past({scan_en, test_mode}, 1) == $past({scan_en, test_mode}, 2)
+      && $past({scan_en, test_mode}, 2) == $past({scan_en, test_mode}, 3)
+      && $past({scan_en, test_mode}, 3) == $past({scan_en, test_mode}, 4)
+      && $past({scan_en, test_mode}, 4) == $past({scan_en, test_mode}, 5)
+      && $past({scan_en, test_mode}, 5) == $past({scan_en, test_mode}, 6)
+      && $past({scan_en, test_mode}, 6) == $past({scan_en, test_mode}, 7)
+      && $past({scan_en, test_mode}, 7) == $past({scan_en, test_mode}, 8)
+      && $past({scan_en, test_mode}, 8) == $past({scan_en, test_mode}, 9)
+      && $past({scan_en, test_mode}, 9) == $past({scan_en, test_mode}, 10))
+    else $error("scan_en or test_mode changed within ten cycles of its last change");
+
 endmodule
