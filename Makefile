@@ -101,7 +101,7 @@ $(call results,$(1))/5_route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BUILD)/$(1)/final.stamp: $(call results,$(1))/5_route.odb FORCE
-	$$(call stamp,$$< flow/$(1)/config.mk flow/$(1)/eco.tcl,)
+	$$(call stamp,$$< flow/$(1)/config.mk,)
 
 $(call results,$(1))/6_final.gds: $(BUILD)/$(1)/final.stamp
 	$$(call orfs,$(1)) do-finish do-gds
@@ -146,6 +146,22 @@ cluster-place: $(CLUSTER)/3_place.odb
 synth: tile-synth cluster-synth
 floorplan: tile-floorplan cluster-floorplan
 place: tile-place cluster-place
+
+# ECO on the routed tile, as a flow variant of its own
+TILE_ECO := $(BUILD)/esc_tile/results/asap7/esc_tile/eco
+
+$(BUILD)/esc_tile/eco.stamp: $(TILE)/6_final.gds FORCE
+	$(call stamp,$(TILE)/6_1_fill.odb $(TILE)/6_final.spef flow/esc_tile/config.mk flow/esc_tile/eco.tcl \
+		flow/lib/eco.tcl,)
+
+$(TILE_ECO)/6_final.gds: $(BUILD)/esc_tile/eco.stamp
+	$(call orfs,esc_tile) run RUN_SCRIPT=flow/esc_tile/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco \
+		BASE_RESULTS=$(TILE)
+	cp $(TILE_ECO)/6_1_fill.sdc $(TILE_ECO)/6_final.sdc
+	$(call orfs,esc_tile) FLOW_VARIANT=eco do-6_report do-gds
+
+.PHONY: tile-eco
+tile-eco: $(TILE_ECO)/6_final.gds
 
 .PHONY: tile-cts tile-grt tile-route tile-final cluster-cts cluster-grt cluster-route cluster-final
 tile-cts: $(TILE)/4_cts.odb

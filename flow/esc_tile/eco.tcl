@@ -1,1 +1,4 @@
-utl::error FLW 990 "esc_tile has no ECO yet"
+# margins over the global-route estimate at which the ECO repairs slew and load
+set ::env(ECO_SLEW_MARGIN) 20
+set ::env(ECO_CAP_MARGIN) 10
+source flow/lib/eco.tcl
