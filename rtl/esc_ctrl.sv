@@ -91,7 +91,14 @@ module esc_ctrl (
     feeder_rst_n <= reset_root;
     writeback_rst_n <= reset_root;
     regfile_rst_n <= reset_root;
-    tile_rst_n <= {8{reset_root}};
+  end
+
+  // Synthesis merges registers of equal input, which left one flop driving
+  // every tile across the die. Each tile keeps its own, placed beside it.
+  for (genvar t = 0; t < 8; t++) begin : g_tile_reset
+    (* keep *) always_ff @(posedge clk) begin
+      tile_rst_n[t] <= reset_root;
+    end
   end
 
   // wake detector and tile clock enables; a wake holds every tile clock for
