@@ -52,3 +52,25 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      - 8,441
      - r03_tile_replaced.rst
+   * - r04
+     - esc_tile
+     - afc9c0f
+     - routed, GDS, full sign-off run
+     - +29.1
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 8,932
+     - r04_tile_routed.rst
+   * - r05
+     - esc_cluster
+     - 6aaa1d0
+     - placement, setup repair stopped
+     - -842 (-469 in repair)
+     - not measured
+     - not measured
+     -
+     -
+     - 152,541 (with macros)
+     - r05_cluster_placement.rst
