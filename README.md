@@ -10,18 +10,66 @@ twelve 64x256 SRAMs. The design is specified in `doc/specification.rst` (the
 plan, floorplan and clocking) and `doc/interface.rst` (ports, stream format,
 arithmetic, registers and resets).
 
-![The placed tile, 149.7 by 100.2 um, with the link pins on the west and east edges (run r03)](runs/r03_tile_placed.png)
+![The routed tile, 149.7 by 100.2 um, with the link pins on the west and east edges (run r04)](runs/r04_tile_routed.png)
 
 **Status: not signed off.** The RTL, the reference model and both testbenches
-are complete at full size, and both benches pass bit for bit. FIGURES_STATUS
+are complete at full size, and both benches pass bit for bit. The tile has been routed to GDS and taken through one full
+sign-off run, which it passes but for five checks, listed below. The top has been synthesized and
+placed, and misses timing at placement; it has no clock tree and no routing.
+Figures below come from the commit named in each run record (`runs/`) and
+from the benches at the commit of this README.
 
 ## Targets and results
 
-TARGETS_TABLE
+| target | limit | measured | run |
+|---|---|---|---|
+| bit-exact results, both passes | every beat equal to the model | tile bench 8 of 8 runs, cluster bench 9 of 9 runs pass | `signoff --only bench` |
+| throughput (`cell_interval`) | 18.0 cycles per 8 cells | 20.57 over the workload; 18.06 stress and 18.06 velocity per pass; W = 1 21.0; the tile alone 18.00 | cluster bench run `workload` |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 93% (3 more proved equivalent) and 85% | `signoff --only mutants` |
+| tile size (LANES = 2) | 26,000 cells planned (lock: 52,000, times 1.5) | 62,216 cells, 9,902 flops, 7,798 um2 after synthesis | r03 |
+| tile outline | 58% at 1.5:1 | core 148.7 by 99.1 um, die 149.7 by 100.2 um; 61.0% after routing | r03, r04 |
+| tile timing, routed | setup and hold met at SS, TT and FF | setup +29.1 ps (SS), hold +13.0 ps (FF) | r04 |
+| tile clock tree | latency within 595 ps over both levels, skew 100 ps | 264 ps latency at SS, 19 ps skew inside the tile | r04 |
+| tile DRC, LVS, antennas | clean | 0 DRC, LVS and antennas pass | r04 |
+| tile electrical | Liberty slew 320 ps | 78 pins over (worst 359 ps) on one net; ECO written, not yet signed off | r04 |
+| tile coverage | 90% of lines and branches | 99.0% and 98.9% | r04 |
+| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 92,741 cells in the synthesized top with the tiles and SRAMs as 20 of them; the feeder alone about 66,000 | r05 |
+| cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 240.5 by 886.4 um, tile pitch 112.1 um | r05 |
+| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -842 ps before repair (tile reset and op_ready into the material relay); fixes in RTL, not yet placed | r05 |
+| wake-up | first tile edge within 4 cycles | 0 cycles in the bench, 1 cycle by the assertion in `esc_ctrl` | cluster bench run `tworow` |
+| scan | every chain shifts | tile: two chains of 4,951 pass; top: chains 16 to 20 pass on an earlier feeder, chains 0 to 15 traced | `make dft` on intermediate databases |
+| four-state reset | no control output unknown after reset | tile passes; top failed on `m_axis_tlast` (fixed in RTL, not run again) | `make dft` |
+| operand isolation, power ratios, SLVT share, IR drop | under 20%; 12% and 40%; 35%; 3% | not measured | |
 
 ## What is closed and what is open
 
-CLOSED_OPEN
+Closed: the interface specification and the block specification, the design
+review table, the bit-exact reference model, the RTL of every unit at full size
+(eight tiles, twelve SRAM wrappers, every port), both testbenches with their
+mutation scores, the tile's schedule check, the SDC of both levels and modes
+with a proof and an assertion for the scan multicycles, the flow of both levels
+through placement, the tile's flow to GDS and its ECO stage, and the scan shift
+and four-state scripts.
+
+Open, each with its figure in `signoff/pending`:
+
+- The top misses timing at placement (-842 ps). The causes are found and
+  fixed in the RTL (one reset register per tile; `op_ready` late in the
+  feeder's logic), but the top has not been placed again.
+- The tile's sign-off run fails five checks: electrical (one net over the slew
+  limit), parasitics, power and ir (scan buffer names that the SPEF spells
+  differently; the ECO fixes both, not yet signed off) and rtl (the comparison
+  with the RTL timed out).
+- The workload's `cell_interval` is 20.57 against 18.0. The figure spans the
+  change from the stress to the velocity pass, where the second pass's first
+  plane only fills the banks, so no two-pass workload of this stream format
+  reaches 18.0. The goal stays listed as pending.
+- The top is far above its planned size, mostly in the feeder's storage.
+- The top has no clock tree, routing, GDS or sign-off run yet. Flat timing,
+  power ratios, operand isolation, IR drop and the SLVT share are not measured.
+- The tile's locked limits give a planned size of 52,000 cells, twice the
+  requirement's 26,000. The figure only bounds the size check from above, so it
+  was not changed; it is noted here as a possible misstatement.
 
 ## Tools
 
