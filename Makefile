@@ -177,9 +177,11 @@ cluster-final: $(CLUSTER)/6_final.gds
 cts: tile-cts cluster-cts
 route: tile-route cluster-route
 final: tile-final cluster-final
-signoff:
-	@echo "make signoff: the sign-off runs are not scripted yet" >&2
-	@exit 1
+# every level to GDS, the sign-off command at each, then the project's own scripts
+signoff: $(TILE_ECO)/6_final.gds $(CLUSTER)/6_final.gds
+	signoff run signoff/esc_tile.toml -j 4 --out $(BUILD)/signoff/esc_tile
+	signoff run signoff/esc_cluster.toml -j 4 --out $(BUILD)/signoff/esc_cluster
+	$(MAKE) dft DFT_TILE=$(TILE_ECO)/6_final.odb
 
 # scan shift through every chain and four-state reset, on the final databases
 # or, while those do not exist, on DFT_TILE=$(TILE)/4_cts.odb and the like

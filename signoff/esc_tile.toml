@@ -3,8 +3,8 @@ design = "designs/esc_tile.json"
 
 [files]
 synth = "build/esc_tile/results/asap7/esc_tile/base/1_2_yosys.v"
-odb = "build/esc_tile/results/asap7/esc_tile/base/6_final.odb"
-gds = "build/esc_tile/results/asap7/esc_tile/base/6_final.gds"
+odb = "build/esc_tile/results/asap7/esc_tile/eco/6_final.odb"
+gds = "build/esc_tile/results/asap7/esc_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"
