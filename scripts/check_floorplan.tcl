@@ -209,15 +209,17 @@ if {$level eq "esc_tile"} {
   if {[setting FLOORPLAN_UTILIZATION] != 0.58 || [setting FLOORPLAN_ASPECT] != 1.5} {
     miss "floorplan set to [setting FLOORPLAN_UTILIZATION] utilization and [setting FLOORPLAN_ASPECT]:1, planned 0.58 and 1.5:1"
   }
-  # the core is sized for the scan netlist at 58% and rounded up to whole
-  # rows and sites, which can take a point off. Placement then adds port
-  # buffers and fanout repair; more than 6 points means the sizing missed.
+  # The core is sized for the scan netlist at 58% and rounded up to whole
+  # rows and sites, which can take a point off, and the floorplan's estimate
+  # of the scan flops' area ran 2.4% over the swapped netlist's (8,520 against
+  # 8,322 um2, run r03), another 1.4 points. Placement then adds port buffers
+  # and fanout repair; more than 6 points means the sizing missed.
   set utilization [expr {100.0 * $cell_area / (double($core_width) * $core_height)}]
   set aspect [expr {double($core_width) / $core_height}]
   puts [format "utilization %.1f%%, core %.2f x %.2f um, aspect %.3f:1" \
     $utilization [um $core_width] [um $core_height] $aspect]
-  if {$utilization < 57.0 || $utilization > 64.0} {
-    miss [format "utilization %.1f%% is outside 57%% to 64%%" $utilization]
+  if {$utilization < 55.5 || $utilization > 64.0} {
+    miss [format "utilization %.1f%% is outside 55.5%% to 64%%" $utilization]
   }
   if {abs($aspect - 1.5) > 0.015} {
     miss [format "core aspect %.3f:1, planned 1.5:1 within 1%%" $aspect]
