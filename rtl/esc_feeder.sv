@@ -102,6 +102,7 @@ module esc_feeder
   logic [7:0]        old_release;
   logic [7:0]        material_final;
   logic [7:0]        buoyancy_room;
+  logic [7:0]        link_room;
   logic [7:0]        pass_done;
   logic [7:0]        packer_busy;
 
@@ -327,8 +328,7 @@ module esc_feeder
     .north_data      (material_north_data),
     .material_final  (material_final),
     .buoyancy_room   (buoyancy_room),
-    .op_valid        (op_valid),
-    .op_ready        (op_ready),
+    .link_room       (link_room),
     .stage_write     (stage_write),
     .stage_index     (stage_index),
     .stage_wdata     (stage_wdata),
@@ -376,6 +376,7 @@ module esc_feeder
       .material_data     (y < 4 ? material_south_data : material_north_data),
       .material_final    (material_final[y]),
       .buoyancy_room     (buoyancy_room[y]),
+      .link_room         (link_room[y]),
       .op_valid          (op_valid[y]),
       .op_ready          (op_ready[y]),
       .op_data           (op_data[y]),

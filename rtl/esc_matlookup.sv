@@ -27,8 +27,7 @@ module esc_matlookup (
   output logic [703:0]      north_data,
   input  logic [7:0]        material_final,
   input  logic [7:0]        buoyancy_room,
-  input  logic [7:0]        op_valid,
-  input  logic [7:0]        op_ready,
+  input  logic [7:0]        link_room,
 
   // staging row and commit
   input  logic              stage_write,
@@ -305,7 +304,7 @@ module esc_matlookup (
         release_now[h] = relay_valid[h] && buoyancy_room[relay_row[h]];
       end
       else begin
-        release_now[h] = relay_valid[h] && material_final[relay_row[h]] && (!op_valid[relay_row[h]] || op_ready[relay_row[h]]);
+        release_now[h] = relay_valid[h] && material_final[relay_row[h]] && link_room[relay_row[h]];
       end
       advance[h] = !relay_valid[h] || release_now[h];
       capture[h] = out_valid && out_half == 1'(h);

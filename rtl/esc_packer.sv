@@ -35,6 +35,7 @@ module esc_packer
   output logic         buoyancy_room,
 
   // operand link
+  output logic         link_room,
   output logic         op_valid,
   input  logic         op_ready,
   output logic [255:0] op_data,
@@ -66,7 +67,6 @@ module esc_packer
   logic         buoyancy_take;
   logic [31:0]  buoyancy;
   logic [2:0]   control;
-  logic         can_load;
   logic         available;
   logic         load;
   logic [2:0]   beat_step;
@@ -76,6 +76,14 @@ module esc_packer
   logic         final_step;
   logic [255:0] next_data;
   logic         next_last;
+
+  logic [1:0][255:0] queue_data;
+  logic [1:0]   queue_last;
+  logic [1:0]   queue_pass_last;
+  logic [1:0]   queue_written;
+  logic [1:0]   queue_read;
+  logic         queue_filled;
+  logic         send;
 
   // old values
   assign old_participating = bus_valid && ROW < int'(bus_tag.height) && !bus_tag.priming && !bus_tag.first_plane;
@@ -87,7 +95,6 @@ module esc_packer
   assign material_mine = material_valid && material_row == 3'(ROW);
   assign buoyancy_take = material_mine && material_velocity && buoyancy_room;
   assign control = {prev_tag.last_plane && prev_tag.last_column && !prev_tag.priming, prev_tag.priming, prev_tag.velocity};
-  assign can_load = !op_valid || op_ready;
 
   always_comb begin
     available = 1'b0;
@@ -151,11 +158,18 @@ module esc_packer
     end
   end
 
-  assign load = can_load && available;
+  // Beats go through a two-entry queue in front of the link register. op_ready comes late
+  // from the tile, so it only moves the queue head into the link register, and the packet
+  // logic waits on registered queue room alone. Writes and reads keep separate counters so
+  // that no register depends on both op_ready and the packet logic.
+  assign link_room = queue_written - queue_read != 2'd2;
+  assign queue_filled = queue_written != queue_read;
+  assign load = available && link_room;
+  assign send = queue_filled && (!op_valid || op_ready);
   assign beat_step = next_last ? 3'd0 : beat + 3'd1;
   assign beat_next = load ? beat_step : beat;
 
-  // flags for both outcomes of the load, which depends on op_ready
+  // flags for both outcomes of the load
   assign old_keep = old_done || old_pending;
   assign old_step = old_done || (old_pending && !((!packet_velocity && beat == 3'd2) || (packet_velocity && beat == 3'd4)));
   assign old_pending_next = load ? old_step : old_keep;
@@ -166,6 +180,8 @@ module esc_packer
     if (!rst_n) begin
       beat <= '0;
       op_valid <= 1'b0;
+      queue_written <= '0;
+      queue_read <= '0;
       old_pending <= 1'b0;
       prev_lower_take <= 1'b0;
       prev_upper_take <= 1'b0;
@@ -179,11 +195,17 @@ module esc_packer
     else begin
       beat <= beat_next;
       old_pending <= old_pending_next;
-      if (load) begin
+      if (send) begin
         op_valid <= 1'b1;
       end
       else if (op_ready) begin
         op_valid <= 1'b0;
+      end
+      if (load) begin
+        queue_written <= queue_written + 2'd1;
+      end
+      if (send) begin
+        queue_read <= queue_read + 2'd1;
       end
       prev_lower_take <= load && beat == 3'd0;
       prev_upper_take <= load && (packet_velocity ? beat == 3'd1 : beat == 3'd0);
@@ -203,9 +225,14 @@ module esc_packer
 
   always_ff @(posedge clk) begin
     if (load) begin
-      op_data <= next_data;
-      op_last <= next_last;
-      op_pass_last <= next_last && (beat == 3'd0 ? control[2] : last_cell);
+      queue_data[queue_written[0]] <= next_data;
+      queue_last[queue_written[0]] <= next_last;
+      queue_pass_last[queue_written[0]] <= next_last && (beat == 3'd0 ? control[2] : last_cell);
+    end
+    if (send) begin
+      op_data <= queue_data[queue_read[0]];
+      op_last <= queue_last[queue_read[0]];
+      op_pass_last <= queue_pass_last[queue_read[0]];
     end
     // the buoyancy word is copied as soon as the relay shows it, which frees the relay
     // without waiting for the link
@@ -236,7 +263,7 @@ module esc_packer
     end
   end
 
-  assign busy = op_valid || beat != 3'd0 || old_pending || !buoyancy_room || prev_lower_take || prev_upper_take
+  assign busy = op_valid || queue_filled || beat != 3'd0 || old_pending || !buoyancy_room || prev_lower_take || prev_upper_take
              || new_lower_take || new_upper_take || old_release || pass_done;
 
 endmodule
