@@ -74,3 +74,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      - 152,541 (with macros)
      - r05_cluster_placement.rst
+   * - r06
+     - esc_tile
+     - 00830ee
+     - ECO variant (names only), full sign-off run
+     - +29.1
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 8,932
+     - r06_tile_eco.rst

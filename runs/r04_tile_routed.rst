@@ -49,9 +49,8 @@ Every check passed except these, which stand in the pending list:
   finished after 15 minutes at the default patience.
 - record: no recorded run yet.
 
-The ECO stage (``make tile-eco``) was written for the first two: it repairs
-slew on the routed database with a margin and renames the port buffers. Its
-run had not finished at the commit that records this run.
+The ECO stage (``make tile-eco``) was written for the first two. Its results
+are in run r06.
 
 .. image:: r04_tile_routed.png
    :alt: The routed tile, 149.7 by 100.2 um

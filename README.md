@@ -13,8 +13,8 @@ arithmetic, registers and resets).
 ![The routed tile, 149.7 by 100.2 um, with the link pins on the west and east edges (run r04)](runs/r04_tile_routed.png)
 
 **Status: not signed off.** The RTL, the reference model and both testbenches
-are complete at full size, and both benches pass bit for bit. The tile has been routed to GDS and taken through one full
-sign-off run, which it passes but for five checks, listed below. The top has been synthesized and
+are complete at full size, and both benches pass bit for bit. The tile has been routed to GDS, and its full sign-off run
+(run r06) passes every check but three, listed below. The top has been synthesized and
 placed, and misses timing at placement; it has no clock tree and no routing.
 Figures below come from the commit named in each run record (`runs/`) and
 from the benches at the commit of this README.
@@ -24,16 +24,17 @@ from the benches at the commit of this README.
 | target | limit | measured | run |
 |---|---|---|---|
 | bit-exact results, both passes | every beat equal to the model | tile bench 8 of 8 runs, cluster bench 9 of 9 runs pass | `signoff --only bench` |
-| throughput (`cell_interval`) | 18.0 cycles per 8 cells | 20.57 over the workload; 18.06 stress and 18.06 velocity per pass; W = 1 21.0; the tile alone 18.00 | cluster bench run `workload` |
+| throughput (`cell_interval`) | 18.0 cycles per 8 cells | 20.57 over the workload; 18.06 stress and 18.06 velocity per pass; W = 1 19.1; the tile alone 18.00 | cluster bench run `workload` |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 93% (3 more proved equivalent) and 85% | `signoff --only mutants` |
 | tile size (LANES = 2) | 26,000 cells planned (lock: 52,000, times 1.5) | 62,216 cells, 9,902 flops, 7,798 um2 after synthesis | r03 |
 | tile outline | 58% at 1.5:1 | core 148.7 by 99.1 um, die 149.7 by 100.2 um; 61.0% after routing | r03, r04 |
 | tile timing, routed | setup and hold met at SS, TT and FF | setup +29.1 ps (SS), hold +13.0 ps (FF) | r04 |
 | tile clock tree | latency within 595 ps over both levels, skew 100 ps | 264 ps latency at SS, 19 ps skew inside the tile | r04 |
-| tile DRC, LVS, antennas | clean | 0 DRC, LVS and antennas pass | r04 |
-| tile electrical | Liberty slew 320 ps | 78 pins over (worst 359 ps) on one net; ECO written, not yet signed off | r04 |
+| tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r06 |
+| tile electrical | Liberty slew 320 ps | 78 pins over (worst 359 ps) on one net; the ECO's slew repair stopped in routing (DRT-1231) and is off | r06 |
+| tile power and IR drop | IR drop 1% in the tile | 33.0 mW in the workload, 0.29% static drop | r06 |
 | tile coverage | 90% of lines and branches | 99.0% and 98.9% | r04 |
-| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 92,741 cells in the synthesized top with the tiles and SRAMs as 20 of them; the feeder alone about 66,000 | r05 |
+| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 92,741 cells in the synthesized top with the tiles and SRAMs as 20 of them; the feeder alone about 83,000 after its last change (unit synthesis) | r05 |
 | cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 240.5 by 886.4 um, tile pitch 112.1 um | r05 |
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -842 ps before repair (tile reset and op_ready into the material relay); fixes in RTL, not yet placed | r05 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, 1 cycle by the assertion in `esc_ctrl` | cluster bench run `tworow` |
@@ -56,10 +57,10 @@ Open, each with its figure in `signoff/pending`:
 - The top misses timing at placement (-842 ps). The causes are found and
   fixed in the RTL (one reset register per tile; `op_ready` late in the
   feeder's logic), but the top has not been placed again.
-- The tile's sign-off run fails five checks: electrical (one net over the slew
-  limit), parasitics, power and ir (scan buffer names that the SPEF spells
-  differently; the ECO fixes both, not yet signed off) and rtl (the comparison
-  with the RTL timed out).
+- The tile's sign-off run (r06) fails three checks: electrical (one net over
+  the slew limit, whose ECO repair stopped in detailed routing), rtl (the
+  comparison with the RTL did not finish) and record (no recorded run, since
+  the tile does not pass yet).
 - The workload's `cell_interval` is 20.57 against 18.0. The figure spans the
   change from the stress to the velocity pass, where the second pass's first
   plane only fills the banks, so no two-pass workload of this stream format
