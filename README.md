@@ -25,7 +25,7 @@ from the benches at the commit of this README.
 |---|---|---|---|
 | bit-exact results, both passes | every beat equal to the model | tile bench 8 of 8 runs, cluster bench 9 of 9 runs pass | `signoff --only bench` |
 | throughput (`cell_interval`) | 18.0 cycles per 8 cells | 20.57 over the workload; 18.06 stress and 18.06 velocity per pass; W = 1 19.1; the tile alone 18.00 | cluster bench run `workload` |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 93% (3 more proved equivalent) and 85% | `signoff --only mutants` |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 90% and 90% (3 and 1 more proved equivalent) | `signoff --only mutants` |
 | tile size (LANES = 2) | 26,000 cells planned (lock: 52,000, times 1.5) | 62,216 cells, 9,902 flops, 7,798 um2 after synthesis | r03 |
 | tile outline | 58% at 1.5:1 | core 148.7 by 99.1 um, die 149.7 by 100.2 um; 61.0% after routing | r03, r04 |
 | tile timing, routed | setup and hold met at SS, TT and FF | setup +29.1 ps (SS), hold +13.0 ps (FF) | r04 |
@@ -34,7 +34,7 @@ from the benches at the commit of this README.
 | tile electrical | Liberty slew 320 ps | 78 pins over (worst 359 ps) on one net; the ECO's slew repair stopped in routing (DRT-1231) and is off | r06 |
 | tile power and IR drop | IR drop 1% in the tile | 33.0 mW in the workload, 0.29% static drop | r06 |
 | tile coverage | 90% of lines and branches | 99.0% and 98.9% | r04 |
-| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 92,741 cells in the synthesized top with the tiles and SRAMs as 20 of them; the feeder alone about 83,000 after its last change (unit synthesis) | r05 |
+| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 107,473 cells in the synthesized top with the tiles and SRAMs as 20 of them (92,741 in r05); the feeder alone about 83,000 | `make cluster-synth` at the commit of this README |
 | cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 240.5 by 886.4 um, tile pitch 112.1 um | r05 |
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -842 ps before repair (tile reset and op_ready into the material relay); fixes in RTL, not yet placed | r05 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, 1 cycle by the assertion in `esc_ctrl` | cluster bench run `tworow` |
@@ -86,7 +86,9 @@ Icarus Verilog, KLayout, Python 3 with NumPy, `jq` and GNU make.
 This runs `make ci`: the model's unit tests, the FP unit bench, the schedule
 check and its selftest, `signoff run --only lock,design,bench,mutants` at both
 levels, the tile's flow through global placement, `signoff run --early` at
-both levels and the floorplan check.
+both levels and the floorplan check. On this machine a run from a clean clone took
+32 minutes, against the 20 that CI aims at; the cluster's mutants (about 20
+minutes) and the tile's synthesis and global placement set the length.
 
 ## Make targets
 
