@@ -181,29 +181,29 @@ final: tile-final cluster-final
 signoff: $(TILE_ECO)/6_final.gds $(CLUSTER)/6_final.gds
 	signoff run signoff/esc_tile.toml -j 4 --out $(BUILD)/signoff/esc_tile
 	signoff run signoff/esc_cluster.toml -j 4 --out $(BUILD)/signoff/esc_cluster
-	$(MAKE) dft DFT_TILE=$(TILE_ECO)/6_final.odb
+	$(MAKE) dft
 
 # scan shift through every chain and four-state reset, on the final databases
 # or, while those do not exist, on DFT_TILE=$(TILE)/4_cts.odb and the like
-DFT_TILE ?= $(TILE)/6_final.odb
+DFT_TILE ?= $(TILE_ECO)/6_final.odb
 DFT_CLUSTER ?= $(CLUSTER)/6_final.odb
-$(TILE)/6_final.odb: $(TILE)/6_final.gds ;
-$(CLUSTER)/6_final.odb: $(CLUSTER)/6_final.gds ;
 
+# the databases are named, not made: a prerequisite would rebuild a level
+# through its stamps
 .PHONY: dft dft-selftest dft-tile-scan dft-cluster-scan dft-tile-x dft-cluster-x
-dft-tile-scan: $(DFT_TILE)
-	scripts/dft/scan_shift.sh esc_tile $<
+dft-tile-scan:
+	scripts/dft/scan_shift.sh esc_tile $(DFT_TILE)
 
-dft-cluster-scan: $(DFT_CLUSTER)
-	scripts/dft/scan_shift.sh esc_cluster $<
+dft-cluster-scan:
+	scripts/dft/scan_shift.sh esc_cluster $(DFT_CLUSTER)
 
-dft-tile-x: $(DFT_TILE)
-	scripts/dft/four_state.sh esc_tile $<
+dft-tile-x:
+	scripts/dft/four_state.sh esc_tile $(DFT_TILE)
 
-dft-cluster-x: $(DFT_CLUSTER) $(DFT_TILE)
+dft-cluster-x:
 	scripts/dft/four_state.sh esc_cluster $(DFT_CLUSTER) $(DFT_TILE)
 
-dft-selftest: $(DFT_TILE) $(DFT_CLUSTER)
+dft-selftest:
 	scripts/dft/scan_shift.sh --selftest esc_tile $(DFT_TILE)
 	scripts/dft/four_state.sh --selftest esc_tile $(DFT_TILE)
 	scripts/dft/four_state.sh --selftest esc_cluster $(DFT_CLUSTER)

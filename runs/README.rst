@@ -85,3 +85,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 0
      - 8,932
      - r06_tile_eco.rst
+   * - r07
+     - esc_cluster
+     - dff5baa
+     - placement
+     - -2.3
+     - -20.4
+     - not measured
+     -
+     -
+     - 156,483 (with macros)
+     - r07_cluster_placed.rst

@@ -15,7 +15,8 @@ arithmetic, registers and resets).
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit. The tile has been routed to GDS, and its full sign-off run
 (run r06) passes every check but three, listed below. The top has been synthesized and
-placed, and misses timing at placement; it has no clock tree and no routing.
+placed at 1.0 GHz within 2.3 ps of timing (run r07); it has no clock tree and
+no routing yet.
 Figures below come from the commit named in each run record (`runs/`) and
 from the benches at the commit of this README.
 
@@ -34,9 +35,10 @@ from the benches at the commit of this README.
 | tile electrical | Liberty slew 320 ps | 78 pins over (worst 359 ps) on one net; the ECO's slew repair stopped in routing (DRT-1231) and is off | r06 |
 | tile power and IR drop | IR drop 1% in the tile | 33.0 mW in the workload, 0.29% static drop | r06 |
 | tile coverage | 90% of lines and branches | 99.0% and 98.9% | r04 |
-| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 107,473 cells in the synthesized top with the tiles and SRAMs as 20 of them (92,741 in r05); the feeder alone about 83,000 | `make cluster-synth` at the commit of this README |
-| cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 240.5 by 886.4 um, tile pitch 112.1 um | r05 |
-| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -842 ps before repair (tile reset and op_ready into the material relay); fixes in RTL, not yet placed | r05 |
+| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 107,473 cells in the synthesized top with the tiles and SRAMs as 20 of them (92,741 in r05); the feeder alone about 83,000 | r07 |
+| cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 240.5 by 886.4 um, tile pitch 112.1 um; the floorplan check passes on the placed top | r07 |
+| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -2.3 ps, TNS -20.4 ps (-229 ps before repair, on the tiles' busy into the sleep logic) | r07 |
+| tile timing at placement | the same | +39.4 ps, TNS 0 | r03 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, 1 cycle by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass; top: chains 16 to 20 pass on an earlier feeder, chains 0 to 15 traced | `make dft` on intermediate databases |
 | four-state reset | no control output unknown after reset | tile passes; top failed on `m_axis_tlast` (fixed in RTL, not run again) | `make dft` |
@@ -49,14 +51,14 @@ review table, the bit-exact reference model, the RTL of every unit at full size
 (eight tiles, twelve SRAM wrappers, every port), both testbenches with their
 mutation scores, the tile's schedule check, the SDC of both levels and modes
 with a proof and an assertion for the scan multicycles, the flow of both levels
-through placement, the tile's flow to GDS and its ECO stage, and the scan shift
+through placement, both levels placed at 1.0 GHz, the tile's flow to GDS and its ECO stage, and the scan shift
 and four-state scripts.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top misses timing at placement (-842 ps). The causes are found and
-  fixed in the RTL (one reset register per tile; `op_ready` late in the
-  feeder's logic), but the top has not been placed again.
+- The top meets timing at placement only through repair: the tiles' `busy`
+  crosses the die through an AND of all eight into the sleep logic (-229 ps
+  before repair). Registering each `busy` beside its tile is the next fix.
 - The tile's sign-off run (r06) fails three checks: electrical (one net over
   the slew limit, whose ECO repair stopped in detailed routing), rtl (the
   comparison with the RTL did not finish) and record (no recorded run, since
