@@ -111,7 +111,7 @@ module esc_cluster (
   assign s_axis_tready = s_ready && ingress_open;
   assign m_axis_tvalid = out_valid && core_run;
   assign m_axis_tdata = {64'd0, out_data};
-  assign m_axis_tlast = out_last;
+  assign m_axis_tlast = out_last && core_run;
   assign reg_ack = host_ack && reg_run;
 
   // the top's own chains are stitched by the flow
