@@ -40,8 +40,8 @@ from the benches at the commit of this README.
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -2.3 ps, TNS -20.4 ps (-229 ps before repair, on the tiles' busy into the sleep logic) | r07 |
 | tile timing at placement | the same | +39.4 ps, TNS 0 | r03 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, 1 cycle by the assertion in `esc_ctrl` | cluster bench run `tworow` |
-| scan | every chain shifts | tile: two chains of 4,951 pass; top: chains 16 to 20 pass on an earlier feeder, chains 0 to 15 traced | `make dft` on intermediate databases |
-| four-state reset | no control output unknown after reset | tile passes; top failed on `m_axis_tlast` (fixed in RTL, not run again) | `make dft` |
+| scan | every chain shifts | tile: two chains of 4,951 pass on the final database; top: chains 16 to 20 pass on the placement of r07, chains 0 to 15 traced to the tiles | `make dft` |
+| four-state reset | no control output unknown after reset | tile passes on its final database; top passes on its synthesized netlist | `make dft` |
 | operand isolation, power ratios, SLVT share, IR drop | under 20%; 12% and 40%; 35%; 3% | not measured | |
 
 ## What is closed and what is open
