@@ -88,8 +88,8 @@ Icarus Verilog, KLayout, Python 3 with NumPy, `jq` and GNU make.
 This runs `make ci`: the model's unit tests, the FP unit bench, the schedule
 check and its selftest, `signoff run --only lock,design,bench,mutants` at both
 levels, the tile's flow through global placement, `signoff run --early` at
-both levels and the floorplan check. On this machine a run from a clean clone took
-32 minutes, against the 20 that CI aims at; the cluster's mutants (about 20
+both levels and the floorplan check. On this machine runs from a clean clone took
+28 and 32 minutes, against the 20 that CI aims at; the cluster's mutants (about 20
 minutes) and the tile's synthesis and global placement set the length.
 
 ## Make targets
