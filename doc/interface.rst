@@ -294,10 +294,12 @@ bit  name              access  meaning
 3    REG_ABORT         W1C     the register-port reset reached the core while it was serving a
                                transfer
 4    CORE_ABORT        W1C     a transfer was ended by a core reset and was acknowledged unserved
+5    WRITE_DROPPED     W1C     a write to a STAGE register or to COMMIT was dropped because a commit
+                               was pending
 ===  ================  ======  ==================================================================
 
 Writing 1 to a W1C bit clears it. If the event that sets a bit occurs in the
-same cycle as the write that clears it, the bit stays set. Bits 31:5 read zero.
+same cycle as the write that clears it, the bit stays set. Bits 31:6 read zero.
 CORE_ABORT is held in the register-port domain and is cleared by its reset
 only. The other bits are cleared by the core reset.
 
@@ -318,9 +320,14 @@ whole row at once, since the table has no partial write.
   running pass therefore uses the old row throughout, and every pass sees one
   table. A pass whose header arrives after ``STATUS.COMMIT_PENDING`` has been
   read as 0 uses the new row.
-- While a commit is pending, a write to a STAGE register or to COMMIT is not
-  acknowledged until the pending row has been written. Reads are served as
-  usual.
+- While a commit is pending, the staging row holds the pending row. A write
+  to a STAGE register or to COMMIT is then acknowledged at once, has no
+  effect and sets ``STATUS.WRITE_DROPPED``. Reads are served as usual. A host
+  that loads several rows during a pass therefore waits for
+  ``STATUS.COMMIT_PENDING`` to read 0 before it writes the next row.
+
+No register access waits for the stream, so the register port never stalls
+while a pass waits for input.
 
 A material row read back is not possible. The table is observed through the
 results.
@@ -361,7 +368,7 @@ What a core reset does
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` alone clears the whole core domain: every pass in progress, every
-buffered beat and result, STATUS bits 0 to 3, both counters, the staging row
+buffered beat and result, STATUS bits 0 to 3 and 5, both counters, the staging row
 and any pending commit. The SRAM contents are kept, which keeps the material
 table. The first beat after reset must be a header.
 
@@ -376,9 +383,9 @@ What a register-port reset does
 
 ``reg_rst_n`` alone clears the register-port domain: its request and
 acknowledge state and ``STATUS.CORE_ABORT``. Passes in progress go on
-unchanged. In the core, an access that has been performed stays performed, an
-access not yet started is never performed, and a write waiting for a pending
-commit is dropped. If the core was serving a transfer when the reset reached it,
+unchanged. In the core, an access that has been performed stays performed, and
+an access not yet started is never performed. If the core was serving a
+transfer when the reset reached it,
 ``STATUS.REG_ABORT`` is set. A host that reset the port should therefore read
 STATUS and repeat its last write if that write is not known to have landed.
 

@@ -176,6 +176,18 @@ registered at edge 1, which also sets the tile clock enables, and the tile
 clocks open at edge 2, within the 4-cycle wake-up. The ingress keeps
 ``s_axis_tready`` high while it has room, so no beat is lost during wake-up.
 
+A tile's ``clk_en`` is high while its row has a pass in progress, from the
+cycle after the header until the row's last packet has been sent, and while
+the tile's ``busy`` is high. ``busy`` covers a cell from its first operand
+beat until its result has been taken, and is registered once at the top
+beside the tile before it reaches the enable. The enable therefore never
+closes while the feeder holds a packet for the tile or the tile holds a
+result, even when the stream pauses within a pass. A stopped tile holds
+``op_ready`` and ``res_valid``, so a transfer in a cycle without a tile clock
+edge would be lost or repeated. The assertion ``link_clock_open`` in
+``esc_cluster`` checks in every cluster testbench run that no link transfer
+takes place while the tile's clock is stopped.
+
 Floorplan
 ---------
 

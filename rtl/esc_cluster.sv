@@ -428,4 +428,13 @@ module esc_cluster (
       && $past({scan_en, test_mode}, 9) == $past({scan_en, test_mode}, 10))
     else $error("scan_en or test_mode changed within ten cycles of its last change");
 
+  // A stopped tile holds op_ready and res_valid, so a transfer seen by the
+  // top in a cycle without a tile clock edge would be lost or repeated.
+  for (genvar t = 0; t < 8; t++) begin : g_link_check
+    link_clock_open: assert property (@(posedge clk)
+        (op_valid[t] && op_ready[t]) || (res_valid[t] && res_ready[t]) |->
+        tile_clk_en[t] || !tile_rst_n[t] || scan_en || test_mode)
+      else $error("tile %0d link transfer while its clock is stopped", t);
+  end
+
 endmodule

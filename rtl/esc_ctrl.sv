@@ -57,6 +57,7 @@ module esc_ctrl (
   logic       wake_start;
   logic       wake;
   logic [7:0] clk_en_next;
+  logic [7:0] busy_seen;
   logic       test_enable;
 
   // reset synchronizers
@@ -101,11 +102,21 @@ module esc_ctrl (
     end
   end
 
+  // Each tile's busy is registered beside the tile, because the pin is
+  // late (600 ps budget) and the enables and the wake detector are far off.
+  // The extra cycle only delays a closing enable: busy rises while the row
+  // is active and falls after it.
+  for (genvar t = 0; t < 8; t++) begin : g_tile_busy
+    (* keep *) always_ff @(posedge clk) begin
+      busy_seen[t] <= tile_busy[t];
+    end
+  end
+
   // wake detector and tile clock enables; a wake holds every tile clock for
   // four cycles, by which time the feeder's row_active has taken over
   assign wake_start = s_valid && asleep;
   assign wake = wake_start || wake_count != 2'd0;
-  assign clk_en_next = row_active | tile_busy | {8{wake}};
+  assign clk_en_next = row_active | busy_seen | {8{wake}};
 
   always_ff @(posedge clk) begin
     if (!core_run) begin

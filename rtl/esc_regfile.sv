@@ -56,10 +56,12 @@ module esc_regfile (
   logic        stage_access;
   logic        commit_access;
   logic        status_access;
-  logic        held;
+  logic        write_dropped;
+  logic        dropped;
   logic        serving;
   logic        abandon;
   logic        perform;
+  logic        effect;
   logic        commit_start;
   logic        commit_next;
   logic [31:0] read_value;
@@ -75,12 +77,15 @@ module esc_regfile (
   assign commit_access = address == 10'h060;
   assign status_access = address == 10'h001;
 
-  // writes to the staging row wait while a committed row is still pending
-  assign held = write && (stage_access || commit_access) && commit_valid;
+  // The staging row is the pending row until it is committed. Writes to it
+  // are acknowledged at once and dropped, because holding them would stall
+  // the register port until the pass ends, which a host may wait on.
+  assign dropped = write && (stage_access || commit_access) && commit_valid;
   assign serving = state == ACCESS || state == READ || state == COMMIT_WAIT;
   assign abandon = serving && !reg_run;
-  assign perform = state == ACCESS && !abandon && !held;
-  assign commit_start = perform && write && commit_access;
+  assign perform = state == ACCESS && !abandon;
+  assign effect = perform && !dropped;
+  assign commit_start = effect && write && commit_access;
   assign commit_next = commit_start || (commit_valid && !commit_done);
 
   always_comb begin
@@ -96,7 +101,7 @@ module esc_regfile (
           if (!write) begin
             state_next = READ;
           end
-          else if (commit_access && !busy && !table_in_use) begin
+          else if (commit_access && !dropped && !busy && !table_in_use) begin
             state_next = COMMIT_WAIT;
           end
           else begin
@@ -139,7 +144,7 @@ module esc_regfile (
       state <= state_next;
       acknowledge <= state_next == ACK;
       clock_hold <= state_next != IDLE || commit_next;
-      stage_write <= perform && write && stage_access;
+      stage_write <= effect && write && stage_access;
       commit_valid <= commit_next;
     end
   end
@@ -165,19 +170,26 @@ module esc_regfile (
     if (!rst_n) begin
       index_error_flag <= 1'b0;
       reg_abort <= 1'b0;
+      write_dropped <= 1'b0;
     end
     else begin
       if (index_error) begin
         index_error_flag <= 1'b1;
       end
-      else if (perform && write && status_access && stage_wdata[1]) begin
+      else if (effect && write && status_access && stage_wdata[1]) begin
         index_error_flag <= 1'b0;
       end
       if (abandon) begin
         reg_abort <= 1'b1;
       end
-      else if (perform && write && status_access && stage_wdata[3]) begin
+      else if (effect && write && status_access && stage_wdata[3]) begin
         reg_abort <= 1'b0;
+      end
+      if (perform && dropped) begin
+        write_dropped <= 1'b1;
+      end
+      else if (effect && write && status_access && stage_wdata[5]) begin
+        write_dropped <= 1'b0;
       end
     end
   end
@@ -203,7 +215,7 @@ module esc_regfile (
     read_value = '0;
     case (address)
       10'h000: read_value = CLUSTER_ID;
-      10'h001: read_value = {28'd0, reg_abort, commit_valid, index_error_flag, busy};
+      10'h001: read_value = {26'd0, write_dropped, 1'b0, reg_abort, commit_valid, index_error_flag, busy};
       10'h002: read_value = cell_count;
       10'h003: read_value = pass_count;
       default: begin
