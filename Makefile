@@ -83,10 +83,10 @@ $(call results,$(1))/3_place.odb: $(BUILD)/$(1)/repair.stamp
 
 $(BUILD)/$(1)/cts.stamp: $(call results,$(1))/3_place.odb FORCE
 	$$(call stamp,$$< $(call results,$(1))/3_place.sdc flow/$(1)/config.mk flow/$(1)/setup.tcl \
-		flow/$(1)/clock.tcl,)
+		flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_sinks.tcl),$(CTS_SETTINGS_$(1)))
 
 $(call results,$(1))/4_cts.odb: $(BUILD)/$(1)/cts.stamp
-	$$(call orfs,$(1)) do-4_1_cts do-4_cts
+	$$(call orfs,$(1)) do-4_1_cts do-4_cts $(CTS_SETTINGS_$(1))
 
 $(BUILD)/$(1)/grt.stamp: $(call results,$(1))/4_cts.odb FORCE
 	$$(call stamp,$$< flow/$(1)/config.mk flow/$(1)/setup.tcl flow/lib/route_layers.tcl,)
@@ -101,11 +101,20 @@ $(call results,$(1))/5_route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BUILD)/$(1)/final.stamp: $(call results,$(1))/5_route.odb FORCE
-	$$(call stamp,$$< flow/$(1)/config.mk,)
+	$$(call stamp,$$< flow/$(1)/config.mk,$(FINAL_SETTINGS_$(1)))
 
 $(call results,$(1))/6_final.gds: $(BUILD)/$(1)/final.stamp
-	$$(call orfs,$(1)) do-finish do-gds
+	$$(call orfs,$(1)) do-finish do-gds $(FINAL_SETTINGS_$(1))
 endef
+
+# The top's SRAM clock pins come off the tree before it is built and join the
+# register tree after it (clock_sinks.tcl, clock.tcl). These settings are
+# given to the clock tree stage alone, so that they start no earlier stage.
+CTS_SETTINGS_esc_cluster := PRE_CTS_TCL=flow/esc_cluster/clock_sinks.tcl SRAM_CLOCK_BUFFER=BUFx2_ASAP7_75t_L \
+	SRAM_CLOCK_LEAD=20
+
+# the top's GDS takes in the tiles' layout; the SRAM model has none
+FINAL_SETTINGS_esc_cluster := ADDITIONAL_GDS=$(TILE)/6_final.gds GDS_ALLOW_EMPTY=fakeram7_.*
 
 TILE_VIEWS := $(TILE)/esc_tile.lef $(TILE)/esc_tile_slow.lib $(TILE)/esc_tile_fast.lib $(TILE)/esc_tile_typ.lib
 

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the customer's requirements before design work
-started. Each finding below was shown with a concrete failing case, and the
+started, and read again against them while the layout was under way (R12 to
+R15). Each finding below was shown with a concrete failing case, and the
 plan was changed as stated. No requirement was relaxed. The last column names
 the test or run that covers the finding, and its state at the commit that the
 README names.
@@ -140,6 +141,69 @@ README names.
        so it was replaced.
      - Sign-off hold at FF on the SRAM pins, and the flat-timing skew report
        over registers and SRAM clock pins.
+
+   * - R12
+     - high
+     - A stress pass runs and the host commits a material row, then writes
+       the next row's staging words. Holding those writes, or the commit,
+       until the pass has used the table leaves the register port without
+       an acknowledge while the stream waits. A host that sends the rest of
+       the pass only after its table update is acknowledged then waits for
+       ever, and STATUS cannot be read meanwhile. Acknowledging the writes
+       and storing them would overwrite the single staging row that holds
+       the pending commit.
+     - The commit is acknowledged at once and written after the running
+       pass's last material read. While it is pending, staging and commit
+       writes are acknowledged at once without effect and set
+       ``STATUS.WRITE_DROPPED``, and reads are served (Interface
+       specification, "Material writes"). Before this fix the staging writes
+       were held until the pending row was written.
+     - Cluster testbench run ``regpause``: a commit and further staging
+       writes while the stream pauses within a pass, each acknowledged
+       within a bound, and the pass finished by a host that waits on every
+       acknowledge.
+   * - R13
+     - medium
+     - The first reset rule covered only the core's own synchronizer, gates
+       and one clearing edge, about 5 cycles or one ``reg_clk`` period. A
+       ``rst_n`` pulse that short can pass between two ``reg_clk`` edges, so
+       the register port keeps a request high across the reset, the core
+       serves it afterwards as new, and a row can be committed from a
+       cleared staging register with no abort reported.
+     - ``rst_n`` lasts at least 32 ``clk`` cycles and ``reg_rst_n`` at
+       least 8 ``reg_clk`` cycles, which covers the synchronization of each
+       reset into the other domain. A transfer that a core reset interrupts
+       is acknowledged with ``STATUS.CORE_ABORT`` (Interface specification,
+       "Minimum length" and "What a core reset does").
+     - Cluster testbench run ``regreset``: ``rst_n`` at its minimum length
+       in every ``clk`` cycle of the last staging write of a row.
+   * - R14
+     - high
+     - Nothing said when a tile clock enable may close. If it closed on
+       ``busy`` alone, a pause in the stream within a pass could stop a
+       tile whose ``op_ready`` register is frozen high, in the cycle in
+       which the feeder raises ``op_valid``. The feeder counts the beat as
+       taken, the tile never sees it, and the rest of the row is misread.
+     - A tile's ``clk_en`` stays high while its row has a pass in progress,
+       until the row's last packet has been sent, and while ``busy`` is
+       high. ``busy`` covers a cell from its first beat until its result is
+       taken (Stencil cluster specification, "Clocks and gating").
+     - Assertion ``link_clock_open`` in ``esc_cluster``, in every cluster
+       testbench run, and run ``pause`` with pauses within both passes.
+       The assertion is seen to fire when a tile's enable is forced low
+       during a transfer (``tests/assert/run_link_clock.sh``).
+   * - R15
+     - high
+     - The plan gave no timing budgets for the tile links. Each level can
+       take 600 ps of the 1,000 ps period for its side of ``op_data`` and
+       still meet timing alone, and the joined path fails only when the
+       top is timed with the finished tile.
+     - Every tile port has a budget at the tile's pins against the mean
+       clock arrival (Stencil cluster specification, "Tile link budgets"). The tile's
+       constraints and its sign-off apply the tile side, and the top side is
+       checked across both levels by flat timing.
+     - Tile sign-off port budgets (``signoff/esc_tile.toml``); flat timing
+       of the cluster with the link budget report.
 
 A smaller point was also fixed: the velocity pass needs exactly 54 additions
 only if each stress component uses its own pairing of diagonals, which the

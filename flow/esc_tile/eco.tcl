@@ -1,7 +1,5 @@
-# The slew repair's incremental detailed route stopped with DRT-1231 (a pin
-# without access point) on a net that it had not touched, so it stays off
-# until the ECO takes such nets up as well.
-set ::env(ECO_REPAIR) 0
-set ::env(ECO_SLEW_MARGIN) 20
+set ::env(ECO_REPAIR) 1
+set ::env(ECO_SLEW_MARGIN) 10
 set ::env(ECO_CAP_MARGIN) 10
+set ::env(ECO_NEIGHBOUR_UM) 1.0
 source flow/lib/eco.tcl

@@ -24,8 +24,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 read_spef $base/6_final.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
+proc take_up_wires {inst} {
+  set count 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Slew misses of extracted wires that repair at global route did not see.
-# The repair works on global-route estimates, so it runs with a margin.
+# The repair reads the extracted parasitics, with a margin for the new wires.
 if {$::env(ECO_REPAIR)} {
   remove_fillers
   set block [ord::get_db_block]
@@ -34,7 +46,6 @@ if {$::env(ECO_REPAIR)} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  estimate_parasitics -global_routing
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
   # only new and resized cells move; their nets are routed again
@@ -53,24 +64,48 @@ if {$::env(ECO_REPAIR)} {
   }
   check_placement -verbose
 
-  set touched 0
+  # A new or resized cell changes the pin access of its neighbours, whose
+  # old wires can then leave a pin without an access point (DRT-1231), so
+  # the nets of every cell within ECO_NEIGHBOUR_UM are routed again as well.
+  set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed [$inst getBBox]
     }
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+  }
+  set touched 0
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $changed {
+      if {[$box xMax] + $reach >= [$area xMin] && [$box xMin] - $reach <= [$area xMax]
+          && [$box yMax] + $reach >= [$area yMin] && [$box yMin] - $reach <= [$area yMax]} {
+        incr touched [take_up_wires $inst]
+        incr neighbours
+        break
       }
     }
   }
-  utl::info FLW 992 "ECO: $touched wires taken up for routing again"
+  utl::info FLW 992 "ECO: [llength $changed] cells changed, $touched wires of $neighbours cells taken up for routing again"
   global_route -end_incremental
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # a pin still left without access gets its cell's nets taken up too
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      break
+    }
+    if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> blocked]} {
+      utl::error FLW 989 "ECO detailed routing: $message"
+    }
+    set blocked [string map {\\ {}} $blocked]
+    set inst [$block findInst $blocked]
+    if {$inst eq "NULL"} {
+      utl::error FLW 988 "ECO detailed routing: $message"
+    }
+    utl::info FLW 987 "ECO: [take_up_wires $inst] wires of $blocked taken up after: $message"
+  }
   if {![design_is_routed]} {
     utl::error FLW 991 "the ECO left unrouted nets"
   }
