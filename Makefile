@@ -110,11 +110,12 @@ endef
 # The top's SRAM clock pins come off the tree before it is built and join the
 # register tree after it (clock_sinks.tcl, clock.tcl). These settings are
 # given to the clock tree stage alone, so that they start no earlier stage.
-CTS_SETTINGS_esc_cluster := PRE_CTS_TCL=flow/esc_cluster/clock_sinks.tcl SRAM_CLOCK_BUFFER=BUFx2_ASAP7_75t_L \
-	SRAM_CLOCK_LEAD=20
+CTS_SETTINGS_esc_cluster := PRE_CTS_TCL=flow/esc_cluster/clock_sinks.tcl SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L \
+	SRAM_CLOCK_LEAD=20 CLOCK_GATE_SPAN_UM=100
 
 # the top's GDS takes in the tiles' layout; the SRAM model has none
-FINAL_SETTINGS_esc_cluster := ADDITIONAL_GDS=$(TILE)/6_final.gds GDS_ALLOW_EMPTY=fakeram7_.*
+FINAL_SETTINGS_esc_cluster := ADDITIONAL_GDS=$(BUILD)/esc_tile/results/asap7/esc_tile/eco/6_final.gds \
+	GDS_ALLOW_EMPTY=fakeram7_.*
 
 TILE_VIEWS := $(TILE)/esc_tile.lef $(TILE)/esc_tile_slow.lib $(TILE)/esc_tile_fast.lib $(TILE)/esc_tile_typ.lib
 
@@ -169,8 +170,27 @@ $(TILE_ECO)/6_final.gds: $(BUILD)/esc_tile/eco.stamp
 	cp $(TILE_ECO)/6_1_fill.sdc $(TILE_ECO)/6_final.sdc
 	$(call orfs,esc_tile) FLOW_VARIANT=eco do-6_report do-gds
 
-.PHONY: tile-eco
+# Hand-off views of the ECO variant, for the top's sign-off and GDS. The top
+# itself is built against the base variant's views, whose pins and outline
+# the ECO keeps.
+TILE_ECO_VIEWS := $(TILE_ECO)/esc_tile.lef $(TILE_ECO)/esc_tile_slow.lib $(TILE_ECO)/esc_tile_fast.lib \
+	$(TILE_ECO)/esc_tile_typ.lib
+
+$(BUILD)/esc_tile/eco_views.stamp: $(TILE_ECO)/6_final.gds FORCE
+	$(call stamp,$(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.spef constraints/esc_tile.sdc \
+		constraints/esc_tile.scan.sdc flow/lib/views.tcl,)
+
+$(TILE_ECO_VIEWS) &: $(BUILD)/esc_tile/eco_views.stamp
+	for corner in slow fast typ; do \
+		$(call orfs,esc_tile) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner FLOW_VARIANT=eco \
+			VIEW_CORNER=$$corner VIEW_SOURCE=6_final; \
+	done
+
+$(CLUSTER)/6_final.gds: | $(TILE_ECO)/6_final.gds
+
+.PHONY: tile-eco tile-eco-views
 tile-eco: $(TILE_ECO)/6_final.gds
+tile-eco-views: $(TILE_ECO_VIEWS)
 
 .PHONY: tile-cts tile-grt tile-route tile-final cluster-cts cluster-grt cluster-route cluster-final
 tile-cts: $(TILE)/4_cts.odb
@@ -187,7 +207,7 @@ cts: tile-cts cluster-cts
 route: tile-route cluster-route
 final: tile-final cluster-final
 # every level to GDS, the sign-off command at each, then the project's own scripts
-signoff: $(TILE_ECO)/6_final.gds $(CLUSTER)/6_final.gds
+signoff: $(TILE_ECO)/6_final.gds $(TILE_ECO_VIEWS) $(CLUSTER)/6_final.gds
 	signoff run signoff/esc_tile.toml -j 4 --out $(BUILD)/signoff/esc_tile
 	signoff run signoff/esc_cluster.toml -j 4 --out $(BUILD)/signoff/esc_cluster
 	$(MAKE) dft
@@ -245,13 +265,13 @@ ci:
 	tests/assert/run_test_pins.sh
 	$(MAKE) -j 3 --output-sync=target ci-tile-bench ci-cluster-bench ci-layout
 
-# benches and mutants of both levels run beside the layout steps
+# benches, coverage and mutants of both levels run beside the layout steps
 .PHONY: ci-tile-bench ci-cluster-bench ci-layout
 ci-tile-bench:
-	signoff run signoff/esc_tile.toml --only lock,design,bench,mutants -j 3 --out $(BUILD)/ci/tile-bench
+	signoff run signoff/esc_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/ci/tile-bench
 
 ci-cluster-bench:
-	signoff run signoff/esc_cluster.toml --only lock,design,bench,mutants -j 3 --out $(BUILD)/ci/cluster-bench
+	signoff run signoff/esc_cluster.toml --only lock,design,bench,coverage,mutants -j 3 --out $(BUILD)/ci/cluster-bench
 
 ci-layout:
 	$(MAKE) ci-flow

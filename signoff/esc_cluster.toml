@@ -13,9 +13,9 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "esc_tile"
-lef = "build/esc_tile/results/asap7/esc_tile/base/esc_tile.lef"
-gds = "build/esc_tile/results/asap7/esc_tile/base/6_final.gds"
-lib = { slow = "build/esc_tile/results/asap7/esc_tile/base/esc_tile_slow.lib", typical = "build/esc_tile/results/asap7/esc_tile/base/esc_tile_typ.lib", fast = "build/esc_tile/results/asap7/esc_tile/base/esc_tile_fast.lib" }
+lef = "build/esc_tile/results/asap7/esc_tile/eco/esc_tile.lef"
+gds = "build/esc_tile/results/asap7/esc_tile/eco/6_final.gds"
+lib = { slow = "build/esc_tile/results/asap7/esc_tile/eco/esc_tile_slow.lib", typical = "build/esc_tile/results/asap7/esc_tile/eco/esc_tile_typ.lib", fast = "build/esc_tile/results/asap7/esc_tile/eco/esc_tile_fast.lib" }
 
 [[mode]]
 name = "func"

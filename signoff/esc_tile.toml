@@ -1,5 +1,6 @@
 include = "signoff/esc_tile.limits.toml"
 design = "designs/esc_tile.json"
+patience = 6
 
 [files]
 synth = "build/esc_tile/results/asap7/esc_tile/base/1_2_yosys.v"

@@ -84,8 +84,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set scale [$block getDbUnitsPerMicron]
 set step [expr {round(0.54 * $scale)}]
+set chains {}
 foreach entry $::sram_clock_pins {
-  lassign $entry name original
+  set name [lindex $entry 0]
   set sram [$block findInst $name]
   set register [input_register_of [$sram findITerm addr_in\[0\]]]
   if {$register eq "NULL"} {
@@ -95,15 +96,19 @@ foreach entry $::sram_clock_pins {
   if {$gate eq "NULL"} {
     utl::error FLW 995 "$name: [$register getName] is not clocked through a clock gate"
   }
-  set source [[$gate findITerm CLK] getNet]
   set box [[$sram findITerm clk] getBBox]
   set x [$box xMax]
   set y [$box yMin]
-  set last [add_stage $name 0 $source [expr {$x + $step}] $y]
+  set last [add_stage $name 0 [[$gate findITerm CLK] getNet] [expr {$x + $step}] $y]
   [$sram findITerm clk] connect $last
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  lappend chains [list $name $register $gate $last $x $y]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 
+foreach chain $chains {
+  lassign $chain name register gate last x y
+  set sram [$block findInst $name]
   set start [latest_arrival ${name}_clock_buffer_0/A]
   set stage_delay [expr {max(1.0, [latest_arrival $name/clk] - $start)}]
   set target [expr {[latest_arrival [$register getName]/CLK] - $::env(SRAM_CLOCK_LEAD)}]
@@ -127,7 +132,14 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 997 "$name clock [format %.1f [latest_arrival $name/clk]] ps, [$register getName] [format %.1f [latest_arrival [$register getName]/CLK]] ps"
 }
 
-repair_timing_helper
+# Setup repair goes to the worst fifth of the endpoints in a few passes, and
+# hold is repaired in full: the tree is balanced to the tiles' internal
+# latency, and the clock gates' enables start the cycle short.
+repair_timing_helper -setup -repair_tns 20 -max_passes 10
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -58,11 +58,27 @@ if {$::env(ECO_REPAIR)} {
       lappend kept $inst
     }
   }
+  # A new cell that abuts a flop can leave the flop's pins without access
+  # for the router (DRT-1231 on a scan enable pin in run r06), so new and
+  # resized cells keep ECO_PADDING sites clear on each side.
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend moved [$inst getName]
+    }
+  }
+  if {[llength $moved] > 0} {
+    set_placement_padding -instances [get_cells $moved] -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
+  }
   detailed_placement
   foreach inst $kept {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  foreach name $moved {
+    set inst [$block findInst $name]
+    utl::info FLW 986 "ECO: $name ([[$inst getMaster] getName]) at [$inst getLocation]"
+  }
 
   # A new or resized cell changes the pin access of its neighbours, whose
   # old wires can then leave a pin without an access point (DRT-1231), so
@@ -76,19 +92,40 @@ if {$::env(ECO_REPAIR)} {
     }
   }
   set touched 0
-  set neighbours 0
+  set neighbours {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach area $changed {
       if {[$box xMax] + $reach >= [$area xMin] && [$box xMin] - $reach <= [$area xMax]
           && [$box yMax] + $reach >= [$area yMin] && [$box yMin] - $reach <= [$area yMax]} {
-        incr touched [take_up_wires $inst]
-        incr neighbours
+        lappend neighbours $inst
         break
       }
     }
   }
-  utl::info FLW 992 "ECO: [llength $changed] cells changed, $touched wires of $neighbours cells taken up for routing again"
+
+  # A rerouted net must reach its pins past the old wires beside them: in
+  # run r06 a scan enable pin of a flop on a repaired net had no access point
+  # left. The other nets of every cell on a rerouted net are routed again too.
+  set rerouted {}
+  foreach inst $neighbours {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  set cells {}
+  dict for {name net} $rerouted {
+    foreach term [$net getITerms] {
+      dict set cells [[$term getInst] getName] [$term getInst]
+    }
+  }
+  dict for {name inst} $cells {
+    incr touched [take_up_wires $inst]
+  }
+  utl::info FLW 992 "ECO: [llength $changed] cells changed, $touched wires of [dict size $cells] cells taken up for routing again"
   global_route -end_incremental
 
   # a pin still left without access gets its cell's nets taken up too
@@ -96,15 +133,23 @@ if {$::env(ECO_REPAIR)} {
     if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
       break
     }
-    if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> blocked]} {
+    # the error carries only its code, so the pins come from the log
+    set channel [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set blocked [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} [read $channel]]
+    close $channel
+    if {$attempt == 3 || $blocked eq ""} {
       utl::error FLW 989 "ECO detailed routing: $message"
     }
-    set blocked [string map {\\ {}} $blocked]
-    set inst [$block findInst $blocked]
-    if {$inst eq "NULL"} {
-      utl::error FLW 988 "ECO detailed routing: $message"
+    foreach {line name} $blocked {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 988 "ECO detailed routing: no cell $name"
+      }
+      utl::info FLW 987 "ECO: [take_up_wires $inst] wires of $name taken up after $message"
     }
-    utl::info FLW 987 "ECO: [take_up_wires $inst] wires of $blocked taken up after: $message"
   }
   if {![design_is_routed]} {
     utl::error FLW 991 "the ECO left unrouted nets"
