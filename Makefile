@@ -263,6 +263,10 @@ ci:
 	python3 scripts/check_schedule.py
 	python3 scripts/check_schedule.py --selftest
 	tests/assert/run_test_pins.sh
+	tests/assert/run_link_clock.sh
+	NOBUILD=1 tests/assert/run_link_clock.sh --selftest
+	tests/assert/run_bench_faults.sh
+	NOBUILD=1 tests/assert/run_bench_faults.sh --selftest
 	$(MAKE) -j 3 --output-sync=target ci-tile-bench ci-cluster-bench ci-layout
 
 # benches, coverage and mutants of both levels run beside the layout steps

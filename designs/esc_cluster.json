@@ -78,6 +78,9 @@
       "+test=stalls",
       "+test=reset",
       "+test=regreset",
+      "+test=regpause",
+      "+test=pause",
+      "+test=stagereset",
       "+test=tworow",
       "+test=special"
     ]

@@ -378,6 +378,13 @@ core has left reset, then acknowledges the transfer with ``reg_rdata`` zero and
 sets ``STATUS.CORE_ABORT``. Transfers started later are served normally once
 the core has left reset.
 
+The register port learns of the core reset through its own synchronizer.
+From the third rising edge of ``reg_clk`` after the core domain enters reset,
+a transfer in flight is acknowledged only with ``STATUS.CORE_ABORT``. An
+acknowledge at the first or second edge can still be a normal one, for an
+access that the core performed before the reset, and the reset then clears
+the staging row as it clears every earlier staging write.
+
 What a register-port reset does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -73,9 +73,12 @@ module esc_ctrl (
     .q  (reg_run)
   );
 
+  // The register port takes the core reset from the synchronizer itself, two
+  // cycles ahead of the register file, so that it knows of the reset before
+  // an acknowledge that the reset has made void can reach it.
   esc_sync u_core_to_reg (
     .clk(reg_clk),
-    .d  (regfile_rst_n),
+    .d  (core_run),
     .q  (core_run_reg)
   );
 
@@ -118,14 +121,26 @@ module esc_ctrl (
   assign wake = wake_start || wake_count != 2'd0;
   assign clk_en_next = row_active | busy_seen | {8{wake}};
 
+  // An enable clears with its tile's own reset register, which opens the
+  // tile's gate in the same cycle. Clearing it with the synchronizer's output
+  // would stop the tile for two cycles while the links still run.
+  for (genvar t = 0; t < 8; t++) begin : g_tile_clk_en
+    always_ff @(posedge clk) begin
+      if (!tile_rst_n[t]) begin
+        tile_clk_en[t] <= 1'b0;
+      end
+      else begin
+        tile_clk_en[t] <= clk_en_next[t];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_run) begin
-      tile_clk_en <= '0;
       asleep <= 1'b1;
       wake_count <= '0;
     end
     else begin
-      tile_clk_en <= clk_en_next;
       asleep <= clk_en_next == '0;
       if (wake_start) begin
         wake_count <= 2'd3;
@@ -136,9 +151,11 @@ module esc_ctrl (
     end
   end
 
+  // a tile in reset has its gate open whatever its enable
   wake_up: assert property (@(posedge clk) disable iff (!core_run)
-      !($past(core_run && s_valid && tile_clk_en == '0, 2) && !$past(tile_clk_en[0]) && !tile_clk_en[0]))
-    else $error("tile 0 clock enable not raised within 2 cycles of a valid input beat from idle");
+      !($past(core_run && s_valid && tile_clk_en == '0, 2)
+        && !$past(tile_clk_en[0] || !tile_rst_n[0]) && !(tile_clk_en[0] || !tile_rst_n[0])))
+    else $error("tile 0 clock gate not opened within 2 cycles of a valid input beat from idle");
 
   // status and counter events
   always_ff @(posedge clk) begin

@@ -70,18 +70,19 @@ module esc_regport (
             request <= 1'b1;
           end
         end
+        // a core reset wins over an acknowledge seen in the same cycle
         WAIT: begin
-          if (acknowledge_seen) begin
+          if (!core_run) begin
+            state <= ABORT;
+            request <= 1'b0;
+          end
+          else if (acknowledge_seen) begin
             state <= DONE;
             request <= 1'b0;
             host_ack <= 1'b1;
             if (abort_clear) begin
               core_abort <= 1'b0;
             end
-          end
-          else if (!core_run) begin
-            state <= ABORT;
-            request <= 1'b0;
           end
         end
         ABORT: begin

@@ -52,9 +52,9 @@ reason = "in shift the tester holds both resets and every flop, the synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl.feeder_rst_n"]
+from = ["u_ctrl.u_core_reset.q"]
 to = ["u_ctrl.u_core_to_reg.stage1"]
-reason = "the core domain's reset state (regfile_rst_n, which synthesis merges with its equal feeder_rst_n), seen by the register port"
+reason = "the core domain's synchronized reset, seen by the register port"
 
 [[crossing]]
 scheme = "synchroniser"

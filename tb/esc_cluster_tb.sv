@@ -12,6 +12,8 @@ module esc_cluster_tb;
   localparam int META_GROUP_SIZES = 64;
   localparam int MAX_SEGMENTS = 28;
   localparam int MAX_GROUPS = 32;
+  localparam int META_PAUSES = 96;
+  localparam int MAX_PAUSES = 10;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -29,6 +31,7 @@ module esc_cluster_tb;
   localparam logic [31:0] COMMIT_PENDING = 32'h04;
   localparam logic [31:0] REG_ABORT = 32'h08;
   localparam logic [31:0] CORE_ABORT = 32'h10;
+  localparam logic [31:0] WRITE_DROPPED = 32'h20;
 
   // m_axis_tready modes
   localparam int READY_HIGH = 0;
@@ -41,6 +44,9 @@ module esc_cluster_tb;
   localparam real REG_PHASE = 1.37;
   localparam int REG_LIMIT = 4000;
   localparam longint PROGRESS_LIMIT = 20000;
+
+  // reg_clk cycles from reg_req to reg_ack for an access that is served at once
+  localparam int REG_PROMPT = 10;
 
   logic         clk = 1'b0;
   logic         reg_clk = 1'b0;
@@ -107,6 +113,10 @@ module esc_cluster_tb;
   int           stream_first [MAX_SEGMENTS + 1];
   int           expect_first [MAX_SEGMENTS + 1];
   int           group_first [MAX_GROUPS + 1];
+  int           pause_count;
+  int           pause_beat [MAX_PAUSES];
+  int           pause_ready [MAX_PAUSES];
+  bit           pause_ready_low [MAX_PAUSES];
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (test %s, %0.3f ns)", reason, test, $realtime);
@@ -331,6 +341,13 @@ module esc_cluster_tb;
     group_first[0] = 0;
     for (int group = 0; group < group_count; group++)
       group_first[group + 1] = group_first[group] + meta[META_GROUP_SIZES + group];
+    pause_count = meta[META_PAUSES];
+    if (pause_count > MAX_PAUSES) fail("bad meta.hex");
+    for (int pause = 0; pause < pause_count; pause++) begin
+      pause_beat[pause] = meta[META_PAUSES + 1 + 3 * pause];
+      pause_ready[pause] = meta[META_PAUSES + 2 + 3 * pause];
+      pause_ready_low[pause] = meta[META_PAUSES + 3 + 3 * pause] != 0;
+    end
     if (stream_mem[0][256] !== 1'b1) fail("stream.hex does not start with a header");
   endtask
 
@@ -369,13 +386,18 @@ module esc_cluster_tb;
     reg_req = 1'b1;
   endtask
 
-  task automatic reg_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              output logic [31:0] rdata);
+  task automatic reg_transfer_within(input int limit, input bit write, input logic [11:0] address,
+                                     input logic [31:0] data, output logic [31:0] rdata);
     bit acked;
     reg_raise(write, address, data);
-    reg_wait_ack(REG_LIMIT, acked, rdata);
-    if (!acked) fail($sformatf("no reg_ack for the access to 0x%03h", address));
+    reg_wait_ack(limit, acked, rdata);
+    if (!acked) fail($sformatf("no reg_ack within %0d reg_clk cycles for the access to 0x%03h", limit, address));
     reg_release();
+  endtask
+
+  task automatic reg_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata);
+    reg_transfer_within(REG_LIMIT, write, address, data, rdata);
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -390,6 +412,18 @@ module esc_cluster_tb;
   task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input string what);
     logic [31:0] data;
     reg_read(address, data);
+    if (data !== value) fail($sformatf("%s: read 0x%08h at 0x%03h, expected 0x%08h", what, data, address, value));
+  endtask
+
+  // accesses that must be served at once, whatever the stream does
+  task automatic prompt_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_transfer_within(REG_PROMPT, 1'b1, address, data, ignored);
+  endtask
+
+  task automatic prompt_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_transfer_within(REG_PROMPT, 1'b0, address, '0, data);
     if (data !== value) fail($sformatf("%s: read 0x%08h at 0x%03h, expected 0x%08h", what, data, address, value));
   endtask
 
@@ -453,14 +487,15 @@ module esc_cluster_tb;
   endtask
 
   // a counter read while it may change returns a value it held during the transfer
-  task automatic expect_counter_between(input logic [11:0] address, output logic [31:0] data);
+  task automatic expect_counter_between(input logic [11:0] address, output logic [31:0] data,
+                                        input int limit = REG_LIMIT);
     bit     acked;
     longint low;
     longint high;
     reg_raise(1'b0, address, '0);
     low = address == ADDR_CELL_COUNT ? sent_beats : sent_passes;
-    reg_wait_ack(REG_LIMIT, acked, data);
-    if (!acked) fail($sformatf("no reg_ack for the counter read at 0x%03h", address));
+    reg_wait_ack(limit, acked, data);
+    if (!acked) fail($sformatf("no reg_ack within %0d reg_clk cycles for the counter read at 0x%03h", limit, address));
     high = address == ADDR_CELL_COUNT ? sent_beats : sent_passes;
     reg_release();
     if (longint'(data) < low || longint'(data) > high)
@@ -562,7 +597,7 @@ module esc_cluster_tb;
     logic [31:0] data;
     bit          acked;
     int          half;
-    logic [31:0] held_word = meta[META_PARAMS];
+    logic [31:0] dropped_word = meta[META_PARAMS];
     int          record;
 
     // register map from idle
@@ -623,25 +658,26 @@ module esc_cluster_tb;
     reg_release();
     expect_read(ADDR_STATUS, BUSY | COMMIT_PENDING, "STATUS with a commit pending");
 
-    // a staging write waits for the pending row
-    reg_raise(1'b1, ADDR_STAGE, held_word);
-    reg_wait_ack(100, acked, data);
-    if (acked) fail("a staging write was acknowledged while a commit was pending");
+    // a staging write behind the pending row is dropped
+    prompt_write(ADDR_STAGE, dropped_word);
+    expect_read(ADDR_STATUS, BUSY | COMMIT_PENDING | WRITE_DROPPED, "STATUS after a dropped staging write");
+    expect_read(ADDR_STAGE, row_word(record, 0), "staging word 0 after a dropped write");
     drive_stop = stream_first[2];
-    reg_wait_ack(REG_LIMIT, acked, data);
-    if (!acked) fail("the staging write held by a pending commit was never acknowledged");
-    reg_release();
     wait_results();
     for (int poll = 0; ; poll++) begin
       reg_read(ADDR_STATUS, data);
       if ((data & COMMIT_PENDING) == 0) break;
       if (poll == 50) fail("COMMIT_PENDING stayed set after the pass");
     end
-    if (data != 0) fail($sformatf("STATUS 0x%08h after the pass, expected 0", data));
+    if (data != WRITE_DROPPED) fail($sformatf("STATUS 0x%08h after the pass, expected 0x%08h", data, WRITE_DROPPED));
+    reg_write(ADDR_STATUS, ~WRITE_DROPPED);
+    expect_read(ADDR_STATUS, WRITE_DROPPED, "WRITE_DROPPED after writing 0 to it");
+    reg_write(ADDR_STATUS, WRITE_DROPPED);
+    expect_read(ADDR_STATUS, 0, "WRITE_DROPPED after writing 1");
 
     // the next pass sees the new row
     run_segments(2, 1);
-    expect_read(ADDR_STAGE, held_word, "staging word written behind the commit");
+    expect_read(ADDR_STAGE, row_word(record, 0), "staging word 0 after the commit");
     expect_read(ADDR_STAGE + 12'h004, row_word(record, 1), "staging word 1");
 
     // out-of-range indices and W1C
@@ -651,8 +687,11 @@ module esc_cluster_tb;
     expect_read(ADDR_STATUS, INDEX_ERROR, "INDEX_ERROR after writing 0");
     reg_write(ADDR_STATUS, INDEX_ERROR);
     expect_read(ADDR_STATUS, 0, "INDEX_ERROR after writing 1");
+
+    // the clearing write is the last access before the next out-of-range index
+    reg_write(ADDR_STATUS, INDEX_ERROR);
     run_segments(4, 1);
-    expect_read(ADDR_STATUS, INDEX_ERROR, "STATUS after an out-of-range index");
+    expect_read(ADDR_STATUS, INDEX_ERROR, "STATUS after an out-of-range index behind a clearing write");
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     expect_read(ADDR_STATUS, 0, "STATUS after writing ones");
     expect_counters(results_in(0, 5), passes_in(0, 5));
@@ -818,6 +857,7 @@ module esc_cluster_tb;
 
   int     row_state;
   longint reset_fall_cycle;
+  real    reset_fall_time;
   bit     reset_done;
 
   // the check passes read row 5, whose two possible contents give segments 0 and 1
@@ -850,6 +890,7 @@ module esc_cluster_tb;
   task automatic core_reset_after(input real delay);
     #(delay);
     reset_fall_cycle = cycle;
+    reset_fall_time = $realtime;
     core_reset_pulse();
     reset_done = 1'b1;
   endtask
@@ -1031,7 +1072,7 @@ module esc_cluster_tb;
     expect_read(ADDR_STAGE, marker, "staging word 0 after both resets");
     expect_read(ADDR_STAGE + 12'h004, 0, "staging word 1 after both resets");
 
-    // a write held by a pending commit is dropped by a register-port reset
+    // a pending commit outlives a register-port reset that hits a dropped write
     write_staging(staging_record(1 - row_state));
     expect_segments(2, 1);
     @(negedge clk);
@@ -1043,14 +1084,14 @@ module esc_cluster_tb;
     if (!acked) fail("a commit during a pass was not acknowledged at once");
     reg_release();
     expect_read(ADDR_STATUS, BUSY | COMMIT_PENDING, "STATUS with a commit pending");
-    reg_raise(1'b1, ADDR_STAGE, dropped);
-    reg_wait_ack(30, acked, data);
-    if (acked) fail("a staging write was acknowledged while a commit was pending");
+    prompt_write(ADDR_STAGE, dropped);
+    expect_read(ADDR_STATUS, BUSY | COMMIT_PENDING | WRITE_DROPPED, "STATUS after a dropped staging write");
+    reg_raise(1'b1, ADDR_STAGE + 12'h004, ~dropped);
     #1.3;
     reg_reset_pulse();
     wait_reg_leaving();
     reg_read(ADDR_STATUS, status);
-    if ((status & ~REG_ABORT) != (BUSY | COMMIT_PENDING))
+    if ((status & ~REG_ABORT) != (BUSY | COMMIT_PENDING | WRITE_DROPPED))
       fail($sformatf("STATUS 0x%08h after a register-port reset with a commit pending", status));
     if ((status & REG_ABORT) != 0) reg_write(ADDR_STATUS, REG_ABORT);
     drive_stop = stream_first[3];
@@ -1060,10 +1101,207 @@ module esc_cluster_tb;
       if ((status & COMMIT_PENDING) == 0) break;
       if (poll == 50) fail("COMMIT_PENDING stayed set after the pass");
     end
+    if (status != WRITE_DROPPED) fail($sformatf("STATUS 0x%08h after the pass, expected 0x%08h", status, WRITE_DROPPED));
     expect_read(ADDR_STAGE, row_word(staging_record(1 - row_state), 0), "staging word 0 after a dropped write");
+    expect_read(ADDR_STAGE + 12'h004, row_word(staging_record(1 - row_state), 1), "staging word 1 after a dropped write");
     check_row(state);
     if (state == row_state) fail("the pending commit was lost by a register-port reset");
+
+    // WRITE_DROPPED is kept by a register-port reset and cleared by a core reset
+    #1.3;
+    reg_reset_pulse();
+    wait_reg_leaving();
+    expect_read(ADDR_STATUS, WRITE_DROPPED, "WRITE_DROPPED after a register-port reset");
+    #(clk_period * 0.3);
+    core_reset_pulse();
+    wait_core_running();
+    expect_read(ADDR_STATUS, 0, "WRITE_DROPPED after a core reset");
     $display("commit %0d cycles, read %0d cycles", commit_cycles, read_cycles);
+  endtask
+
+  // register accesses while the input waits in mid-pass
+  task automatic test_regpause();
+    logic [31:0] data;
+    int          committed = group_first[1];
+    int          dropped = group_first[2];
+    longint      paused_from;
+
+    load_group(0);
+    expect_segments(0, 2);
+    @(negedge clk);
+    drive_next = stream_first[0];
+    drive_stop = pause_beat[0];
+    wait_taken(drive_stop);
+    paused_from = cycle;
+    prompt_expect(ADDR_STATUS, BUSY, "STATUS in the pause");
+    expect_counter_between(ADDR_CELL_COUNT, data, REG_PROMPT);
+    expect_counter_between(ADDR_PASS_COUNT, data, REG_PROMPT);
+
+    // a row staged and committed in the pause
+    for (int word = 0; word < ROW_WORDS; word++)
+      prompt_write(ADDR_STAGE + 12'(4 * word), row_word(committed, word));
+    prompt_write(ADDR_COMMIT, row_mem[committed][31:0]);
+    prompt_expect(ADDR_STATUS, BUSY | COMMIT_PENDING, "STATUS with a commit pending in the pause");
+
+    // another row and its commit, each write dropped and flagged on its own
+    for (int word = 0; word <= ROW_WORDS; word++) begin
+      logic [11:0] address = word < ROW_WORDS ? ADDR_STAGE + 12'(4 * word) : ADDR_COMMIT;
+      prompt_write(address, word < ROW_WORDS ? row_word(dropped, word) : row_mem[dropped][31:0]);
+      prompt_expect(ADDR_STATUS, BUSY | COMMIT_PENDING | WRITE_DROPPED, $sformatf("STATUS after a dropped write to 0x%03h", address));
+      if (word < ROW_WORDS) begin
+        prompt_write(ADDR_STATUS, WRITE_DROPPED);
+        prompt_expect(ADDR_STATUS, BUSY | COMMIT_PENDING, "STATUS after clearing WRITE_DROPPED in the pause");
+      end
+    end
+    for (int word = 0; word < ROW_WORDS; word++)
+      prompt_expect(ADDR_STAGE + 12'(4 * word), row_word(committed, word), "staging row with a commit pending");
+    expect_counter_between(ADDR_CELL_COUNT, data, REG_PROMPT);
+    expect_counter_between(ADDR_PASS_COUNT, data, REG_PROMPT);
+    $display("input paused for %0d cycles, %0d results sent", cycle - paused_from, check_next);
+
+    // the rest of both passes, the second one on the committed row
+    @(negedge clk);
+    drive_stop = stream_first[2];
+    wait_results();
+    expect_read(ADDR_STATUS, WRITE_DROPPED, "STATUS after the passes");
+    reg_write(ADDR_STATUS, WRITE_DROPPED);
+    expect_read(ADDR_STATUS, 0, "WRITE_DROPPED after writing 1");
+    for (int word = 0; word < ROW_WORDS; word++)
+      expect_read(ADDR_STAGE + 12'(4 * word), row_word(committed, word), "staging row after the commit");
+    expect_counters(results_in(0, 2), passes_in(0, 2));
+  endtask
+
+  // the input stops within a pass until the output has been quiet for a while
+  localparam int PAUSE_CYCLES = 400;
+
+  task automatic test_pause();
+    load_group(0);
+    expect_segments(0, 1);
+    @(negedge clk);
+    drive_next = stream_first[0];
+    for (int pause = 0; pause < pause_count; pause++) begin
+      int     ready = pause_ready[pause];
+      bit     busy;
+      int     sent;
+      longint start;
+      longint quiet_from;
+      drive_stop = pause_beat[pause];
+      wait_taken(drive_stop);
+      start = cycle;
+      if (pause_ready_low[pause]) begin
+        ready_mode = READY_LOW;
+        repeat (PAUSE_CYCLES) @(negedge clk);
+        ready_mode = READY_HIGH;
+      end
+      quiet_from = cycle;
+      sent = check_next;
+      while (cycle - quiet_from < PAUSE_CYCLES) begin
+        @(negedge clk);
+        if (check_next != sent) begin
+          sent = check_next;
+          quiet_from = cycle;
+        end
+      end
+      busy = check_next == 0 || !expect_mem[check_next - 1][256];
+      expect_read(ADDR_STATUS, busy ? BUSY : 0, $sformatf("STATUS in pause %0d", pause));
+      expect_counters_now();
+      $display("pause %0d after beat %0d: %0d cycles, %0d results sent, operands of %0d in",
+               pause, drive_stop, cycle - start, check_next, ready);
+      @(negedge clk);
+    end
+    drive_stop = stream_first[1];
+    wait_results();
+    expect_read(ADDR_STATUS, 0, "STATUS after the passes");
+    expect_counters(results_in(0, 1), passes_in(0, 1));
+  endtask
+
+  // Rising reg_clk edges are counted from the core's entry into reset. The
+  // core's reset state reaches the register port through a two-stage
+  // synchronizer and reg_ack is a register, so an acknowledge raised at the
+  // first or second edge after entry cannot yet know of the reset and may be
+  // a normal one; from the third edge on it must carry CORE_ABORT.
+  longint reg_edges = 0;
+  longint core_entry_edge = -1;
+  bit     core_before = 1'b0;
+
+  always @(posedge reg_clk) reg_edges <= reg_edges + 1;
+
+  always @(negedge clk) begin
+    if (core_in_reset && !core_before && core_entry_edge < 0) core_entry_edge = reg_edges;
+    core_before = core_in_reset;
+  end
+
+  task automatic test_stagereset();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] marker = meta[META_PARAMS];
+    bit          acked;
+    int          stage_cycles;
+    int          outcomes [2] = '{0, 0};
+    longint      start;
+
+    load_group(0);
+
+    // length of the STAGE21 write, from reg_req rising to reg_ack falling
+    reg_raise(1'b1, ADDR_STAGE + 12'h054, '0);
+    start = cycle;
+    reg_wait_ack(REG_LIMIT, acked, data);
+    reg_release();
+    stage_cycles = int'(cycle - start);
+
+    // rst_n alone in every clk cycle of the write of STAGE21, after the other 21 words
+    for (int offset = 0; offset <= stage_cycles + 2; offset++) begin
+      int     record = group_first[0] + offset % 2;
+      bit     aborted;
+      longint ack_edge = -1;
+      real    ack_time;
+      for (int word = 0; word < ROW_WORDS - 1; word++)
+        reg_write(ADDR_STAGE + 12'(4 * word), row_word(record, word));
+      reset_done = 1'b0;
+      core_entry_edge = -1;
+      reg_raise(1'b1, ADDR_STAGE + 12'h054, row_word(record, ROW_WORDS - 1));
+      fork
+        core_reset_after(offset * clk_period + 0.53);
+      join_none
+
+      // reg_ack is sampled between edges, so the edge that raised it is known
+      for (int n = 0; n < REG_LIMIT && ack_edge < 0; n++) begin
+        @(negedge reg_clk);
+        if (reg_ack) begin
+          ack_edge = reg_edges;
+          ack_time = $realtime - REG_HALF;
+          data = reg_rdata;
+        end
+      end
+      if (ack_edge < 0) fail("no reg_ack for a staging write hit by a core reset");
+      reg_release();
+      wait (reset_done);
+
+      // the next access is raised in the first reg_clk cycle after rst_n rises
+      reg_write(ADDR_STAGE, marker);
+      reg_read(ADDR_STATUS, status);
+      if ((status & ~CORE_ABORT) != 0) fail($sformatf("STATUS 0x%08h after a core reset", status));
+      aborted = (status & CORE_ABORT) != 0;
+      if (!aborted && core_entry_edge >= 0 && ack_edge - core_entry_edge >= 3)
+        fail($sformatf("a staging write was acknowledged without CORE_ABORT at reg_clk edge %0d after the core entered reset (offset %0d)",
+                       ack_edge - core_entry_edge, offset));
+      if (aborted) begin
+        if (data !== 0) fail("an aborted staging write was acknowledged with nonzero reg_rdata");
+        if (ack_time < reset_fall_time) fail("CORE_ABORT set for a staging write acknowledged before the reset");
+        reg_write(ADDR_STATUS, CORE_ABORT);
+        expect_read(ADDR_STATUS, 0, "CORE_ABORT after writing 1");
+      end
+      expect_read(ADDR_STAGE, marker, "staging word 0 written in the first cycle after a core reset");
+      for (int word = 1; word < ROW_WORDS; word++)
+        expect_read(ADDR_STAGE + 12'(4 * word), 0, $sformatf("staging word %0d after a core reset (offset %0d)", word, offset));
+      outcomes[int'(aborted)]++;
+    end
+    $display("core reset in the STAGE21 write: %0d served, %0d aborted, %0d cycles", outcomes[0], outcomes[1], stage_cycles);
+
+    // the table and the stream are unharmed
+    run_segments(0, 1);
+    expect_read(ADDR_STATUS, 0, "STATUS after the pass");
+    expect_counters(results_in(0, 1), 1);
   endtask
 
   task automatic test_tworow();
@@ -1116,6 +1354,9 @@ module esc_cluster_tb;
       "stalls": test_stalls();
       "reset": test_reset();
       "regreset": test_regreset();
+      "regpause": test_regpause();
+      "pause": test_pause();
+      "stagereset": test_stagereset();
       "tworow": test_tworow();
       default: fail({"unknown test ", test});
     endcase

@@ -25,6 +25,8 @@ META_SEGMENT_SIZES = 8
 MAX_SEGMENTS = 28
 META_GROUP_SIZES = 64
 MAX_GROUPS = 32
+META_PAUSES = 96
+MAX_PAUSES = 10
 
 STREAM_DEPTH = 16384
 EXPECT_DEPTH = 8192
@@ -289,14 +291,15 @@ def design_operands(rng, task, subtract):
     return pair
 
 
-def diagonal_probe(rng, kind, width, queues, carry=None):
+def diagonal_probe(rng, kind, width, queues, carry=None, row=0):
     """A layer of cells whose body diagonals each put one designed operation on each adder of esc_vadd.
 
     In every cell and for word u of each adder u, one diagonal is designed and the other three
     are differences of equal corners, so the strain rates (stress) or the divergence (velocity)
     carry the designed difference alone. The designed diagonal moves through the four chains
     of corners that pass from column to column: a chain is first set to the operation's b or a
-    word and, four cells later, meets the other word. carry holds the chains between passes."""
+    word and, four cells later, meets the other word. carry holds the chains between passes.
+    The chains lie in corner rows row and row + 1, and the corners below them are zero."""
     corner_words = model.CORNER_WORDS[kind]
     columns = [carry or [[normal_word(rng, 135, 150) for _ in range(corner_words)] for _ in range(4)]]
     partner = {3: 0, 1: 2, 2: 1, 0: 3}
@@ -318,19 +321,22 @@ def diagonal_probe(rng, kind, width, queues, carry=None):
                 pending[key] = (a, b)
                 column[corner][unit] = b if x_is_a else a
         columns.append(column)
-    corners = [[[columns[x][2 * p + y] for y in range(2)] for x in range(width + 1)] for p in range(2)]
-    old = [[[[0] * model.OLD_WORDS[kind]] for _ in range(width)]]
-    index = [[[0] for _ in range(width)]]
-    return model.Pass(kind, width, 1, 2, corners, index, old), columns[-1]
+    height = row + 1
+    zero = [0] * corner_words
+    corners = [[[columns[x][2 * p + y - row] if y >= row else zero for y in range(height + 1)]
+                for x in range(width + 1)] for p in range(2)]
+    old = [[[[0] * model.OLD_WORDS[kind] for _ in range(height)] for _ in range(width)]]
+    index = [[[0] * height for _ in range(width)]]
+    return model.Pass(kind, width, height, 2, corners, index, old), columns[-1]
 
 
-def diagonal_probes(rng, kind, passes):
+def diagonal_probes(rng, kind, passes, row=0):
     """Passes of diagonal_probe until each adder has had every shape of adder_tasks."""
     queues = [adder_tasks(rng) for _ in range(3)]
     result = []
     carry = None
     for _ in range(passes):
-        pas, carry = diagonal_probe(rng, kind, 64, queues, carry)
+        pas, carry = diagonal_probe(rng, kind, 64, queues, carry, row)
         result.append(pas)
     assert not any(queues)
     identity = [0] * model.ROW_WORDS
@@ -509,6 +515,31 @@ def field_pass(kind, width, height, planes, field, index):
     return model.Pass(kind, width, height, planes, corners, indices, old)
 
 
+# positions in the stream
+
+def plane_word(pas, plane):
+    """Data word of a pass at which a plane group starts."""
+    return plane * (model.prime_words(pas.kind) + pas.W * model.step_words(pas.kind))
+
+
+def step_word(pas, plane, step):
+    """Data word of a pass at which step (1 to W) of a plane starts."""
+    return plane_word(pas, plane) + model.prime_words(pas.kind) + (step - 1) * model.step_words(pas.kind)
+
+
+def old_end_word(pas, plane, step, row):
+    """Data word just after the old value of row in step of plane."""
+    corners = model.CORNER_ROWS * model.CORNER_WORDS[pas.kind] + 2
+    return step_word(pas, plane, step) + corners + (row + 1) * model.OLD_WORDS[pas.kind]
+
+
+def cells_ready(pas, words):
+    """Results of a pass whose operands all lie in its first words data words. A cell's last
+    operand word is its old value, so the ready cells are a prefix of the result order."""
+    return sum(1 for z in range(pas.P - 1) for x in range(pas.W) for y in range(pas.H)
+               if old_end_word(pas, z + 1, x + 1, y) <= words)
+
+
 # cluster cases
 
 class ClusterCase:
@@ -521,17 +552,20 @@ class ClusterCase:
         self.table = [None] * model.TABLE_ROWS
         self.groups = []
         self.segments = []
+        self.pauses = []
         self.params = [0] * (META_SEGMENT_SIZES - META_PARAMS)
 
     def random_row(self, special=0.0, low=100, high=130):
         word = word_source(self.rng, special, low, high)
         return [word() for _ in range(model.ROW_WORDS)]
 
-    def load(self, rows):
-        """A group of rows written through the register port; returns its number."""
+    def load(self, rows, apply=True):
+        """A group of rows written through the register port; returns its number. With apply
+        false the group is never committed, so the table stays as it was."""
         self.groups.append(sorted(rows.items()))
-        for row, words in rows.items():
-            self.table[row] = list(words)
+        if apply:
+            for row, words in rows.items():
+                self.table[row] = list(words)
         return len(self.groups) - 1
 
     def segment(self, passes, table=None, fill=True, edit=None):
@@ -548,6 +582,22 @@ class ClusterCase:
     def index_error(self, segment):
         return self.segments[segment][2]
 
+    def pause(self, segment, number, words, ready_low=False):
+        """A stop of the input after the first words data words of pass number of a segment.
+
+        Records the beats taken before the stop, the results whose operands all lie in those
+        beats and whether m_axis_tready is held low during the stop; returns the pause number."""
+        passes = model.parse_stream(self.segments[segment][0])
+        beat = sum(len(beats) for beats, _results, _error in self.segments[:segment])
+        result = sum(len(results) for _beats, results, _error in self.segments[:segment])
+        for pas in passes[:number]:
+            beat += model.pass_beats(pas.kind, pas.W, pas.P)
+            result += (pas.P - 1) * pas.W * pas.H
+        pas = passes[number]
+        beats = (min(words, model.pass_words(pas.kind, pas.W, pas.P)) + 7) // 8
+        self.pauses.append((beat + 1 + beats, result + cells_ready(pas, 8 * beats), int(ready_low)))
+        return len(self.pauses) - 1
+
     def write(self):
         folder = os.path.join(CASES, "cluster", self.name)
         os.makedirs(folder, exist_ok=True)
@@ -558,6 +608,10 @@ class ClusterCase:
         meta[META_SEGMENTS] = len(self.segments)
         meta[META_GROUPS] = len(self.groups)
         meta[META_PARAMS:META_SEGMENT_SIZES] = self.params
+        assert len(self.pauses) <= MAX_PAUSES
+        meta[META_PAUSES] = len(self.pauses)
+        for number, pause in enumerate(self.pauses):
+            meta[META_PAUSES + 1 + 3 * number:META_PAUSES + 4 + 3 * number] = pause
         for number, (beats, results, _error) in enumerate(self.segments):
             meta[META_SEGMENT_SIZES + 2 * number] = len(beats)
             meta[META_SEGMENT_SIZES + 2 * number + 1] = len(results)
@@ -603,7 +657,7 @@ def cluster_material():
     case.load({2: replacement})
     case.segment(field_pass(STRESS, 8, 8, 3, field, lambda x, y, z: 2 if (x + y) % 2 else (x + z) % 4))
 
-    # the write held behind the pending commit lands in the staging row afterwards
+    # a staging word written while the commit is pending, which is dropped
     case.params[0] = case.rng.getrandbits(32)
 
     # out-of-range indices in updated cells
@@ -736,6 +790,64 @@ def cluster_regreset():
     return case
 
 
+def cluster_regpause():
+    case = ClusterCase("regpause", 110)
+    field = case.field
+    rows = [0, 1, 2, 3, 6, 7]
+    case.load({row: field.row() for row in rows})
+    first = field_pass(STRESS, 16, 8, 3, field, random_indices(case.rng, rows))
+    case.segment(first)
+    case.pause(0, 0, step_word(first, 1, 8) + model.step_words(STRESS) // 2)
+
+    # row 6 is committed during the pause, and the writes of a row for 7 are dropped
+    old_table = list(case.table)
+    case.load({6: field.row()})
+    dropped = case.load({7: field.row()}, apply=False)
+    pick = lambda x, y, z: (6, 7, 6, 7, 0, 1, 2, 3)[(x + 3 * y + z) % 8]
+    second = case.segment(field_pass(VELOCITY, 16, 8, 3, field, pick))
+    beats = case.segments[second][0]
+    dropped_table = list(case.table)
+    dropped_table[7] = case.groups[dropped][0][1]
+    assert model.run_cluster(beats, old_table)[0] != case.segments[second][1]
+    assert model.run_cluster(beats, dropped_table)[0] != case.segments[second][1]
+    return case
+
+
+def cluster_pause():
+    case = ClusterCase("pause", 111)
+    field = case.field
+    rows = [40, 41, 42, 43]
+    case.load({row: field.row() for row in rows})
+    pick = random_indices(case.rng, rows)
+    stress = field_pass(STRESS, 16, 8, 3, field, pick)
+    velocity = field_pass(VELOCITY, 16, 8, 3, field, pick)
+    case.segment([stress, velocity, field_pass(STRESS, 4, 8, 2, field, pick)])
+
+    # early in a plane, mid-plane, after the last packet of rows 0 to 3, after the pass
+    case.pause(0, 0, step_word(stress, 1, 2))
+    case.pause(0, 0, step_word(stress, 1, 8) + model.step_words(STRESS) // 2)
+    case.pause(0, 0, old_end_word(stress, 2, 16, 3))
+    case.pause(0, 0, model.pass_words(STRESS, 16, 3), ready_low=True)
+    case.pause(0, 1, step_word(velocity, 1, 8) + model.step_words(VELOCITY) // 2)
+    case.pause(0, 1, step_word(velocity, 2, 1))
+    case.pause(0, 1, old_end_word(velocity, 2, 16, 3), ready_low=True)
+    case.pause(0, 1, model.pass_words(VELOCITY, 16, 3))
+    assert case.pauses == sorted(case.pauses) and len(set(case.pauses)) == len(case.pauses)
+    for beat, ready, _low in case.pauses:
+        print("  pause after beat %4d, operands of %3d results in" % (beat, ready))
+    return case
+
+
+def cluster_stagereset():
+    case = ClusterCase("stagereset", 112)
+    field = case.field
+    rows = [8, 9]
+    case.load({row: field.row() for row in rows})
+    case.segment(field_pass(STRESS, 4, 8, 2, field, lambda x, y, z: rows[(x + y) % 2]))
+    case.params[0] = case.rng.getrandbits(32)
+    return case
+
+
 def cluster_tworow():
     case = ClusterCase("tworow", 108)
     field = case.field
@@ -757,6 +869,10 @@ def cluster_special():
     group[huge] = case.random_row(low=200, high=254)
     group[tiny] = case.random_row(low=1, high=40)
     group[35] = case.random_row()
+    probe_row = [0] * model.ROW_WORDS
+    for n in (0, 6, 11, 21):
+        probe_row[n] = 0x3F800000
+    group[0] = probe_row
     case.load(group)
     pick = random_indices(rng, mixed)
     mixed_word = word_source(rng, special=0.12)
@@ -777,6 +893,12 @@ def cluster_special():
     zero = lambda: zero_word(rng)
     case.segment(make_pass(STRESS, 2, 2, 2, zero, lambda x, y, z: 35))
     case.segment(make_pass(VELOCITY, 2, 2, 2, zero, lambda x, y, z: 35))
+
+    # sticky bits, alignments and cancellations on every adder of esc_vadd in tile 7
+    for kind in (STRESS, VELOCITY):
+        passes, table = diagonal_probes(rng, kind, 4, row=7)
+        assert table[0] == probe_row
+        case.segment(passes)
     summarize(case)
     return case
 
@@ -954,8 +1076,8 @@ def tile_cases():
 
 def main():
     clusters = [cluster_workload(), cluster_material(), cluster_geometry(), cluster_variation(),
-                cluster_stalls(), cluster_reset(), cluster_regreset(), cluster_tworow(),
-                cluster_special()]
+                cluster_stalls(), cluster_reset(), cluster_regreset(), cluster_regpause(),
+                cluster_pause(), cluster_stagereset(), cluster_tworow(), cluster_special()]
     for case in clusters:
         case.write()
     for case in tile_cases():
