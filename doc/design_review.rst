@@ -175,8 +175,12 @@ README names.
        reset into the other domain. A transfer that a core reset interrupts
        is acknowledged with ``STATUS.CORE_ABORT`` (Interface specification,
        "Minimum length" and "What a core reset does").
-     - Cluster testbench run ``regreset``: ``rst_n`` at its minimum length
-       in every ``clk`` cycle of the last staging write of a row.
+     - Cluster testbench run ``stagereset``: ``rst_n`` at its minimum length
+       in every ``clk`` cycle of the last staging write of a row. It found
+       staging writes acknowledged without ``CORE_ABORT`` three ``reg_clk``
+       edges into the reset, so the register port now takes the core reset
+       from the synchronizer and lets it win over an acknowledge in the same
+       cycle.
    * - R14
      - high
      - Nothing said when a tile clock enable may close. If it closed on
@@ -190,8 +194,11 @@ README names.
        taken (Stencil cluster specification, "Clocks and gating").
      - Assertion ``link_clock_open`` in ``esc_cluster``, in every cluster
        testbench run, and run ``pause`` with pauses within both passes.
-       The assertion is seen to fire when a tile's enable is forced low
-       during a transfer (``tests/assert/run_link_clock.sh``).
+       The assertion fired in run ``reset``: the enables cleared with the
+       core synchronizer two cycles before each tile's reset opened its gate,
+       so each enable now clears with its tile's reset register. It is also
+       seen to fire when a tile's enable is forced low during a transfer
+       (``tests/assert/run_link_clock.sh``).
    * - R15
      - high
      - The plan gave no timing budgets for the tile links. Each level can

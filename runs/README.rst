@@ -96,3 +96,36 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      - 156,483 (with macros)
      - r07_cluster_placed.rst
+   * - r08
+     - esc_cluster
+     - 7f74eb9
+     - placement, with registered tile busy
+     - -12.2 (-232 before repair)
+     - -92.5
+     - not measured
+     -
+     -
+     - not kept
+     - r08_cluster_replaced.rst
+   * - r09
+     - esc_tile
+     - cc59d2c
+     - ECO with slew repair, three attempts, stopped in detailed routing
+     - +29.1 (unchanged)
+     - 0
+     - +13.0 (FF, unchanged)
+     - 0
+     - DRT-1231 on one pin
+     - 8,932
+     - r09_tile_slew_eco.rst
+   * - r10
+     - esc_cluster
+     - cc59d2c
+     - clock tree, three runs; global route with overflow, not routed in detail
+     - -244.5 (after the tree)
+     - not kept
+     - -189.2 (FF, after 17,362 hold buffers)
+     - see record
+     -
+     - 157,437 (with macros, after the tree, before repair)
+     - r10_cluster_clock_tree.rst

@@ -88,9 +88,9 @@ set chains {}
 foreach entry $::sram_clock_pins {
   set name [lindex $entry 0]
   set sram [$block findInst $name]
-  set register [input_register_of [$sram findITerm addr_in\[0\]]]
+  set register [input_register_of [$sram findITerm wd_in\[0\]]]
   if {$register eq "NULL"} {
-    utl::error FLW 994 "$name: no register drives addr_in\[0\]"
+    utl::error FLW 994 "$name: no register drives wd_in\[0\]"
   }
   set gate [clock_gate_of $register]
   if {$gate eq "NULL"} {
@@ -128,7 +128,7 @@ sta::worst_slack_cmd max
 # SRAM clock pins against the registers that drive them
 foreach entry $::sram_clock_pins {
   set name [lindex $entry 0]
-  set register [input_register_of [[$block findInst $name] findITerm addr_in\[0\]]]
+  set register [input_register_of [[$block findInst $name] findITerm wd_in\[0\]]]
   utl::info FLW 997 "$name clock [format %.1f [latest_arrival $name/clk]] ps, [$register getName] [format %.1f [latest_arrival [$register getName]/CLK]] ps"
 }
 
