@@ -13,10 +13,12 @@ arithmetic, registers and resets).
 ![The routed tile, 149.7 by 100.2 um, with the link pins on the west and east edges (run r04)](runs/r04_tile_routed.png)
 
 **Status: not signed off.** The RTL, the reference model and both testbenches
-are complete at full size, and both benches pass bit for bit. The tile has been routed to GDS, and its full sign-off run
-(run r06) passes every check but three, listed below. The top has been synthesized and
-placed at 1.0 GHz within 2.3 ps of timing (run r07); it has no clock tree and
-no routing yet.
+are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
+cluster 12 of 12). The tile has been routed to GDS, and its full sign-off run
+(run r06) passes every check but three, listed below. The top has been placed
+at 1.0 GHz (run r08) and has had three clock trees built (run r10), none of
+which meets the insertion and skew limits or leaves timing near met, so the top
+has not been routed in detail and has no sign-off run of its own yet.
 Figures below come from the commit named in each run record (`runs/`) and
 from the benches at the commit of this README.
 
@@ -24,52 +26,67 @@ from the benches at the commit of this README.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bit-exact results, both passes | every beat equal to the model | tile bench 8 of 8 runs, cluster bench 9 of 9 runs pass | `signoff --only bench` |
+| bit-exact results, both passes | every beat equal to the model | tile bench 8 of 8 runs, cluster bench 12 of 12 runs pass | `signoff --only bench` |
 | throughput (`cell_interval`) | 18.0 cycles per 8 cells | 20.57 over the workload; 18.06 stress and 18.06 velocity per pass; W = 1 19.1; the tile alone 18.00 | cluster bench run `workload` |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 90% and 90% (3 and 1 more proved equivalent) | `signoff --only mutants` |
+| coverage | 90% of lines and branches | tile 99.0% and 98.9% (r04); cluster 99.4% and 99.1% | `signoff --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 93.3% and 85% (3 and 1 more proved equivalent) | `signoff --only mutants` |
 | tile size (LANES = 2) | 26,000 cells planned (lock: 52,000, times 1.5) | 62,216 cells, 9,902 flops, 7,798 um2 after synthesis | r03 |
 | tile outline | 58% at 1.5:1 | core 148.7 by 99.1 um, die 149.7 by 100.2 um; 61.0% after routing | r03, r04 |
 | tile timing, routed | setup and hold met at SS, TT and FF | setup +29.1 ps (SS), hold +13.0 ps (FF) | r04 |
 | tile clock tree | latency within 595 ps over both levels, skew 100 ps | 264 ps latency at SS, 19 ps skew inside the tile | r04 |
 | tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r06 |
-| tile electrical | Liberty slew 320 ps | 78 pins over (worst 359 ps) on one net; the ECO's slew repair stopped in routing (DRT-1231) and is off | r06 |
+| tile electrical | Liberty slew 320 ps | 78 pins over (worst 359 ps) on one net; the ECO's repair buffers it, but its incremental routing stops with DRT-1231 on one pin | r06, r09 |
 | tile power and IR drop | IR drop 1% in the tile | 33.0 mW in the workload, 0.29% static drop | r06 |
-| tile coverage | 90% of lines and branches | 99.0% and 98.9% | r04 |
-| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 107,473 cells in the synthesized top with the tiles and SRAMs as 20 of them (92,741 in r05); the feeder alone about 83,000 | r07 |
+| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 107,269 cells in the synthesized top with the tiles and SRAMs as 20 of them; the feeder alone about 83,000 | r08 |
 | cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 240.5 by 886.4 um, tile pitch 112.1 um; the floorplan check passes on the placed top | r07 |
-| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -2.3 ps, TNS -20.4 ps (-229 ps before repair, on the tiles' busy into the sleep logic) | r07 |
-| tile timing at placement | the same | +39.4 ps, TNS 0 | r03 |
-| wake-up | first tile edge within 4 cycles | 0 cycles in the bench, 1 cycle by the assertion in `esc_ctrl` | cluster bench run `tworow` |
+| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -12.2 ps, TNS -92.5 ps (-232 ps before repair) | r08 |
+| cluster clock tree | insertion 595 ps, skew 100 ps over both levels | top registers 875 to 1,025 ps and tile registers about 805 to 886 ps at SS; 495 ps of setup skew; setup -244.5 ps and hold -189.2 ps after repair | r10 |
+| wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on the final database; top: chains 16 to 20 pass on the placement of r07, chains 0 to 15 traced to the tiles | `make dft` |
 | four-state reset | no control output unknown after reset | tile passes on its final database; top passes on its synthesized netlist | `make dft` |
-| operand isolation, power ratios, SLVT share, IR drop | under 20%; 12% and 40%; 35%; 3% | not measured | |
+| operand isolation, power ratios, SLVT share, IR drop total, flat timing | under 20%; 12% and 40%; 35%; 3%; met | not measured on final netlists (the top has none) | |
 
 ## What is closed and what is open
 
 Closed: the interface specification and the block specification, the design
-review table, the bit-exact reference model, the RTL of every unit at full size
-(eight tiles, twelve SRAM wrappers, every port), both testbenches with their
-mutation scores, the tile's schedule check, the SDC of both levels and modes
-with a proof and an assertion for the scan multicycles, the flow of both levels
-through placement, both levels placed at 1.0 GHz, the tile's flow to GDS and its ECO stage, and the scan shift
+review table with the cases of its second reading (R12 to R15, each with its
+test), the bit-exact reference model, the RTL of every unit at full size, both
+testbenches with their coverage and mutation scores, the tile's schedule
+check, the SDC of both levels and modes with a proof and assertions for the
+scan multicycles and the tile clock enables, the flow of both levels through
+placement, the tile's flow to GDS and its ECO stage, the top's clock stage
+(SRAM clocks on the register tree, clock-gate cloning), and the scan shift
 and four-state scripts.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top meets timing at placement only through repair: the tiles' `busy`
-  crosses the die through an AND of all eight into the sleep logic (-229 ps
-  before repair). Registering each `busy` beside its tile is the next fix.
+- The top's clock tree (run r10). The stock tree builder balances every
+  register to the tiles' 245 ps of internal latency through long chains of
+  delay buffers and reaches the registers at about 900 ps, and the gates of the
+  feeder and write-back columns see the clock about 200 ps before the registers
+  that launch their enables. The next tree is the specification's own trunk
+  along the feeder column, with the tiles tapped early, and the write-back
+  queues placed beside their tiles. Routing, GDS, sign-off and flat timing of
+  the top wait for it.
 - The tile's sign-off run (r06) fails three checks: electrical (one net over
-  the slew limit, whose ECO repair stopped in detailed routing), rtl (the
-  comparison with the RTL did not finish) and record (no recorded run, since
-  the tile does not pass yet).
+  the slew limit, whose ECO stops in detailed routing, r09), rtl (Yosys reading
+  the RTL grew past 34 GB of memory) and record (no recorded run, since the
+  tile does not pass yet).
 - The workload's `cell_interval` is 20.57 against 18.0. The figure spans the
   change from the stress to the velocity pass, where the second pass's first
   plane only fills the banks, so no two-pass workload of this stream format
   reaches 18.0. The goal stays listed as pending.
 - The top is far above its planned size, mostly in the feeder's storage.
-- The top has no clock tree, routing, GDS or sign-off run yet. Flat timing,
-  power ratios, operand isolation, IR drop and the SLVT share are not measured.
+- `STATUS.REG_ABORT` is never seen to set: the core finishes every access
+  before a register-port reset reaches it, so the bench cannot reach the
+  condition (the only uncovered branches of the register file).
+- Two of the 30 cluster mutants survive (a packer's busy term, and slice 8's
+  index valid, which no cell reads) and three of the 20 control mutants (a
+  material enable's linger term, a first-plane read term and the tile's
+  root-gate reset term). Each only changes when a clock runs, so they need
+  tests that watch clock activity or reset state.
+- RTL freeze is not declared: the top's next clock tree may call for the
+  write-back to be split by tile.
 - The tile's locked limits give a planned size of 52,000 cells, twice the
   requirement's 26,000. The figure only bounds the size check from above, so it
   was not changed; it is noted here as a possible misstatement.
@@ -86,8 +103,8 @@ Icarus Verilog, KLayout, Python 3 with NumPy, `jq` and GNU make.
     bash .ci/run
 
 This runs `make ci`: the model's unit tests, the FP unit bench, the schedule
-check and its selftest, `signoff run --only lock,design,bench,mutants` at both
-levels, the tile's flow through global placement, `signoff run --early` at
+check and its selftest, the assertion and bench-fault demonstrations,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement, `signoff run --early` at
 both levels and the floorplan check. On this machine runs from a clean clone took
 28 and 32 minutes, against the 20 that CI aims at; the cluster's mutants (about 20
 minutes) and the tile's synthesis and global placement set the length.
