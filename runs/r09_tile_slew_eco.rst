@@ -35,3 +35,9 @@ stay. The repair is switched off again, and the electrical check stays open
 with the 78 pins of run r06. The next attempt is a full detailed route of
 the ECO variant on its global-route guides, or a maximum fanout on the
 scan enable nets in the tile's flow, which needs the tile to be placed again.
+
+The sign-off command's RTL comparison was run on its own afterwards
+(``signoff run signoff/esc_tile.toml --only rtl``, with ``patience = 6``) on
+the ECO variant of run r06. It passed in 34 minutes; Yosys reading the RTL
+reached about 34 GB, and an earlier attempt beside the ECO's detailed route
+was killed by the kernel at 18 GB.

@@ -15,7 +15,7 @@ arithmetic, registers and resets).
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
 cluster 12 of 12). The tile has been routed to GDS, and its full sign-off run
-(run r06) passes every check but three, listed below. The top has been placed
+(run r06) passes every check but three; of those, the RTL comparison has since passed (run r09), and two stay listed below. The top has been placed
 at 1.0 GHz (run r08) and has had three clock trees built (run r10), none of
 which meets the insertion and skew limits or leaves timing near met, so the top
 has not been routed in detail and has no sign-off run of its own yet.
@@ -68,10 +68,11 @@ Open, each with its figure in `signoff/pending`:
   along the feeder column, with the tiles tapped early, and the write-back
   queues placed beside their tiles. Routing, GDS, sign-off and flat timing of
   the top wait for it.
-- The tile's sign-off run (r06) fails three checks: electrical (one net over
-  the slew limit, whose ECO stops in detailed routing, r09), rtl (Yosys reading
-  the RTL grew past 34 GB of memory) and record (no recorded run, since the
-  tile does not pass yet).
+- The tile's sign-off run (r06) fails electrical (one net over the slew
+  limit, whose ECO stops in detailed routing, r09) and record (no recorded run,
+  since the tile does not pass yet). Its RTL comparison, which had not finished
+  in r04 and r06, passed in a run of its own (r09) with six times the default
+  patience, once nothing else used the memory (Yosys reached about 34 GB).
 - The workload's `cell_interval` is 20.57 against 18.0. The figure spans the
   change from the stress to the velocity pass, where the second pass's first
   plane only fills the banks, so no two-pass workload of this stream format
@@ -106,7 +107,7 @@ This runs `make ci`: the model's unit tests, the FP unit bench, the schedule
 check and its selftest, the assertion and bench-fault demonstrations,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement, `signoff run --early` at
 both levels and the floorplan check. On this machine runs from a clean clone took
-28 and 32 minutes, against the 20 that CI aims at; the cluster's mutants (about 20
+28, 32 and (with coverage and the new demonstrations) 36 minutes, against the 20 that CI aims at; the cluster's mutants (about 20
 minutes) and the tile's synthesis and global placement set the length.
 
 ## Make targets
