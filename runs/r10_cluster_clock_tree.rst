@@ -65,3 +65,9 @@ not routed in detail. What the next tree needs:
   entry gates and their enables are local;
 - the material and stream registers grouped by tile row under gates of their
   own in the RTL, in place of the clones.
+
+A global route of the third tree (``do-5_1_grt`` on 8 threads, the layer
+adjustment of 0.25) was started to see the congestion. It was still in its
+extra overflow iterations after 85 minutes and 12 of 30 iterations, and was
+stopped there without a congestion report, since the tree is to be replaced
+and detailed routing was not to start with overflow.
