@@ -241,6 +241,29 @@ dft-selftest:
 dft:
 	$(MAKE) -j 1 dft-selftest dft-tile-scan dft-cluster-scan dft-tile-x dft-cluster-x
 
+# flat timing of both levels, one sta session a mode and corner, on the
+# final netlists and parasitics of the tile and the top; two sessions at a
+# time take about 9 GB each
+FLAT_INPUTS = --tile-netlist $(TILE_ECO)/6_final.v --tile-spef $(TILE_ECO)/6_final.spef \
+	--top-netlist $(CLUSTER)/6_final.v --top-spef $(CLUSTER)/6_final.spef --out $(BUILD)/flat_timing
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing:
+	scripts/flat_timing.sh --jobs 2 $(FLAT_INPUTS)
+
+flat-timing-selftest:
+	scripts/flat_timing.sh --selftest $(FLAT_INPUTS)
+
+# customer targets that the sign-off command does not measure: SLVT share, gated
+# flops, IR drop over both levels, and a gate-level cluster run for power,
+# operand isolation and wake-up (VIEWS_BUILD names the build folder of the views)
+.PHONY: targets targets-selftest
+targets:
+	scripts/targets/targets.sh
+
+targets-selftest:
+	scripts/targets/targets.sh --selftest
+
 # placement checks against the floorplan and scan plan
 .PHONY: check-floorplan check-floorplan-cluster
 check-floorplan: $(TILE)/3_place.odb

@@ -242,8 +242,8 @@ signals                      tile side           top side
 ===========================  ==================  ==================
 
 The tile's SDC sets these as input delays of 300 ps and output delays of
-400 ps. The top's side is checked only by flat timing of both levels, which is
-not yet written.
+400 ps. The top's side is checked only by flat timing of both levels (section
+Flat timing).
 
 Scan
 ----
@@ -264,3 +264,49 @@ flip-flops, which capture only while ``scan_en`` is high, and then every clock
 runs at the shift rate. ``scan_out`` is undefined in functional operation.
 The assertion was seen to fire on a bench that changes ``scan_en`` nine
 cycles apart (``tests/assert/run_test_pins.sh``, run in CI).
+
+Flat timing
+-----------
+
+Each level is signed off alone, with the tile as a Liberty macro at the top, so
+paths through the tile pins and the clock tree of both levels together are
+timed only by flat timing. ``scripts/flat_timing.sh`` links ``esc_cluster``
+with ``esc_tile`` as a netlist module, reads the top's SPEF and then the tile's
+SPEF once for each copy (``read_spef -path u_tileN``), and reads the cluster's
+SDC of the mode with ``clock_tree_built`` set and every clock propagated. The
+tile's SDC is not read. Each session loads one corner:
+
+=====  ======  ==========================================================
+mode   corner  checks
+=====  ======  ==========================================================
+func   SS      annotation, setup, hold, clock tree, tile link budgets
+func   FF      annotation, hold
+shift  SS      annotation, setup, hold
+shift  FF      annotation, hold
+=====  ======  ==========================================================
+
+Every driver whose net has a load must be annotated in full, at both levels.
+Drivers with no load (the tree's dummy loads, unused SRAM outputs and unused
+input ports) are counted but not judged.
+
+The clock figures are taken over the clock pins of every register of both
+levels, clock gates excluded, and the twelve SRAM clock pins, from the ``clk``
+port at SS in ``func`` mode. The insertion delay is the latest late arrival of
+the rising edge and must be 595 ps at most. The skew is the spread of the late
+arrivals, or of the early ones if that is larger, and must be 100 ps at most.
+The span from the earliest early arrival to the latest late one also contains
+the 5% derates, about 10% of the latency, so it is reported but not judged. A
+pin's mean arrival is midway between its early and late arrivals, as in the
+SDC's ``at_mean_arrival``. Every sink must be reached by ``clk`` or
+``reg_clk``.
+
+The link figures count from the mean clock arrival of the tile's own
+registers, which is the reference of the tile's SDC. An input's figure is the
+latest data arrival at the tile's cells behind the pin, less that mean. An output's figure is the period plus that mean, less the setup
+uncertainty and the earliest required time at the tile's driver of the pin as
+seen from the top's loads. The whole wire of a boundary net counts to the top
+side, so both figures are slightly pessimistic for the top. Every link pin must
+be timed.
+
+A run that reads an unrouted top with parasitics estimated from placement
+(``--placed``) is a development run, and its verdict is always FAIL.

@@ -129,3 +129,25 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      - 157,437 (with macros, after the tree, before repair)
      - r10_cluster_clock_tree.rst
+   * - r11
+     - both levels
+     - 7f74eb9
+     - gate-level cluster run and target checks on the routed tile and the placed top (r07, r08)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r11_targets.rst
+   * - r12
+     - both levels
+     - cc59d2c
+     - flat timing, development run on the third clock tree of r10 with estimated parasitics
+     - -253.2
+     - -176,049.6
+     - -177.6 (SS)
+     -
+     -
+     -
+     - r12_flat_timing_tree.rst

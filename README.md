@@ -44,7 +44,13 @@ from the benches at the commit of this README.
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on the final database; top: chains 16 to 20 pass on the placement of r07, chains 0 to 15 traced to the tiles | `make dft` |
 | four-state reset | no control output unknown after reset | tile passes on its final database; top passes on its synthesized netlist | `make dft` |
-| operand isolation, power ratios, SLVT share, IR drop total, flat timing | under 20%; 12% and 40%; 35%; 3%; met | not measured on final netlists (the top has none) | |
+| SLVT share, both levels | 35% of cells at most | 8.88% (estimate: placed top) | r11 |
+| gated flops, both levels | 90% at least | 99.21% (estimate: placed top) | r11 |
+| power, idle and two-row pencil | 12% and 40% of full load at most | 0.97% and 29.87% of 306.0 mW (estimate: placed top, estimated parasitics) | r11 |
+| operand isolation | velocity-pass toggle rate in the lanes under 20% of the stress pass's | 6.58% (estimate: placed top) | r11 |
+| wake-up at gate level | 4 cycles | 1 cycle (estimate: placed top) | r11 |
+| IR drop, tile plus top | 3% per rail | tile 0.27% and 0.29%; the top has no grid analysis | r06 |
+| flat timing, both levels | setup and hold met, tile link budgets | development run on the clock tree of r10 only: setup -253.2 ps, hold -189.2 ps (FF), 32 of 57 link figures over budget | r12 |
 
 ## What is closed and what is open
 
@@ -55,8 +61,9 @@ testbenches with their coverage and mutation scores, the tile's schedule
 check, the SDC of both levels and modes with a proof and assertions for the
 scan multicycles and the tile clock enables, the flow of both levels through
 placement, the tile's flow to GDS and its ECO stage, the top's clock stage
-(SRAM clocks on the register tree, clock-gate cloning), and the scan shift
-and four-state scripts.
+(SRAM clocks on the register tree, clock-gate cloning), the scan shift and
+four-state scripts, the flat-timing script and the target checks (both run so
+far on the placed top only).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -96,8 +103,9 @@ Open, each with its figure in `signoff/pending`:
 
 The project needs these installed tools: `signoff` (the sign-off command; only
 its `SIGNOFF PASS` counts as signed off), OpenROAD and OpenROAD-flow-scripts
-with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Python 3 with NumPy, `jq` and GNU make.
+with the ASAP7 platform (`$FLOW_HOME`), OpenSTA (`sta`), Yosys with
+`read_slang`, Verilator 5 with SAIF tracing, Icarus Verilog, KLayout, Python 3
+with NumPy, `jq`, GNU time (`/usr/bin/time`) and GNU make.
 
 ## Test command
 
@@ -118,6 +126,8 @@ minutes) and the tile's synthesis and global placement set the length.
 | `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | clock tree, global route, detailed route, fill, reports and GDS of the tile; the same with `cluster-` |
 | `tile-views` | the tile's LEF and Liberty for the top, one corner a session (`TILE_VIEW_SOURCE=3_place` before the tile is routed) |
 | `dft` | scan shift through every chain and the four-state reset run, with their selftests (`DFT_TILE=`, `DFT_CLUSTER=` name other databases) |
+| `flat-timing`, `flat-timing-selftest` | flat timing of both levels in sta, every mode and corner, with the clock and tile link figures |
+| `targets`, `targets-selftest` | SLVT share, gated flops, IR drop over both levels, and the gate-level cluster run for power, operand isolation and wake-up; the selftests feed each check a bad input |
 | `check-floorplan`, `check-floorplan-cluster` | the placed design against the floorplan and scan plan |
 
 Every stage keeps its database under `build/`, and reruns only when the
@@ -134,6 +144,6 @@ content of its inputs changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl library and per-level setup, floorplan, power grid, scan, clock and ECO scripts |
 | `designs/`, `signoff/` | sign-off configuration, locked limits and the pending list |
-| `scripts/` | schedule check, floorplan check, scan shift and four-state scripts |
+| `scripts/` | schedule check, floorplan check, scan shift and four-state scripts, flat timing, target checks (`scripts/targets/`) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
