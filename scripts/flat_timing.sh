@@ -5,7 +5,7 @@ repository=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 usage="usage: flat_timing.sh [--placed DATABASE.odb] [--sessions 'func:ss ...'] [--jobs N] [--selftest]
   [--tile-netlist V] [--tile-spef SPEF] [--top-netlist V] [--top-spef SPEF] [--sdc-func 'A B'] [--sdc-shift A] [--out DIR]"
 
-results=${FLAT_RESULTS:-/var/cache/esc-build}
+results=${FLAT_RESULTS:-$repository/build}
 tile_netlist=${FLAT_TILE_NETLIST:-$results/esc_tile/results/asap7/esc_tile/eco/6_final.v}
 tile_spef=${FLAT_TILE_SPEF:-$results/esc_tile/results/asap7/esc_tile/eco/6_final.spef}
 top_netlist=${FLAT_TOP_NETLIST:-$results/esc_cluster/results/asap7/esc_cluster/base/6_final.v}
