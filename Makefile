@@ -89,16 +89,16 @@ $(call results,$(1))/4_cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call orfs,$(1)) do-4_1_cts do-4_cts $(CTS_SETTINGS_$(1))
 
 $(BUILD)/$(1)/grt.stamp: $(call results,$(1))/4_cts.odb FORCE
-	$$(call stamp,$$< flow/$(1)/config.mk flow/$(1)/setup.tcl flow/lib/route_layers.tcl,)
+	$$(call stamp,$$< flow/$(1)/config.mk flow/$(1)/setup.tcl flow/lib/route_layers.tcl,$(GRT_SETTINGS_$(1)))
 
 $(call results,$(1))/5_1_grt.odb: $(BUILD)/$(1)/grt.stamp
-	$$(call orfs,$(1)) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=flow/lib/route_layers.tcl
+	$$(call orfs,$(1)) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=flow/lib/route_layers.tcl $(GRT_SETTINGS_$(1))
 
 $(BUILD)/$(1)/route.stamp: $(call results,$(1))/5_1_grt.odb FORCE
-	$$(call stamp,$$< flow/$(1)/config.mk,)
+	$$(call stamp,$$< flow/$(1)/config.mk,$(ROUTE_SETTINGS_$(1)))
 
 $(call results,$(1))/5_route.odb: $(BUILD)/$(1)/route.stamp
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(ROUTE_SETTINGS_$(1))
 
 $(BUILD)/$(1)/final.stamp: $(call results,$(1))/5_route.odb FORCE
 	$$(call stamp,$$< flow/$(1)/config.mk,$(FINAL_SETTINGS_$(1)))
@@ -107,11 +107,22 @@ $(call results,$(1))/6_final.gds: $(BUILD)/$(1)/final.stamp
 	$$(call orfs,$(1)) do-finish do-gds $(FINAL_SETTINGS_$(1))
 endef
 
-# The top's SRAM clock pins come off the tree before it is built and join the
-# register tree after it (clock_sinks.tcl, clock.tcl). These settings are
+# The top's SRAM and tile clock pins come off the tree before it is built:
+# the SRAMs join the register tree after it, and the tiles chains of their
+# own from the clock port (clock_sinks.tcl, clock.tcl). These settings are
 # given to the clock tree stage alone, so that they start no earlier stage.
 CTS_SETTINGS_esc_cluster := PRE_CTS_TCL=flow/esc_cluster/clock_sinks.tcl SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L \
-	SRAM_CLOCK_LEAD=20 CLOCK_GATE_SPAN_UM=100
+	SRAM_CLOCK_LEAD=20 CLOCK_GATE_SPAN_UM=100 TILE_CLOCK_BUFFER=BUFx12_ASAP7_75t_L TILE_CLOCK_STEP_UM=80 \
+	TILE_CLOCK_COLUMN_UM=18 CLOCK_SAMPLE=10 SKIP_REPORT_METRICS=1
+
+# The top's global route stops its overflow iterations after ten (each took
+# three to seven minutes in runs r10 and r13) and goes on with what is left,
+# so that its congestion report and repair are written and the overflow can
+# be read before detailed routing (make cluster-grt). The metric reports of
+# these stages take minutes at this size and are not read.
+GRT_SETTINGS_esc_cluster := SKIP_REPORT_METRICS=1 \
+	GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion'
+ROUTE_SETTINGS_esc_cluster := SKIP_REPORT_METRICS=1
 
 # the top's GDS takes in the tiles' layout; the SRAM model has none
 FINAL_SETTINGS_esc_cluster := ADDITIONAL_GDS=$(BUILD)/esc_tile/results/asap7/esc_tile/eco/6_final.gds \

@@ -146,7 +146,16 @@ Clocks and gating
 
 ``clk`` enters at mid-height of the west edge. The top's tree runs a trunk
 north and south along the feeder column and feeds the eight tile clock pins,
-the top's registers and the twelve SRAM clock pins. Each tile gates its whole
+the top's registers and the twelve SRAM clock pins. In the layout, the tree
+builder makes the register tree, with each of the top's clock gates cloned
+once for every 100 um of its registers' height and each clone placed among its
+own registers. The SRAM and tile clock pins are taken off before it is built.
+Each SRAM then hangs on the ungated net above the gate of the register that
+drives its first data pin, through a short buffer chain that clocks it 20 ps
+ahead of that register. Each tile gets a chain of its own from the clock port
+along the feeder column, one stage for every 80 um, padded beside its clock
+pin until the tile's registers (the pin's arrival plus the tile's internal
+latency from its slow view) meet the mean arrival at the top's flops. Each tile gates its whole
 tree with one clock gate at its clock root, enabled by ``clk_en``. The top
 gates its row slices, the material path and the write-back in the same way.
 Only the ingress register, the wake detector, the controller and the
@@ -199,11 +208,14 @@ SRAM column                   along the west edge, mirrored so that the pins
                               M1, B5, B6, M2, B7, B8
 feeder column                 between the SRAMs and the tiles: ingress at
                               mid-height, one row slice beside each bank,
-                              packet builders beside each tile's west edge
+                              packet builders beside each tile's west edge;
+                              sized with the write-back column from the top's
+                              cells at 30% over the die height, and at least
+                              36 um wide
 tile column                   T0 (south) to T7 (north), all in R0, 12 um
                               channels
 write-back column             east of the tiles, ``m_axis`` pins at mid-height
-                              of the east edge
+                              of the east edge; at least 30 um wide
 register strip                south edge, under the feeder column
 ============================  ================================================
 
@@ -216,7 +228,11 @@ is sqrt(8,520 / 0.58 / 1.5) = 99.1 um high (rounded up to whole rows) and
 8 x 100.2 + 7 x 12 = 885 um. The plan's estimate of about 107 by 71 um for the
 tile and 195 by 670 um for the cluster rested on 7,000 flip-flops a tile and no
 longer holds. The cluster outline is set from the tile's outline when the
-cluster is first placed.
+cluster is first placed. The top's columns were first sized at 45% with a
+write-back column of 18 um; a global route of that placement (run r13)
+overflowed on the vertical layers along both columns, and at 30% with at
+least 30 um the die is 268.0 by 886.4 um, with a feeder column of 51.7 um and
+a write-back column of 30.0 um.
 
 Tile pins are on M4 and M6: the operand link, ``clk``, ``clk_en`` and scan on
 the west edge, the result link and ``busy`` on the east edge. Tiles route on M1

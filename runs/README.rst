@@ -151,3 +151,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      -
      - r12_flat_timing_tree.rst
+   * - r13
+     - esc_cluster
+     - 1d991df, on the placement of r08
+     - global route of the placed top of r08 alone, to locate the overflow
+     - not measured
+     - not measured
+     - not measured
+     - 55,202 after 5 iterations
+     -
+     - as r08
+     - r13_cluster_congestion.rst

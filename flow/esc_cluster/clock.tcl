@@ -125,6 +125,168 @@ detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# The tiles' internal latency, from the slow view that the top is built with
+proc tile_latency {} {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {![string match *esc_tile_slow.lib $file]} {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+      utl::error FLW 979 "$file has no max_clock_tree_path"
+    }
+    return $value
+  }
+  utl::error FLW 978 "no tile view among the slow Liberty files"
+}
+
+# mean clock arrival over the top's own flops on clk (every CLOCK_SAMPLE-th)
+proc mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  set index 0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+    if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[incr index] % $::env(CLOCK_SAMPLE) != 0} {
+      continue
+    }
+    set sum [expr {$sum + [latest_arrival [get_full_name $pin]]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 977 "no flops found on clk"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc add_tile_stage {name index source master x y} {
+  set stage_buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${name}_clock_buffer_$index]
+  set stage_net [odb::dbNet_create $::block ${name}_clock_$index]
+  $stage_net setSigType CLOCK
+  $stage_buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $stage_buffer setPlacementStatus PLACED
+  [$stage_buffer findITerm A] connect $source
+  [$stage_buffer findITerm Y] connect $stage_net
+  return $stage_net
+}
+
+# Each tile's clock pin (on its west edge, facing the feeder column) is
+# driven by a chain of its own from the clock port: into the feeder column
+# at the port's height, along the column at most TILE_CLOCK_STEP_UM a stage,
+# and then padded beside the pin with short stages until the tile's
+# registers (its pin plus its internal latency) meet the mean arrival at the
+# top's flops. A tile that is late even without padding is reported.
+set latency [tile_latency]
+set mean [mean_register_arrival]
+set target [expr {$mean - $latency}]
+utl::info FLW 976 "top flops at [format %.1f $mean] ps on average, tile latency [format %.1f $latency] ps, tile pins aimed at [format %.1f $target] ps"
+set port [$block findBTerm clk]
+set root [$port getNet]
+set port_box [$port getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set column_offset [expr {$::env(TILE_CLOCK_COLUMN_UM) * $scale}]
+set stride [expr {$::env(TILE_CLOCK_STEP_UM) * $scale}]
+set tile_chains {}
+foreach entry $::tile_clock_pins {
+  set name [lindex $entry 0]
+  set tile [$block findInst $name]
+  set box [[$tile findITerm clk] getBBox]
+  set pin_x [$box xMin]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set column_x [expr {$pin_x - $column_offset}]
+  set distance [expr {abs($pin_y - $port_y)}]
+  set stages [expr {max(1, int(ceil($distance / double($stride))))}]
+  set last $root
+  for {set index 0} {$index < $stages} {incr index} {
+    set y [expr {$port_y + ($pin_y - $port_y) * $index / double($stages)}]
+    set last [add_tile_stage $name $index $last $::env(TILE_CLOCK_BUFFER) $column_x $y]
+  }
+  # one short stage beside the pin, to measure what a padding stage adds
+  set pad_x [expr {$pin_x - 2 * $step}]
+  set last [add_tile_stage $name $stages $last $::env(SRAM_CLOCK_BUFFER) $pad_x $pin_y]
+  [$tile findITerm clk] connect $last
+  lappend tile_chains [list $name $stages $last $pad_x $pin_y]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach chain $tile_chains {
+  lassign $chain name stages last pad_x pin_y
+  set tile [$block findInst $name]
+  set start [latest_arrival ${name}_clock_buffer_$stages/A]
+  set arrival [latest_arrival $name/clk]
+  set stage_delay [expr {max(1.0, $arrival - $start)}]
+  set pads [expr {max(0, int(round(($target - $start) / $stage_delay)))}]
+  [$tile findITerm clk] disconnect
+  if {$pads == 0} {
+    set pad [$block findInst ${name}_clock_buffer_$stages]
+    set net [[$pad findITerm Y] getNet]
+    set last [[$pad findITerm A] getNet]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+  }
+  for {set index 1} {$index < $pads} {incr index} {
+    set last [add_tile_stage $name [expr {$stages + $index}] $last $::env(SRAM_CLOCK_BUFFER) \
+      [expr {$pad_x - $index * $step}] $pin_y]
+  }
+  [$tile findITerm clk] connect $last
+  utl::info FLW 975 "$name: $stages column stages to [format %.1f $start] ps, $pads padding stages of [format %.1f $stage_delay] ps"
+  lset tile_chains [lsearch -exact -index 0 $tile_chains $name] [list $name $stages $pads $pad_x $pin_y]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# The first padding stage also drives the wire to the tile's pin, so the
+# stages after it add less (about 18 ps against 45 in a trial on the
+# placement of run r08). A second pass measures what an inner stage adds
+# and puts the missing stages ahead of the first padding stage.
+set inner {}
+foreach chain $tile_chains {
+  lassign $chain name stages pads pad_x pin_y
+  if {$pads >= 2} {
+    lappend inner [expr {[latest_arrival ${name}_clock_buffer_[expr {$stages + 1}]/A] \
+      - [latest_arrival ${name}_clock_buffer_$stages/A]}]
+  }
+}
+if {[llength $inner] > 0} {
+  set inner_delay [expr {max(1.0, [tcl::mathop::+ {*}$inner] / [llength $inner])}]
+  foreach chain $tile_chains {
+    lassign $chain name stages pads pad_x pin_y
+    if {$pads == 0} {
+      continue
+    }
+    set missing [expr {int(round(($target - [latest_arrival $name/clk]) / $inner_delay))}]
+    if {$missing <= 0} {
+      continue
+    }
+    set first [$block findInst ${name}_clock_buffer_$stages]
+    set source [[$first findITerm A] getNet]
+    [$first findITerm A] disconnect
+    for {set index 0} {$index < $missing} {incr index} {
+      set source [add_tile_stage $name [expr {$stages + $pads + $index}] $source $::env(SRAM_CLOCK_BUFFER) \
+        [expr {$pad_x - ($pads + $index) * $step}] $pin_y]
+    }
+    [$first findITerm A] connect $source
+    utl::info FLW 973 "$name: $missing more padding stages of [format %.1f $inner_delay] ps"
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+foreach chain $tile_chains {
+  set name [lindex $chain 0]
+  set arrival [latest_arrival $name/clk]
+  utl::info FLW 974 "$name clock pin [format %.1f $arrival] ps, its registers about [format %.1f [expr {$arrival + $latency}]] ps against [format %.1f $mean] ps"
+}
+
 # SRAM clock pins against the registers that drive them
 foreach entry $::sram_clock_pins {
   set name [lindex $entry 0]
@@ -133,8 +295,7 @@ foreach entry $::sram_clock_pins {
 }
 
 # Setup repair goes to the worst fifth of the endpoints in a few passes, and
-# hold is repaired in full: the tree is balanced to the tiles' internal
-# latency, and the clock gates' enables start the cycle short.
+# hold is repaired in full: the clock gates' enables start the cycle short.
 repair_timing_helper -setup -repair_tns 20 -max_passes 10
 repair_timing_helper -hold
 detailed_placement

@@ -15,6 +15,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 993 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
+# The tree builder also balances the registers to the tiles' internal
+# latency (about 245 ps at SS) through long chains of delay buffers, which
+# put the top's registers at 875 to 1,025 ps (run r10). The tiles' clock
+# pins come off the net too, and join a chain of their own from the clock
+# root once the register tree is built, timed so that each tile's registers
+# are clocked with the top's.
+set ::tile_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "esc_tile"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend ::tile_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+  $pin disconnect
+}
+utl::info FLW 980 "[llength $::tile_clock_pins] tile clock pins taken off the tree"
+
 # A clock gate whose registers spread along the feeder or write-back column
 # puts a tree of several hundred um behind its clock pin, so the gate sees
 # the clock far ahead of the registers that launch its enable. Each such gate

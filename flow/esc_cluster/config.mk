@@ -31,11 +31,13 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAM_LIB) $(TILE_TYP)
 export LAYER_PARASITICS_FILE = flow/esc_cluster/setup.tcl
 
 # floorplan: 12 um channels, feeder and write-back columns of at least 36 and
-# 18 um that the top's cells fill to 45% at most
-export FLOORPLAN_UTILIZATION = 0.45
+# 30 um that the top's cells fill to 30% at most. At 45% and 18 um, a global
+# route of the placed top (run r13) overflowed by 55,202, nearly all of it on
+# the vertical layers along the feeder and write-back columns.
+export FLOORPLAN_UTILIZATION = 0.30
 export TILE_CHANNEL = 12
 export FEEDER_WIDTH = 36
-export WRITEBACK_WIDTH = 18
+export WRITEBACK_WIDTH = 30
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

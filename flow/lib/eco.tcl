@@ -36,9 +36,96 @@ proc take_up_wires {inst} {
   return $count
 }
 
+# Split the load of one net among ECO_SPLIT_GROUPS buffers of type
+# ECO_SPLIT_BUFFER, each placed at the centre of its loads. The loads are
+# grouped by location (k-means on the pin positions, from an even split by y).
+proc split_net {block driver_name groups buffer} {
+  set driver [$block findInst $driver_name]
+  if {$driver eq "NULL"} {
+    utl::error FLW 985 "ECO split: no cell $driver_name"
+  }
+  set net NULL
+  foreach term [$driver getITerms] {
+    if {[$term isOutputSignal]} {
+      set net [$term getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 984 "ECO split: $driver_name drives no net"
+  }
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      set box [[$term getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend loads [list [$term getInst] $term $x $y]
+    }
+  }
+  set count [llength $loads]
+  if {$count < 2 * $groups} {
+    utl::error FLW 983 "ECO split: [$net getName] has only $count loads for $groups groups"
+  }
+  # start from an even split by height, then move each load to the nearest centre
+  set sorted [lsort -integer -index 3 $loads]
+  set centres {}
+  for {set g 0} {$g < $groups} {incr g} {
+    set pick [lindex $sorted [expr {($g * 2 + 1) * $count / (2 * $groups)}]]
+    lappend centres [list [lindex $pick 2] [lindex $pick 3]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $groups {}]
+    foreach load $loads {
+      set best 0
+      set best_distance -1
+      for {set g 0} {$g < $groups} {incr g} {
+        lassign [lindex $centres $g] cx cy
+        set d [expr {abs([lindex $load 2] - $cx) + abs([lindex $load 3] - $cy)}]
+        if {$best_distance < 0 || $d < $best_distance} {
+          set best $g
+          set best_distance $d
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $load]]
+    }
+    set centres {}
+    foreach group $members {
+      set sx 0
+      set sy 0
+      foreach load $group {
+        set sx [expr {$sx + [lindex $load 2]}]
+        set sy [expr {$sy + [lindex $load 3]}]
+      }
+      set n [expr {max(1, [llength $group])}]
+      lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  for {set g 0} {$g < $groups} {incr g} {
+    set group [lindex $members $g]
+    if {[llength $group] == 0} {
+      continue
+    }
+    set pins {}
+    foreach load $group {
+      lappend pins [get_pins [[lindex $load 0] getName]/[[[lindex $load 1] getMTerm] getName]]
+    }
+    lassign [lindex $centres $g] cx cy
+    set name eco_split_${driver_name}_$g
+    insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {double($cx) / $units}] [expr {double($cy) / $units}]] \
+      -buffer_name $name -net_name ${name}_net
+    utl::info FLW 982 "ECO split: [llength $group] loads of [$net getName] behind $name at\
+      [format %.2f [expr {double($cx) / $units}]] [format %.2f [expr {double($cy) / $units}]] um"
+  }
+}
+
 # Slew misses of extracted wires that repair at global route did not see.
-# The repair reads the extracted parasitics, with a margin for the new wires.
-if {$::env(ECO_REPAIR)} {
+# Either the stock repair reads the extracted parasitics, with a margin for
+# the new wires, or the nets named in ECO_SPLIT ("driver groups" pairs) have
+# their loads split among new buffers, which leaves every other net alone.
+set eco_split [expr {[info exists ::env(ECO_SPLIT)] ? $::env(ECO_SPLIT) : ""}]
+if {$::env(ECO_REPAIR) || $eco_split ne ""} {
   remove_fillers
   set block [ord::get_db_block]
   set before [dict create]
@@ -46,7 +133,13 @@ if {$::env(ECO_REPAIR)} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  if {$::env(ECO_REPAIR)} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  }
+  foreach {driver groups} $eco_split {
+    split_net $block $driver $groups $::env(ECO_SPLIT_BUFFER)
+  }
+  report_check_types -max_slew -max_capacitance -violators -digits 1
 
   # only new and resized cells move; their nets are routed again
   set kept {}
