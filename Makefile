@@ -293,6 +293,7 @@ $(TILE)/3_3_place_gp.odb: $(BUILD)/esc_tile/place.stamp
 
 ci:
 	python3 -m unittest discover -s model
+	python3 -m unittest discover -s tests/unit -p 'test_*.py'
 	tests/unit/run_fp.sh
 	python3 scripts/check_schedule.py
 	python3 scripts/check_schedule.py --selftest
