@@ -89,10 +89,12 @@ $(call results,$(1))/4_cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call orfs,$(1)) do-4_1_cts do-4_cts $(CTS_SETTINGS_$(1))
 
 $(BUILD)/$(1)/grt.stamp: $(call results,$(1))/4_cts.odb FORCE
-	$$(call stamp,$$< flow/$(1)/config.mk flow/$(1)/setup.tcl flow/lib/route_layers.tcl,$(GRT_SETTINGS_$(1)))
+	$$(call stamp,$$< flow/$(1)/config.mk flow/$(1)/setup.tcl flow/lib/route_layers.tcl \
+		$(wildcard flow/$(1)/global_route.tcl),$(GRT_SETTINGS_$(1)))
 
 $(call results,$(1))/5_1_grt.odb: $(BUILD)/$(1)/grt.stamp
-	$$(call orfs,$(1)) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=flow/lib/route_layers.tcl $(GRT_SETTINGS_$(1))
+	$$(call orfs,$(1)) $(if $(wildcard flow/$(1)/global_route.tcl),run RUN_SCRIPT=flow/$(1)/global_route.tcl \
+		RUN_LOG_NAME_STEM=5_1_grt,do-5_1_grt PRE_GLOBAL_ROUTE_TCL=flow/lib/route_layers.tcl) $(GRT_SETTINGS_$(1))
 
 $(BUILD)/$(1)/route.stamp: $(call results,$(1))/5_1_grt.odb FORCE
 	$$(call stamp,$$< flow/$(1)/config.mk,$(ROUTE_SETTINGS_$(1)))
@@ -115,14 +117,17 @@ CTS_SETTINGS_esc_cluster := PRE_CTS_TCL=flow/esc_cluster/clock_sinks.tcl SRAM_CL
 	SRAM_CLOCK_LEAD=20 CLOCK_GATE_SPAN_UM=100 TILE_CLOCK_BUFFER=BUFx12_ASAP7_75t_L TILE_CLOCK_STEP_UM=80 \
 	TILE_CLOCK_COLUMN_UM=18 CLOCK_SAMPLE=10 SKIP_REPORT_METRICS=1
 
-# The top's global route stops its overflow iterations after ten (each took
-# three to seven minutes in runs r10 and r13) and goes on with what is left,
-# so that its congestion report and repair are written and the overflow can
-# be read before detailed routing (make cluster-grt). The metric reports of
-# these stages take minutes at this size and are not read.
-GRT_SETTINGS_esc_cluster := SKIP_REPORT_METRICS=1 \
+# The top's global route (flow/esc_cluster/global_route.tcl) leads nets that
+# would cross a tile through a channel, and stops its overflow iterations
+# after ten (each took three to seven minutes in runs r10 and r13), going on
+# with what is left, so that the overflow can be read before detailed routing
+# (make cluster-grt). Timing is repaired after the clock tree (clock.tcl).
+# The metric reports of the routing stages take minutes at this size and are
+# not read. Detailed routing stops after 20 iterations and leaves what
+# violations remain to the DRC count.
+GRT_SETTINGS_esc_cluster := CHANNEL_BUFFER=BUFx4_ASAP7_75t_L \
 	GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion'
-ROUTE_SETTINGS_esc_cluster := SKIP_REPORT_METRICS=1
+ROUTE_SETTINGS_esc_cluster := SKIP_REPORT_METRICS=1 DETAILED_ROUTE_END_ITERATION=20
 
 # the top's GDS takes in the tiles' layout; the SRAM model has none
 FINAL_SETTINGS_esc_cluster := ADDITIONAL_GDS=$(BUILD)/esc_tile/results/asap7/esc_tile/eco/6_final.gds \

@@ -19,17 +19,24 @@ ASAP7 cells. The runs ``tworow`` and ``workload`` write SAIF for their windows,
 and OpenSTA 3.1.0 reports the power of each window at TT with both levels'
 parasitics.
 
-=========================  ===========================  ==============  ==============
-target                     limit                        top of r07      top of r08
-=========================  ===========================  ==============  ==============
-SLVT share                 35% of cells at most         8.38%           8.88%
-gated flops                90% at least                 99.22%          99.21%
-idle power                 12% of full load at most     0.96%           0.97%
-two-row pencil power       40% of full load at most     29.81%          29.87%
-operand isolation          under 20% of the stress rate 6.58%           6.58%
-wake-up                    4 cycles at most             1 cycle         1 cycle
-IR drop, tile plus top     3% per rail                  not measured    not measured
-=========================  ===========================  ==============  ==============
+=========================  ===========================  ==============  ==============  ==============
+target                     limit                        top of r07      top of r08      tree of r10
+=========================  ===========================  ==============  ==============  ==============
+SLVT share                 35% of cells at most         8.38%           8.88%           8.72%
+gated flops                90% at least                 99.22%          99.21%          99.21%
+idle power                 12% of full load at most     0.96%           0.97%           2.26%
+two-row pencil power       40% of full load at most     29.81%          29.87%          31.33%
+full load (cells)          none                         not kept        306.0 mW        304.4 mW
+operand isolation          under 20% of the stress rate 6.58%           6.58%           6.58%
+wake-up                    4 cycles at most             1 cycle         1 cycle         1 cycle
+IR drop, tile plus top     3% per rail                  not measured    not measured    not measured
+=========================  ===========================  ==============  ==============  ==============
+
+The last column is the top of run r10's third clock tree (its ``4_cts``
+database, the same RTL as r08), with parasitics estimated in the same way.
+Its SRAMs read 33.9 mW in the full-load window against 4.5 mW on the
+placement; the cause was not found, and the SRAM figures are left out of the
+ratios, which count the standard cells only.
 
 The windows are those of the bench (``tworow``) and of the result beats of
 the workload's two passes. The full-load window runs from the first to the

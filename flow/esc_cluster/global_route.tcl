@@ -1,0 +1,118 @@
+# Global route of the top, in place of the flow's own step. The flow's step
+# routes once with GLOBAL_ROUTE_ARGS and then again incrementally without
+# -allow_congestion, which stops on any overflow left (GRT-0116 in run r14).
+# Timing is repaired after the clock tree (clock.tcl), so this step only
+# routes, after the nets that would cross a tile have been led through a
+# channel.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source flow/lib/route_layers.tcl
+
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "esc_tile"} {
+    lappend tiles [$inst getBBox]
+  }
+}
+if {[llength $tiles] != 8} {
+  utl::error FLW 960 "found [llength $tiles] tiles, planned 8"
+}
+
+# A tile blocks M1 to M6, and the top routes on M2 to M7, so a net cannot
+# cross a tile from west to east: the router takes the straight way over the
+# tile at no capacity (the four u_ctrl.busy_seen inputs, 263 overflow each, in
+# run r14). Each two-pin net whose driver and load lie on opposite sides of a
+# tile, within its height, gets two buffers in the nearer channel, one at each
+# end, so that the wire runs along the columns and through the channel.
+proc centre_of {term} {
+  set box [[$term getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set half_channel [expr {round(0.5 * $::env(TILE_CHANNEL) * $scale)}]
+set side [expr {round(3.0 * $scale)}]
+set die [$block getDieArea]
+set led 0
+set multi 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } elseif {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] == 0} {
+    continue
+  }
+  lassign [centre_of $driver] dx dy
+  foreach load $loads {
+    lassign [centre_of $load] lx ly
+    foreach box $tiles {
+      set west [expr {min($dx, $lx)}]
+      set east [expr {max($dx, $lx)}]
+      if {$west >= [$box xMin] || $east <= [$box xMax]
+          || $dy < [$box yMin] || $dy > [$box yMax] || $ly < [$box yMin] || $ly > [$box yMax]} {
+        continue
+      }
+      if {[llength $loads] > 1} {
+        incr multi
+        utl::warn FLW 961 "[$net getName] crosses a tile and has [llength $loads] loads; left to the router"
+        continue
+      }
+      # the nearer channel, or the other one at the column's ends
+      set middle [expr {($dy + $ly) / 2}]
+      set above [expr {[$box yMax] + $half_channel}]
+      set below [expr {[$box yMin] - $half_channel}]
+      if {$above > [$die yMax] - $half_channel} {
+        set channel $below
+      } elseif {$below < [$die yMin] + $half_channel} {
+        set channel $above
+      } elseif {$above - $middle < $middle - $below} {
+        set channel $above
+      } else {
+        set channel $below
+      }
+      if {$lx < $dx} {
+        set near_load [expr {[$box xMin] - $side}]
+        set near_driver [expr {[$box xMax] + $side}]
+      } else {
+        set near_load [expr {[$box xMax] + $side}]
+        set near_driver [expr {[$box xMin] - $side}]
+      }
+      set name [$net getName]
+      set buffer channel_buffer_${led}
+      set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] -load_pins $load_pin \
+        -location [list [expr {double($near_load) / $scale}] [expr {double($channel) / $scale}]] \
+        -buffer_name ${buffer}_1 -net_name ${buffer}_1
+      insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] \
+        -load_pins [get_pins ${buffer}_1/A] \
+        -location [list [expr {double($near_driver) / $scale}] [expr {double($channel) / $scale}]] \
+        -buffer_name ${buffer}_0 -net_name ${buffer}_0
+      utl::info FLW 962 "$name: led through the channel at [format %.1f [expr {double($channel) / $scale}]] um"
+      incr led
+      break
+    }
+  }
+}
+utl::info FLW 963 "$led nets led through channels, $multi crossing nets with several loads left"
+if {$led > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -15,12 +15,13 @@ arithmetic, registers and resets).
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
 cluster 12 of 12). The tile has been routed to GDS, and its full sign-off run
-(run r06) passes every check but three; of those, the RTL comparison has since passed (run r09), and two stay listed below. The top has been placed
-at 1.0 GHz (run r08) and has had three clock trees built (run r10), none of
-which meets the insertion and skew limits or leaves timing near met, so the top
-has not been routed in detail and has no sign-off run of its own yet.
-Figures below come from the commit named in each run record (`runs/`) and
-from the benches at the commit of this README.
+(run r06) passes every check but three; of those, the RTL comparison has since
+passed (run r09), and two stay listed below. The top was placed again on wider
+feeder and write-back columns (runs r13, r14), since the first floorplan
+overflowed on the vertical layers, and its clock tree now feeds the tiles
+through chains of their own (run r14). Its routing is described in run r14
+and in the open items below. Figures below come from the commit named in
+each run record (`runs/`) and from the benches at the commit of this README.
 
 ## Targets and results
 
@@ -37,10 +38,10 @@ from the benches at the commit of this README.
 | tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r06 |
 | tile electrical | Liberty slew 320 ps | 78 pins over (worst 359 ps) on one net; the ECO's repair buffers it, but its incremental routing stops with DRT-1231 on one pin | r06, r09 |
 | tile power and IR drop | IR drop 1% in the tile | 33.0 mW in the workload, 0.29% static drop | r06 |
-| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 107,269 cells in the synthesized top with the tiles and SRAMs as 20 of them; the feeder alone about 83,000 | r08 |
-| cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 240.5 by 886.4 um, tile pitch 112.1 um; the floorplan check passes on the placed top | r07 |
-| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -12.2 ps, TNS -92.5 ps (-232 ps before repair) | r08 |
-| cluster clock tree | insertion 595 ps, skew 100 ps over both levels | top registers 875 to 1,025 ps and tile registers about 805 to 886 ps at SS; 495 ps of setup skew; setup -244.5 ps and hold -189.2 ps after repair | r10 |
+| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 108,044 cells in the synthesized top with the tiles and SRAMs as 20 of them; the feeder alone about 83,000 | r14 |
+| cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 268.0 by 886.4 um (feeder 51.7 um, write-back 30.0 um), tile pitch 112.1 um | r14 |
+| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -23.7 ps, TNS -1,710.9 ps (-160.1 ps before repair) | r14 |
+| cluster clock tree | insertion 595 ps, skew 100 ps over both levels | top flops at 737 ps on average, tile registers 697 to 722 ps, SRAM clock pins 667 to 768 ps at SS; setup -238.2 ps and hold -138.5 ps after repair (14,635 hold buffers) | r14 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on the final database; top: chains 16 to 20 pass on the placement of r07, chains 0 to 15 traced to the tiles | `make dft` |
 | four-state reset | no control output unknown after reset | tile passes on its final database; top passes on its synthesized netlist | `make dft` |
