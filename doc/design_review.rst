@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the customer's requirements before design work
 started, and read again against them while the layout was under way (R12 to
-R15). Each finding below was shown with a concrete failing case, and the
+R15); R16 came from a run of the layout. Each finding below was shown with a concrete failing case, and the
 plan was changed as stated. No requirement was relaxed. The last column names
 the test or run that covers the finding, and its state at the commit that the
 README names.
@@ -211,6 +211,21 @@ README names.
        checked across both levels by flat timing.
      - Tile sign-off port budgets (``signoff/esc_tile.toml``); flat timing
        of the cluster with the link budget report.
+   * - R16
+     - high
+     - Found by a run, not by a reading. The plan puts all north-south
+       traffic of the top (bank and material read data, the result buses to
+       the write-back queues) in the feeder and write-back columns, and a
+       tile blocks M1 to M6, so only M7 crosses it. With the columns sized at
+       45% utilization and a write-back column of 18 um, the placed top
+       overflowed by 55,202 in global routing, nearly all of it vertical, and
+       four nets from a tile's east edge to its west side could only cross
+       the tile.
+     - The columns are sized at 30% and the write-back column is at least
+       30 um wide (die 268.0 by 886.4 um, Stencil cluster specification,
+       "Floorplan"). The top's global-route step leads every two-pin net
+       whose ends lie on opposite sides of a tile through the nearer channel.
+     - Runs r13 (the overflow) and r14 (a global route with no overflow).
 
 A smaller point was also fixed: the velocity pass needs exactly 54 additions
 only if each stress component uses its own pairing of diagonals, which the

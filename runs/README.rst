@@ -162,3 +162,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      - as r08
      - r13_cluster_congestion.rst
+   * - r14
+     - esc_cluster
+     - dadd491 to df16506 (RTL d5ae2b2)
+     - placement, clock tree and global route of the wider top; detailed route
+     - -238.2 (tree), -300.5 (global route)
+     - -76,748.9 (tree)
+     - -138.5 (tree), -144.9 (global route)
+     - 0
+     - see record
+     - see record
+     - r14_cluster_wide.rst

@@ -123,3 +123,27 @@ are on global-route parasitics with both corners loaded. Detailed routing was
 started from here although setup is 300 ps short, to find every class of
 violation of a routed top.
 
+The tile's slew ECO, a fourth attempt
+-------------------------------------
+
+Beside the top's placement, the tile's ECO stage (``make tile-eco``, 4
+threads) was run with a split of the two nets that sign-off reports instead
+of the stock repair: the 115 loads of ``place3885`` among four BUFx6f and the
+79 of ``place3282`` among three, each placed at the centre of its loads by
+k-means on their positions (``ECO_SPLIT`` in ``flow/lib/eco.tcl``). No other
+net changed, and the report of slew violators after the split listed none:
+
+::
+
+   [INFO FLW-0982] ECO split: 29 loads of net3884 behind eco_split_place3885_0 at 24.50 50.28 um
+   [INFO FLW-0982] ECO split: 18 loads of net3281 behind eco_split_place3282_0 at 82.84 54.87 um
+   [INFO FLW-0992] ECO: 7 cells changed, 5014 wires of 2892 cells taken up for routing again
+   [ERROR DRT-1231] Pin u_valreg.value\[245\]$_DFFE_PP_/SE does not have access point
+
+Incremental detailed routing stopped with DRT-1231 on the same pin as in run
+r09, 60% into its first iteration. That flop sits at (103.5, 32.9) um, more
+than 20 um from every new cell, and is on none of the changed nets, so the
+error does not come from the repair. The split is off again, and the ECO was
+run once more with its renaming only, as in run r06, since its script had
+changed; its views were written again, one corner a session.
+

@@ -36,7 +36,7 @@ each run record (`runs/`) and from the benches at the commit of this README.
 | tile timing, routed | setup and hold met at SS, TT and FF | setup +29.1 ps (SS), hold +13.0 ps (FF) | r04 |
 | tile clock tree | latency within 595 ps over both levels, skew 100 ps | 264 ps latency at SS, 19 ps skew inside the tile | r04 |
 | tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r06 |
-| tile electrical | Liberty slew 320 ps | 78 pins over (worst 359 ps) on one net; the ECO's repair buffers it, but its incremental routing stops with DRT-1231 on one pin | r06, r09 |
+| tile electrical | Liberty slew 320 ps | 78 pins over (worst 359 ps) on two nets; the ECO buffers them, but its incremental routing stops with DRT-1231 on a pin of no changed net | r06, r09, r14 |
 | tile power and IR drop | IR drop 1% in the tile | 33.0 mW in the workload, 0.29% static drop | r06 |
 | cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 108,044 cells in the synthesized top with the tiles and SRAMs as 20 of them; the feeder alone about 83,000 | r14 |
 | cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 268.0 by 886.4 um (feeder 51.7 um, write-back 30.0 um), tile pitch 112.1 um | r14 |
@@ -56,28 +56,39 @@ each run record (`runs/`) and from the benches at the commit of this README.
 ## What is closed and what is open
 
 Closed: the interface specification and the block specification, the design
-review table with the cases of its second reading (R12 to R15, each with its
-test), the bit-exact reference model, the RTL of every unit at full size, both
+review table with the cases of its second reading (R12 to R15) and one found
+by a run (R16), each with its test, the bit-exact reference model, the RTL of every unit at full size, both
 testbenches with their coverage and mutation scores, the tile's schedule
 check, the SDC of both levels and modes with a proof and assertions for the
 scan multicycles and the tile clock enables, the flow of both levels through
 placement, the tile's flow to GDS and its ECO stage, the top's clock stage
-(SRAM clocks on the register tree, clock-gate cloning), the scan shift and
+(SRAM clocks on the register tree, clock-gate cloning, tile clock chains from
+the port), the top's global-route step (tile-crossing nets led through the
+channels), the scan shift and
 four-state scripts, the flat-timing script and the target checks (both run so
 far on the placed top only).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's clock tree (run r10). The stock tree builder balances every
-  register to the tiles' 245 ps of internal latency through long chains of
-  delay buffers and reaches the registers at about 900 ps, and the gates of the
-  feeder and write-back columns see the clock about 200 ps before the registers
-  that launch their enables. The next tree is the specification's own trunk
-  along the feeder column, with the tiles tapped early, and the write-back
-  queues placed beside their tiles. Routing, GDS, sign-off and flat timing of
-  the top wait for it.
-- The tile's sign-off run (r06) fails electrical (one net over the slew
-  limit, whose ECO stops in detailed routing, r09) and record (no recorded run,
+- The top's routing (run r14). On the wider floorplan its global route has
+  no overflow, but setup is 300.5 ps short and hold 144.9 ps short at global
+  route. The worst setup paths are the enables of the write-back queue of
+  tile 0, at the south end, which come from the output selector at
+  mid-height, 400 um away; the worst hold paths are scan inputs of the
+  free-running control registers. Detailed routing was started from that
+  global route and had not finished when this README was written, so the
+  top has no routed database, DRC count, GDS, sign-off run or flat timing
+  on final parasitics yet.
+- The top's clock tree (run r14) reaches the top's flops at 737 ps on
+  average and the tiles' registers at 697 to 722 ps, against the 595 ps
+  insertion limit. The tiles are now fed by chains of their own and land
+  within 40 ps of the top's mean. The register tree itself is deep: the tree
+  builder puts a seven-level tree ahead of the 128 clock gates and clones,
+  and each gate's own tree after it, which is the likely cause.
+- The tile's sign-off run (r06) fails electrical (two nets over the slew
+  limit; both the stock repair and a split of the two nets stop the ECO's
+  incremental detailed routing with DRT-1231 on one flop's pin, which is on no
+  changed net, r09 and r14) and record (no recorded run,
   since the tile does not pass yet). Its RTL comparison, which had not finished
   in r04 and r06, passed in a run of its own (r09) with six times the default
   patience, once nothing else used the memory (Yosys reached about 34 GB).
@@ -94,8 +105,9 @@ Open, each with its figure in `signoff/pending`:
   material enable's linger term, a first-plane read term and the tile's
   root-gate reset term). Each only changes when a clock runs, so they need
   tests that watch clock activity or reset state.
-- RTL freeze is not declared: the top's next clock tree may call for the
-  write-back to be split by tile.
+- RTL freeze is not declared: the write-back queues' control paths miss
+  setup by up to 238 ps from the output selector at mid-height (run r14),
+  and their fix may need a register stage in the write-back RTL.
 - The tile's locked limits give a planned size of 52,000 cells, twice the
   requirement's 26,000. The figure only bounds the size check from above, so it
   was not changed; it is noted here as a possible misstatement.
