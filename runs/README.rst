@@ -165,7 +165,7 @@ Overflow is the global router's, and DRC the detailed router's count.
    * - r14
      - esc_cluster
      - dadd491 to df16506 (RTL d5ae2b2)
-     - placement, clock tree and global route of the wider top; detailed route
+     - placement, clock tree and global route of the wider top; detailed route stopped in its second iteration (51,728 violations after the first)
      - -238.2 (tree), -300.5 (global route)
      - -76,748.9 (tree)
      - -138.5 (tree), -144.9 (global route)

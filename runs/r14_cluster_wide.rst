@@ -3,8 +3,10 @@ r14: the top on wider columns, with the tiles on clock chains of their own
 
 The top was synthesized and placed again from the RTL of commit d5ae2b2 (the
 RTL of this record's commit), on the wider floorplan that run r13 called
-for (``make cluster-place`` and ``make cluster-cts``, 8 threads, flow of
-commit dadd491). The tile views are those of run r04.
+for (``make cluster-place`` and ``make cluster-cts`` on 8 threads with the
+flow of commit dadd491, ``make cluster-grt`` on 8 threads with that of
+commit df16506, ``make cluster-route`` on 14 threads). The tile views are
+those of run r04.
 
 Placement
 ---------
@@ -122,6 +124,32 @@ The global route has no overflow (21 minutes on 8 threads). The slack figures
 are on global-route parasitics with both corners loaded. Detailed routing was
 started from here although setup is 300 ps short, to find every class of
 violation of a routed top.
+
+Detailed route
+--------------
+
+``make cluster-route`` on 14 threads, at most 20 iterations. Pin access took
+about 7 minutes, and the first iteration 62 minutes, at a peak of 46 GB of
+the machine's 47:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 51728.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    378      0   1553      0     29      0     52      0
+   EOL                  0      0   2713      0    751      0    276      0     67      0     13      0      6
+   Metal Spacing      138      0   1135      0   2358      0    407      0    602      0     64      0     39
+   Recheck             15      0   6283      0   4122      0   1793      0    550      0     65      0      6
+   Short                0      1   4052    185   1948     35    277    203   1470      4     27      1     19
+   eolKeepOut           0      0  15873      0   2474      0   1191      0    480      0     33      0     36
+   Total wire length = 2607113 um.
+
+Most of the violations are on M2 and M3, among the standard cells' pins. The
+second iteration had started when the run was stopped with the session, so
+the top has no routed database, DRC count or GDS from this run. The next run
+starts from this global route (``5_1_grt.odb``); on this machine a detailed
+route of the top needs more than the hour and a half that was left, and
+about 46 GB, so nothing else can run beside it.
 
 The tile's slew ECO, a fourth attempt
 -------------------------------------

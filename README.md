@@ -75,10 +75,10 @@ Open, each with its figure in `signoff/pending`:
   route. The worst setup paths are the enables of the write-back queue of
   tile 0, at the south end, which come from the output selector at
   mid-height, 400 um away; the worst hold paths are scan inputs of the
-  free-running control registers. Detailed routing was started from that
-  global route and had not finished when this README was written, so the
-  top has no routed database, DRC count, GDS, sign-off run or flat timing
-  on final parasitics yet.
+  free-running control registers. Detailed routing from that global route
+  had 51,728 violations after its first iteration (62 minutes on 14 threads,
+  46 GB) and was stopped in its second, so the top has no routed database,
+  DRC count, GDS, sign-off run or flat timing on final parasitics yet.
 - The top's clock tree (run r14) reaches the top's flops at 737 ps on
   average and the tiles' registers at 697 to 722 ps, against the 595 ps
   insertion limit. The tiles are now fed by chains of their own and land
