@@ -35,6 +35,11 @@ none. Both resets are synchronized in their own domain and act synchronously
 on control state. Every clock gate is open while its functional enable, its
 domain's reset, ``scan_en`` or ``test_mode`` is high, so a reset reaches every
 register behind a closed gate.
+The core reset is registered once after its synchronizer and once more
+beside its consumers: one copy for the feeder, one for the register file, one
+for the write-back's output selector, and one beside each tile and each
+write-back queue, so that no single reset register drives clock-gate enables
+along the whole tile column.
 
 Data flow
 ---------

@@ -39,6 +39,7 @@ module esc_cluster (
   logic              reg_run_core;
   logic              feeder_rst_n;
   logic              writeback_rst_n;
+  logic [7:0]        queue_rst_n;
   logic              regfile_rst_n;
   logic [7:0]        tile_rst_n;
 
@@ -130,6 +131,7 @@ module esc_cluster (
     .reg_run_core   (reg_run_core),
     .feeder_rst_n   (feeder_rst_n),
     .writeback_rst_n(writeback_rst_n),
+    .queue_rst_n    (queue_rst_n),
     .regfile_rst_n  (regfile_rst_n),
     .tile_rst_n     (tile_rst_n),
     .s_valid        (s_axis_tvalid),
@@ -346,6 +348,7 @@ module esc_cluster (
     .clk        (clk),
     .output_clk (output_clk),
     .rst_n      (writeback_rst_n),
+    .queue_rst_n(queue_rst_n),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .res_valid  (res_valid),

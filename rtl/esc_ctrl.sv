@@ -13,6 +13,7 @@ module esc_ctrl (
   output logic       reg_run_core,
   output logic       feeder_rst_n,
   output logic       writeback_rst_n,
+  output logic [7:0] queue_rst_n,
   output logic       regfile_rst_n,
   output logic [7:0] tile_rst_n,
 
@@ -102,6 +103,16 @@ module esc_ctrl (
   for (genvar t = 0; t < 8; t++) begin : g_tile_reset
     (* keep *) always_ff @(posedge clk) begin
       tile_rst_n[t] <= reset_root;
+    end
+  end
+
+  // The same holds for the write-back queues, one beside each tile: a single
+  // reset register at mid-height fed the clock-gate enables of every queue,
+  // up to 400 um away, and missed setup there after the clock tree. Each copy
+  // equals writeback_rst_n in every cycle.
+  for (genvar t = 0; t < 8; t++) begin : g_queue_reset
+    (* keep *) always_ff @(posedge clk) begin
+      queue_rst_n[t] <= reset_root;
     end
   end
 

@@ -2,6 +2,7 @@ module esc_writeback (
   input  logic              clk,
   input  logic              output_clk,
   input  logic              rst_n,
+  input  logic [7:0]        queue_rst_n,
   input  logic              scan_en,
   input  logic              test_mode,
 
@@ -46,14 +47,14 @@ module esc_writeback (
   logic                   skid_last;
   logic                   main_free;
 
-  // one queue per tile
+  // one queue per tile, each reset by its own copy of the write-back reset
   for (genvar y = 0; y < 8; y++) begin : gen_queue
     esc_result_queue #(
       .WIDTH(193),
       .DEPTH(2)
     ) u_queue (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (queue_rst_n[y]),
       .scan_en    (scan_en),
       .test_mode  (test_mode),
       .push_valid (res_valid[y]),

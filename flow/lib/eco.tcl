@@ -132,7 +132,12 @@ if {$::env(ECO_REPAIR) || $eco_split ne ""} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  global_route -start_incremental
+  # ECO_REROUTE_ALL routes the whole block again from a new global route
+  # after the edits, in place of an incremental route of the changed nets
+  set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
+  if {!$reroute_all} {
+    global_route -start_incremental
+  }
   if {$::env(ECO_REPAIR)} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   }
@@ -171,6 +176,36 @@ if {$::env(ECO_REPAIR) || $eco_split ne ""} {
   foreach name $moved {
     set inst [$block findInst $name]
     utl::info FLW 986 "ECO: $name ([[$inst getMaster] getName]) at [$inst getLocation]"
+  }
+
+  if {$reroute_all} {
+    # every signal and clock wire is taken up; the new global route gives
+    # every net its guides, and detailed routing starts from those alone
+    set touched 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+    utl::info FLW 993 "ECO: every wire taken up ($touched nets) for a full route"
+    source flow/lib/route_layers.tcl
+    global_route -congestion_iterations 30 -verbose
+    # the platform's settings of the flow's own detailed-route step
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_args
+    if {![design_is_routed]} {
+      utl::error FLW 994 "the ECO's full route left unrouted nets"
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    return
   }
 
   # A new or resized cell changes the pin access of its neighbours, whose
