@@ -114,8 +114,8 @@ endef
 # own from the clock port (clock_sinks.tcl, clock.tcl). These settings are
 # given to the clock tree stage alone, so that they start no earlier stage.
 CTS_SETTINGS_esc_cluster := PRE_CTS_TCL=flow/esc_cluster/clock_sinks.tcl SRAM_CLOCK_BUFFER=BUFx8_ASAP7_75t_L \
-	SRAM_CLOCK_LEAD=20 CLOCK_GATE_SPAN_UM=100 TILE_CLOCK_BUFFER=BUFx12_ASAP7_75t_L TILE_CLOCK_STEP_UM=80 \
-	TILE_CLOCK_COLUMN_UM=18 CLOCK_SAMPLE=10 SKIP_REPORT_METRICS=1
+	SRAM_CLOCK_LEAD=20 CLOCK_GATE_SPAN_UM=100 TILE_CLOCK_BUFFER=BUFx12_ASAP7_75t_SL TILE_CLOCK_STEP_UM=80 \
+	TILE_CLOCK_COLUMN_UM=18 CLOCK_SAMPLE=10 SKIP_REPORT_METRICS=1 HOLD_PAD_CELL=HB4xp67_ASAP7_75t_L HOLD_PAD_ROUNDS=6
 
 # The top's global route (flow/esc_cluster/global_route.tcl) leads nets that
 # would cross a tile through a channel, and stops its overflow iterations

@@ -298,6 +298,45 @@ foreach entry $::sram_clock_pins {
 # hold is repaired in full: the clock gates' enables start the cycle short.
 repair_timing_helper -setup -repair_tns 20 -max_passes 10
 repair_timing_helper -hold
+
+# Hold misses that the repair leaves (RSZ-0064) were all on scan inputs of
+# top flops in run r14. A scan input captures only while scan_en is high,
+# when every clock runs at the shift rate of 10 ns, so a delay cell ahead of
+# it costs no functional setup: HOLD_PAD_CELL stages go in ahead of each such
+# pin, a round at a time, until no scan input misses hold at either corner.
+# Other endpoints are left to the report below.
+proc scan_hold_misses {} {
+  set pins {}
+  set others 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[regexp {/SI$} [get_full_name $pin]]} {
+      lappend pins $pin
+    } else {
+      incr others
+    }
+  }
+  return [list $pins $others]
+}
+set padded 0
+for {set round 1} {$round <= $::env(HOLD_PAD_ROUNDS)} {incr round} {
+  lassign [scan_hold_misses] pins others
+  utl::info FLW 972 "hold pad round $round: [llength $pins] scan inputs and $others other endpoints miss hold"
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(HOLD_PAD_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]] \
+      -buffer_name scan_hold_pad -net_name scan_hold_pad_net
+    incr padded
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+lassign [scan_hold_misses] pins others
+utl::info FLW 971 "$padded hold pad stages; [llength $pins] scan inputs and $others other endpoints still miss hold"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -49,4 +49,6 @@ export POST_GLOBAL_PLACE_TCL = flow/esc_cluster/scan.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/esc_cluster/clock.tcl
 export HOLD_SLACK_MARGIN = 15
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree is built of SLVT buffers: with LVT ones the top's flops were
+# clocked at 737 ps on average in run r14, against the 595 ps insertion limit
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
