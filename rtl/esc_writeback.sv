@@ -86,7 +86,14 @@ module esc_writeback (
   assign candidate_valid = pass_active && (row & queue_valid) != '0;
   assign candidate_last = candidate[192] && row_is_last;
   assign advance = candidate_valid && !skid_valid;
-  assign pop = advance ? row : '0;
+
+  // Row is one-hot, so the current row's own head_valid decides its pop.
+  // Each queue then waits only for the selector's registers, and the OR over
+  // every queue along the column stays out of the pop path.
+  assign pop = pass_active && !skid_valid ? row & queue_valid : '0;
+
+  row_one_hot: assert property (@(posedge output_clk) disable iff (!rst_n) pass_active |-> $onehot(row))
+    else $error("write-back row select is not one-hot during a pass");
   assign pass_ready = !pass_active;
 
   always_ff @(posedge output_clk) begin
