@@ -68,7 +68,7 @@ $(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 
 $(BUILD)/$(1)/place.stamp: $(call results,$(1))/2_floorplan.odb FORCE
 	$$(call stamp,$$< $(call results,$(1))/2_floorplan.sdc flow/$(1)/config.mk flow/$(1)/setup.tcl \
-		flow/$(1)/scan.tcl flow/lib/scan.tcl,)
+		flow/$(1)/scan.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/tile_registers.tcl),)
 
 $(call results,$(1))/3_5_place_dp.odb: $(BUILD)/$(1)/place.stamp
 	$$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \

@@ -108,8 +108,7 @@ module esc_ctrl (
 
   // The same holds for the write-back queues, one beside each tile: a single
   // reset register at mid-height fed the clock-gate enables of every queue,
-  // up to 400 um away, and missed setup there after the clock tree. Each copy
-  // equals writeback_rst_n in every cycle.
+  // up to 400 um away. Each copy equals writeback_rst_n in every cycle.
   for (genvar t = 0; t < 8; t++) begin : g_queue_reset
     (* keep *) always_ff @(posedge clk) begin
       queue_rst_n[t] <= reset_root;

@@ -255,31 +255,58 @@ foreach chain $tile_chains {
       - [latest_arrival ${name}_clock_buffer_$stages/A]}]
   }
 }
+# Stacked stages add less than the first inner one measured (run r15 left
+# the middle tiles 36 ps short), so each later pass takes a tile's own gain
+# per stage from the pass before.
 if {[llength $inner] > 0} {
   set inner_delay [expr {max(1.0, [tcl::mathop::+ {*}$inner] / [llength $inner])}]
+  set per_stage [dict create]
+  set added [dict create]
   foreach chain $tile_chains {
-    lassign $chain name stages pads pad_x pin_y
-    if {$pads == 0} {
-      continue
-    }
-    set missing [expr {int(round(($target - [latest_arrival $name/clk]) / $inner_delay))}]
-    if {$missing <= 0} {
-      continue
-    }
-    set first [$block findInst ${name}_clock_buffer_$stages]
-    set source [[$first findITerm A] getNet]
-    [$first findITerm A] disconnect
-    for {set index 0} {$index < $missing} {incr index} {
-      set source [add_tile_stage $name [expr {$stages + $pads + $index}] $source $::env(SRAM_CLOCK_BUFFER) \
-        [expr {$pad_x - ($pads + $index) * $step}] $pin_y]
-    }
-    [$first findITerm A] connect $source
-    utl::info FLW 973 "$name: $missing more padding stages of [format %.1f $inner_delay] ps"
+    dict set per_stage [lindex $chain 0] $inner_delay
+    dict set added [lindex $chain 0] 0
   }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set inserted [dict create]
+    foreach chain $tile_chains {
+      lassign $chain name stages pads pad_x pin_y
+      if {$pads == 0} {
+        continue
+      }
+      set arrival [latest_arrival $name/clk]
+      set stage_delay [dict get $per_stage $name]
+      set missing [expr {int(round(($target - $arrival) / $stage_delay))}]
+      if {$missing <= 0} {
+        continue
+      }
+      set first [$block findInst ${name}_clock_buffer_$stages]
+      set source [[$first findITerm A] getNet]
+      [$first findITerm A] disconnect
+      set offset [expr {$pads + [dict get $added $name]}]
+      for {set index 0} {$index < $missing} {incr index} {
+        set source [add_tile_stage $name [expr {$stages + $offset + $index}] $source $::env(SRAM_CLOCK_BUFFER) \
+          [expr {$pad_x - ($offset + $index) * $step}] $pin_y]
+      }
+      [$first findITerm A] connect $source
+      dict incr added $name $missing
+      dict set inserted $name [list $arrival $missing]
+      utl::info FLW 973 "$name: pass $pass, $missing more padding stages of [format %.1f $stage_delay] ps"
+    }
+    if {[dict size $inserted] == 0} {
+      break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    dict for {name info} $inserted {
+      lassign $info arrival count
+      set gain [expr {([latest_arrival $name/clk] - $arrival) / $count}]
+      if {$gain > 1.0} {
+        dict set per_stage $name $gain
+      }
+    }
+  }
 }
 foreach chain $tile_chains {
   set name [lindex $chain 0]

@@ -1,4 +1,5 @@
 source flow/lib/scan.tcl
+source flow/esc_cluster/tile_registers.tcl
 
 # each tile's two chains run from its own cluster ports through the tile and
 # are wired in the RTL; the top's registers get chains 16 to 19 on clk and
