@@ -173,3 +173,25 @@ Overflow is the global router's, and DRC the detailed router's count.
      - see record
      - see record
      - r14_cluster_wide.rst
+   * - r15
+     - esc_tile
+     - a540dcf
+     - rebuilt to GDS as in r04; ECO with the stock slew repair and a full reroute, 0 violations; sign-off electrical passes
+     - +27.1
+     - 0
+     - see record
+     - 0
+     - 0
+     - see record
+     - r15_tile_eco_top_tree.rst
+   * - r15
+     - esc_cluster
+     - a540dcf (RTL c3b8f1d)
+     - placement, SLVT clock tree and global route; not routed
+     - -235.0 (tree), -221.1 (global route)
+     - -42,963 (tree, after repair)
+     - -71.4 (tree), -84.0 (global route)
+     - 9
+     -
+     - see record
+     - r15_tile_eco_top_tree.rst

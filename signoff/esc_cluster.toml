@@ -82,3 +82,9 @@ reason = "held from the request's rise until the acknowledge is seen, and read b
 scheme = "qualified"
 from = ["u_regfile.read_data"]
 reason = "held while the acknowledge is high, and loaded by the register port only once the acknowledge level is through u_regport.u_ack_sync"
+
+# reset, clock-activity and bank-order monitors, bound into the netlists too
+[[extra_bench]]
+top = "esc_cluster_tb"
+files = ["tb/esc_cluster_tb.sv", "models/ICGx1_ASAP7_75t_R.sv", "tb/esc_cluster_monitors.sv"]
+plusargs = ["+test=workload", "+test=material", "+test=geometry", "+test=variation", "+test=stalls", "+test=reset", "+test=regreset", "+test=regpause", "+test=pause", "+test=stagereset", "+test=tworow", "+test=special"]
