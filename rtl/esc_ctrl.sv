@@ -93,8 +93,19 @@ module esc_ctrl (
   // one beside each consumer
   always_ff @(posedge clk) begin
     reset_root <= core_run;
+  end
+
+  // Without keep, synthesis merged these three into tile 0's reset copy,
+  // which then served the whole feeder and write-back from mid-height.
+  (* keep *) always_ff @(posedge clk) begin
     feeder_rst_n <= reset_root;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     writeback_rst_n <= reset_root;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     regfile_rst_n <= reset_root;
   end
 
