@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the customer's requirements before design work
 started, and read again against them while the layout was under way (R12 to
-R15); R16 came from a run of the layout. Each finding below was shown with a concrete failing case, and the
+R15); R16 and R17 came from runs of the layout. Each finding below was shown with a concrete failing case, and the
 plan was changed as stated. No requirement was relaxed. The last column names
 the test or run that covers the finding, and its state at the commit that the
 README names.
@@ -226,6 +226,23 @@ README names.
        "Floorplan"). The top's global-route step leads every two-pin net
        whose ends lie on opposite sides of a tile through the nearer channel.
      - Runs r13 (the overflow) and r14 (a global route with no overflow).
+   * - R17
+     - high
+     - Found by a run. The plan registers the core reset once for each tile
+       and once each for the feeder, the write-back and the register file,
+       all from one register at mid-height. Synthesis merged the three
+       shared copies into tile 0's, which placement then left at mid-height
+       with loads along the whole column. Its path to the write-back queue
+       of tile 0 ran 430 um down the column, through the tile's
+       reset-to-``res_valid`` arc (the tile sends nothing while in reset) and
+       back into the queue, and missed setup by 235 ps after the clock tree.
+     - Every reset copy is kept apart in synthesis, each write-back queue has
+       one of its own, and after global placement each tile's copies are
+       moved beside the tile pin that they drive or sample (Stencil cluster
+       specification, "Clocks and gating"). Each queue's pop needs only its
+       own head state and the output selector's registers.
+     - Run r15 (the path); run r16 (the fix); assertion ``row_one_hot`` in
+       ``esc_writeback``, seen to fire by ``tests/assert/run_row_one_hot.sh``.
 
 A smaller point was also fixed: the velocity pass needs exactly 54 additions
 only if each stress component uses its own pairing of diagonals, which the

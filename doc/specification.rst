@@ -35,11 +35,6 @@ none. Both resets are synchronized in their own domain and act synchronously
 on control state. Every clock gate is open while its functional enable, its
 domain's reset, ``scan_en`` or ``test_mode`` is high, so a reset reaches every
 register behind a closed gate.
-The core reset is registered once after its synchronizer and once more
-beside its consumers: one copy for the feeder, one for the register file, one
-for the write-back's output selector, and one beside each tile and each
-write-back queue, so that no single reset register drives clock-gate enables
-along the whole tile column.
 
 Data flow
 ---------
@@ -189,6 +184,15 @@ come straight from a register placed beside the gate. The first valid beat is
 registered at edge 1, which also sets the tile clock enables, and the tile
 clocks open at edge 2, within the 4-cycle wake-up. The ingress keeps
 ``s_axis_tready`` high while it has room, so no beat is lost during wake-up.
+
+The core reset is registered once after its synchronizer and once more
+beside its consumers: one copy each for the feeder, the register file and
+the write-back's output selector, and one beside each tile and each
+write-back queue, so that no reset register drives clock-gate enables along
+the whole tile column. Synthesis keeps every copy apart. After global
+placement the flow moves each tile's reset, clock-enable and busy registers
+beside the tile pin that they drive or sample, and each queue's reset copy
+to the centre of its loads.
 
 A tile's ``clk_en`` is high while its row has a pass in progress, from the
 cycle after the header until the row's last packet has been sent, and while

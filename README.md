@@ -14,14 +14,12 @@ arithmetic, registers and resets).
 
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
-cluster 12 of 12). The tile has been routed to GDS, and its full sign-off run
-(run r06) passes every check but three; of those, the RTL comparison has since
-passed (run r09), and two stay listed below. The top was placed again on wider
-feeder and write-back columns (runs r13, r14), since the first floorplan
-overflowed on the vertical layers, and its clock tree now feeds the tiles
-through chains of their own (run r14). Its routing is described in run r14
-and in the open items below. Figures below come from the commit named in
-each run record (`runs/`) and from the benches at the commit of this README.
+cluster 12 of 12). The tile gives SIGNOFF PASS (run r15, its ECO variant,
+with its figures recorded in `runs/signoff.csv`). The top has been placed,
+clocked and globally routed (run r15) but not yet routed in detail, so it has
+no DRC count, GDS or sign-off run. Figures below come from the commit named
+in each run record (`runs/`) and from the benches at the commit of this
+README.
 
 ## Targets and results
 
@@ -33,65 +31,68 @@ each run record (`runs/`) and from the benches at the commit of this README.
 | mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 93.3% and 85% (3 and 1 more proved equivalent) | `signoff --only mutants` |
 | tile size (LANES = 2) | 26,000 cells planned (lock: 52,000, times 1.5) | 62,216 cells, 9,902 flops, 7,798 um2 after synthesis | r03 |
 | tile outline | 58% at 1.5:1 | core 148.7 by 99.1 um, die 149.7 by 100.2 um; 61.0% after routing | r03, r04 |
-| tile timing, routed | setup and hold met at SS, TT and FF | setup +29.1 ps (SS), hold +13.0 ps (FF) | r04 |
-| tile clock tree | latency within 595 ps over both levels, skew 100 ps | 264 ps latency at SS, 19 ps skew inside the tile | r04 |
-| tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r06 |
-| tile electrical | Liberty slew 320 ps | 78 pins over (worst 359 ps) on two nets; the ECO buffers them, but its incremental routing stops with DRT-1231 on a pin of no changed net | r06, r09, r14 |
-| tile power and IR drop | IR drop 1% in the tile | 33.0 mW in the workload, 0.29% static drop | r06 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | r15 |
+| tile timing, routed | setup and hold met at SS, TT and FF | setup +27.6 ps (SS), +181.5 (TT), +263.8 (FF); hold +37.6, +22.7, +12.9 ps | r15 |
+| tile clock tree | latency within 595 ps over both levels, skew 100 ps | 264 ps mean latency at SS, 11.3 ps port skew | r15 |
+| tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r15 |
+| tile electrical | Liberty slew 320 ps | 0 pins over (worst 304.9 ps at FF) after the ECO's full reroute | r15 |
+| tile power and IR drop | IR drop 1% in the tile | 33.0 mW in the workload, 0.27% static drop | r15 |
 | cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 108,044 cells in the synthesized top with the tiles and SRAMs as 20 of them; the feeder alone about 83,000 | r14 |
 | cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 268.0 by 886.4 um (feeder 51.7 um, write-back 30.0 um), tile pitch 112.1 um | r14 |
-| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -23.7 ps, TNS -1,710.9 ps (-160.1 ps before repair) | r14 |
-| cluster clock tree | insertion 595 ps, skew 100 ps over both levels | top flops at 737 ps on average, tile registers 697 to 722 ps, SRAM clock pins 667 to 768 ps at SS; setup -238.2 ps and hold -138.5 ps after repair (14,635 hold buffers) | r14 |
+| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -0.3 ps, TNS -0.3 ps | r15 |
+| cluster clock tree | insertion 595 ps, skew 100 ps over both levels | top flops at 693 ps on average, tile registers 657 to 694 ps, SRAM clock pins 645 to 738 ps at SS; setup -235.0 ps and hold -71.4 ps after repair (13,934 hold buffers, 1,154 scan-input delay cells) | r15 |
+| cluster global route | no overflow | overflow 9; setup -221.1 ps, hold -84.0 ps | r15 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
-| scan | every chain shifts | tile: two chains of 4,951 pass on the final database; top: chains 16 to 20 pass on the placement of r07, chains 0 to 15 traced to the tiles | `make dft` |
-| four-state reset | no control output unknown after reset | tile passes on its final database; top passes on its synthesized netlist | `make dft` |
+| scan | every chain shifts | tile: two chains of 4,951 pass on the final database of r15; top: chains 16 to 20 pass on the placement of r07, chains 0 to 15 traced to the tiles | `make dft` |
+| four-state reset | no control output unknown after reset | tile passes on its final database of r15; top passes on its synthesized netlist | `make dft` |
 | SLVT share, both levels | 35% of cells at most | 8.88% (estimate: placed top) | r11 |
 | gated flops, both levels | 90% at least | 99.21% (estimate: placed top) | r11 |
 | power, idle and two-row pencil | 12% and 40% of full load at most | 0.97% and 29.87% of 306.0 mW (estimate: placed top, estimated parasitics) | r11 |
 | operand isolation | velocity-pass toggle rate in the lanes under 20% of the stress pass's | 6.58% (estimate: placed top) | r11 |
 | wake-up at gate level | 4 cycles | 1 cycle (estimate: placed top) | r11 |
-| IR drop, tile plus top | 3% per rail | tile 0.27% and 0.29%; the top has no grid analysis | r06 |
+| IR drop, tile plus top | 3% per rail | tile 0.27% and 0.27%; the top has no grid analysis | r15 |
 | flat timing, both levels | setup and hold met, tile link budgets | development run on the clock tree of r10 only: setup -253.2 ps, hold -189.2 ps (FF), 32 of 57 link figures over budget | r12 |
 
 ## What is closed and what is open
 
 Closed: the interface specification and the block specification, the design
-review table with the cases of its second reading (R12 to R15) and one found
-by a run (R16), each with its test, the bit-exact reference model, the RTL of every unit at full size, both
-testbenches with their coverage and mutation scores, the tile's schedule
-check, the SDC of both levels and modes with a proof and assertions for the
-scan multicycles and the tile clock enables, the flow of both levels through
-placement, the tile's flow to GDS and its ECO stage, the top's clock stage
-(SRAM clocks on the register tree, clock-gate cloning, tile clock chains from
-the port), the top's global-route step (tile-crossing nets led through the
-channels), the scan shift and
-four-state scripts, the flat-timing script and the target checks (both run so
-far on the placed top only).
+review table with the cases of its second reading (R12 to R15) and those
+found by runs (R16, R17), each with its test, the bit-exact reference model,
+the RTL of every unit at full size, both testbenches with their coverage and
+mutation scores, the tile's schedule check, the SDC of both levels and modes
+with a proof and assertions for the scan multicycles and the tile clock
+enables, the tile's flow to GDS and its ECO stage (SIGNOFF PASS, run r15),
+the flow of the top through global routing, with its clock stage (SRAM
+clocks on the register tree, clock-gate cloning, tile clock chains from the
+port, delay cells on scan inputs short of hold) and its global-route step
+(tile-crossing nets led through the channels), the scan shift and four-state
+scripts, the flat-timing script and the target checks (both run so far on
+the placed top only).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing (run r14). On the wider floorplan its global route has
-  no overflow, but setup is 300.5 ps short and hold 144.9 ps short at global
-  route. The worst setup paths are the enables of the write-back queue of
-  tile 0, at the south end, which come from the output selector at
-  mid-height, 400 um away; the worst hold paths are scan inputs of the
-  free-running control registers. Detailed routing from that global route
-  had 51,728 violations after its first iteration (62 minutes on 14 threads,
-  46 GB) and was stopped in its second, so the top has no routed database,
-  DRC count, GDS, sign-off run or flat timing on final parasitics yet.
-- The top's clock tree (run r14) reaches the top's flops at 737 ps on
-  average and the tiles' registers at 697 to 722 ps, against the 595 ps
-  insertion limit. The tiles are now fed by chains of their own and land
-  within 40 ps of the top's mean. The register tree itself is deep: the tree
-  builder puts a seven-level tree ahead of the 128 clock gates and clones,
-  and each gate's own tree after it, which is the likely cause.
-- The tile's sign-off run (r06) fails electrical (two nets over the slew
-  limit; both the stock repair and a split of the two nets stop the ECO's
-  incremental detailed routing with DRT-1231 on one flop's pin, which is on no
-  changed net, r09 and r14) and record (no recorded run,
-  since the tile does not pass yet). Its RTL comparison, which had not finished
-  in r04 and r06, passed in a run of its own (r09) with six times the default
-  patience, once nothing else used the memory (Yosys reached about 34 GB).
+- The top's detailed routing. Run r14's detailed route had 51,728
+  violations after its first iteration (62 minutes on 14 threads, 46 GB) and
+  was stopped in its second. Run r15 reached global route (overflow 9,
+  setup -221.1 ps, hold -84.0 ps) and was not routed in detail, because its
+  worst paths called for the fixes of run r16. The top has no routed
+  database, DRC count, GDS, sign-off run or flat timing on final parasitics.
+- The top's timing (run r15). All 118 endpoints below -40 ps started at tile
+  0's or tile 7's reset copy, which synthesis had merged with the feeder,
+  write-back and register-file reset registers, so that it sat at
+  mid-height, 430 um from tile 0, and its path ran through the tile's
+  reset-to-`res_valid` arc (design review R17). Those copies are now kept
+  apart and placed beside their tiles. The next paths are the input
+  `s_axis_tvalid` to the ingress enables (-88 ps), `m_axis_tready` to the
+  output register (-44 ps) and the material lookup's row select (-43 ps).
+  633 endpoints still miss hold after repair, most of them write-back entry
+  registers fed by the middle tiles' result data.
+- The top's clock tree (run r15) reaches the top's flops at 693 ps on
+  average and the tiles' registers at 657 to 694 ps, against the 595 ps
+  insertion limit. The tree builder balances the free-running registers
+  against the slowest gated branch with chains of delay buffers (13 stages
+  ahead of the register tree), so the insertion is set by the largest gated
+  branch, the material gate's 3,845 registers over 544 um.
 - The workload's `cell_interval` is 20.57 against 18.0. The figure spans the
   change from the stress to the velocity pass, where the second pass's first
   plane only fills the banks, so no two-pass workload of this stream format
@@ -100,14 +101,14 @@ Open, each with its figure in `signoff/pending`:
 - `STATUS.REG_ABORT` is never seen to set: the core finishes every access
   before a register-port reset reaches it, so the bench cannot reach the
   condition (the only uncovered branches of the register file).
-- Two of the 30 cluster mutants survive (a packer's busy term, and slice 8's
-  index valid, which no cell reads) and three of the 20 control mutants (a
-  material enable's linger term, a first-plane read term and the tile's
-  root-gate reset term). Each only changes when a clock runs, so they need
-  tests that watch clock activity or reset state.
-- RTL freeze is not declared: the write-back queues' control paths miss
-  setup by up to 238 ps from the output selector at mid-height (run r14),
-  and their fix may need a register stage in the write-back RTL.
+- One of the 30 cluster mutants survives (a packer's busy term, whose
+  other terms cover every cycle in which it could matter) and one of the 20
+  control mutants (the material gate's three-cycle linger, which no register
+  behind the gate needs in any test). The monitor bench
+  (`tb/esc_cluster_monitors.sv`, an extra bench of the sign-off
+  configuration) catches the other three of the last five; the specification
+  gives no rule that would catch these two.
+- RTL freeze is not declared: the top's timing after routing is not known.
 - The tile's locked limits give a planned size of 52,000 cells, twice the
   requirement's 26,000. The figure only bounds the size check from above, so it
   was not changed; it is noted here as a possible misstatement.
