@@ -28,7 +28,7 @@ README.
 | bit-exact results, both passes | every beat equal to the model | tile bench 8 of 8 runs, cluster bench 12 of 12 runs pass | `signoff --only bench` |
 | throughput (`cell_interval`) | 18.0 cycles per 8 cells | 20.57 over the workload; 18.06 stress and 18.06 velocity per pass; W = 1 19.1; the tile alone 18.00 | cluster bench run `workload` |
 | coverage | 90% of lines and branches | tile 99.0% and 98.9% (r04); cluster 99.4% and 99.1% | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 93.3% and 85% (3 and 1 more proved equivalent) | `signoff --only mutants` |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 96.7% and 95% with the monitor bench (3 and 1 more proved equivalent), 93.3% and 85% by the main bench alone | `signoff --only mutants` |
 | tile size (LANES = 2) | 26,000 cells planned (lock: 52,000, times 1.5) | 62,216 cells, 9,902 flops, 7,798 um2 after synthesis | r03 |
 | tile outline | 58% at 1.5:1 | core 148.7 by 99.1 um, die 149.7 by 100.2 um; 61.0% after routing | r03, r04 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | r15 |
