@@ -1,0 +1,64 @@
+r16: the top with its reset copies apart and beside the tiles
+=============================================================
+
+The top was synthesized and placed again at commit e843f80 (``make
+cluster-grt`` on 8 threads; no later commit of this record changes its RTL
+or flow) after run r15 found its worst paths at a reset register that
+synthesis had merged and placement had left at mid-height (design review
+R17). Three changes went in:
+
+- ``esc_ctrl`` keeps the feeder, write-back and register-file reset copies
+  apart from the tiles' copies (``keep``), so that tile 0's copy serves tile 0
+  alone.
+- After global placement, ``flow/esc_cluster/tile_registers.tcl`` moves each
+  tile's reset, clock-enable and busy registers, with the inverters and
+  buffers between, beside the tile pin that they drive or sample, and each
+  queue's reset copy to the centre of its loads. 24 of the 32 registers found
+  their tile pin; the queue copies went to their loads at 413 to 518 um.
+- Each write-back queue's pop uses its own head state and the output
+  selector's registers, no longer the OR of every queue's head.
+
+The tile clock padding now takes up to three passes, each with the gain per
+stage that the pass before measured on that tile, since stacked stages add
+less than the first one measured (24 against 33 ps).
+
+=====================================  ==============  ==============
+figure (SS, estimated parasitics)      run r15         this run
+=====================================  ==============  ==============
+cells after synthesis                  108,481         107,944
+setup WNS / TNS after placement (ps)   -0.3 / -0.3     -18.3 / -110.1
+top flops, mean clock arrival (ps)     692.8           674.9
+tile registers (ps)                    657 to 694      668 to 685
+SRAM clock pins (ps)                   645 to 738      632 to 780
+setup WNS after the tree (ps)          -235.0          -157.3
+endpoints below 0 after the tree       1,919           459
+hold buffers                           13,934          15,535
+scan-input delay cells                 1,154           1,645
+hold WNS after the tree (ps)           -71.4           -86.8
+endpoints still short of hold          633             363
+global route overflow                  9               356
+setup / hold WNS at global route (ps)  -221.1 / -84.0  -336.5 / -127.7
+=====================================  ==============  ==============
+
+After the tree, the reset paths through the tiles are gone but for tile 7's
+(-65 ps, 9 endpoints). The worst path is now the register file's staging
+read: ``u_regfile.address`` at the south edge to the material lookup's
+``stage_rdata`` (-157 ps), a 32-way word select 400 um away. Next come the
+input ``s_axis_tvalid`` to the ingress enables (-40 ps, 266 endpoints) and
+``m_axis_tready`` to the counter events (-19 ps). The worst hold endpoints
+are the tiles' ``busy`` pins to the ``busy_seen`` registers now beside them
+(-87 ps) and result data into the write-back entries (-42 ps).
+
+The overflow is two two-pin nets, each between long-wire buffers that the
+repair put in the channels above and below tile 2, which the global router
+could only lead north and south across the tile on M3, where the tile
+leaves no capacity:
+
+::
+
+   M3             3511271       1649661           46.98%             0 /  1 / 352
+   M7             2158801        618588           28.65%             0 /  1 /  4
+   Total         15828728       4605208           29.09%             0 /  2 / 356
+
+The setup slack at global route (-336.5 ps) was not traced to its path in
+this run.

@@ -127,10 +127,12 @@ with NumPy, `jq`, GNU time (`/usr/bin/time`) and GNU make.
 
 This runs `make ci`: the model's unit tests, the FP unit bench, the schedule
 check and its selftest, the assertion and bench-fault demonstrations,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement, `signoff run --early` at
-both levels and the floorplan check. On this machine runs from a clean clone took
-28, 32 and (with coverage and the new demonstrations) 36 minutes, against the 20 that CI aims at; the cluster's mutants (about 20
-minutes) and the tile's synthesis and global placement set the length.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+tile's flow through global placement, `signoff run --early` at both levels
+and the floorplan check. The last clean-clone CI run whose length is known
+took 32 minutes, against the 20 that CI aims at; the cluster's mutants (15 to 20 minutes, now with the monitor bench) and
+the tile's synthesis and global placement set the length. The row-select
+assertion demonstration added since takes about a minute.
 
 ## Make targets
 
