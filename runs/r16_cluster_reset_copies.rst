@@ -62,3 +62,36 @@ leaves no capacity:
 
 The setup slack at global route (-336.5 ps) was not traced to its path in
 this run.
+
+Detailed route
+--------------
+
+Detailed routing ran on 12 threads with nothing else on the machine and was
+held to two iterations for this run (``make cluster-route
+ROUTE_SETTINGS_esc_cluster='SKIP_REPORT_METRICS=1
+DETAILED_ROUTE_END_ITERATION=1'``, the router counting from 0), so that the
+top would reach GDS within the session. Pin access took about 4 minutes, the
+first iteration 27 and the second 38, at a peak of 46.5 GB of the machine's
+47:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 57561.
+   [INFO DRT-0199]   Number of violations = 7649.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    142      0    112      0     13      0     17
+   EOL                  0    617      0    184      0     44      0     18      0      0      0
+   Metal Spacing       68    133      0    965      0     91      0     56      0     16      0
+   Recheck              3    431      0    318      0     41      0      1      0      0      0
+   Short                0    349     12    273      2     32      0      5      0     14      0
+   eolKeepOut           0   2910      0    552      0    161      0     66      0      3      0
+
+The first iteration left about as many violations as run r14's (51,728) and
+the second removed 87% of them, most of what is left being end-of-line
+keep-outs on M2 among the cells' pins. The router's later iterations, which
+this run did not reach, work on those alone. The routed database went on to
+the final stage (``make cluster-final``, extraction and GDS with the tile's
+layout merged).
+
+.. image:: r16_cluster_routed.png
+   :alt: The top after two iterations of detailed routing, run r16
