@@ -195,3 +195,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      - see record
      - r15_tile_eco_top_tree.rst
+   * - r16
+     - esc_cluster
+     - e843f80
+     - placement, clock tree, global route, detailed route held to two iterations, GDS; sign-off run without drc
+     - -157.3 (tree), -336.5 (global route), -388.6 (sign-off)
+     - -643,600 (sign-off, 7,394 endpoints)
+     - -86.8 (tree), -127.7 (global route), -78.5 (sign-off, FF)
+     - 356
+     - 7,649
+     - see record
+     - r16_cluster_reset_copies.rst

@@ -95,3 +95,50 @@ layout merged).
 
 .. image:: r16_cluster_routed.png
    :alt: The top after two iterations of detailed routing, run r16
+
+Sign-off
+--------
+
+The sign-off command was run on the final database of this run with every
+check but drc (most of a top's run time), gatesim, rtl and the RTL-level
+ones (``signoff run signoff/esc_cluster.toml --only lock,size,equiv,structure,
+crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals``).
+Equivalence, placement, the power grid, the macros, antennas (the kit has
+none) and corners passed. What failed:
+
+=====================================  ============================================
+check                                  figure
+=====================================  ============================================
+setup, func, SS                        -388.6 ps, 7,394 of 74,941 endpoints
+setup, func, TT                        -35.9 ps, 8 endpoints
+hold, func and shift, SS / TT / FF     -44.3 / -55.0 / -78.5 ps (134 / 1,153 / 2,674)
+electrical                             2,096 pins over the 320 ps slew limit at SS
+                                       (worst 587 ps)
+lvs                                    388 shorts, VDD to VSS among them
+parasitics                             10 nets without parasitics: two signal
+                                       nets, and eight scan port nets named after
+                                       the bracketed port
+power, ir                              not run: the SPEF and the netlist spell the
+                                       scan port buffers differently
+structure                              64 constant outputs (``m_axis_tdata``
+                                       above bit 191) and 3 unread inputs, not
+                                       yet listed
+crossings                              ``test_mode`` into the register-port
+                                       gates' test enables, not yet listed; a
+                                       shift-mode entry that matches nothing
+=====================================  ============================================
+
+::
+
+   fail setup/func/SS: -0.38858 ns (at least 0), u_feeder.u_ingress.south_tag[22]$_DFFE_PP_/QN
+        to u_feeder.gen_slice[1].u_slice.new_corner[29]$_DFFE_PP_/D; 7394 of 74941 endpoints miss
+   fail hold/func/FF: -0.078489 ns (at least 0), u_tile3/busy to u_ctrl.busy_seen[3]$_DFF_P_/D;
+        2674 of 74935 endpoints miss
+
+The shorts and the slew misses belong to an unfinished route: the router
+stopped with 7,649 violations, 700 of them shorts, and no repair ran after
+routing. The port-buffer names are now changed at the start of the top's
+global-route step, as the tile's ECO does; the structure and crossing
+entries were added to the sign-off configuration after this run. Neither
+change is in this run's database.

@@ -45,10 +45,10 @@ modes = ["func"]
 reason = "register-port reset, asynchronous at the pin, synchronized by u_ctrl.u_reg_reset"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift the tester holds both resets and every flop, the synchronizers' too, takes its scan input"
+scheme = "static"
+from = ["test_mode"]
+to = ["u_ctrl.u_rdata_gate.u_icg.SE", "u_ctrl.u_request_gate.u_icg.SE"]
+reason = "test_mode only opens the register-port clock gates and is static in operation: it changes at least ten cycles after scan_en or test_mode last changed (assertion test_pins_settle in esc_cluster)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -88,3 +88,19 @@ reason = "held while the acknowledge is high, and loaded by the register port on
 top = "esc_cluster_tb"
 files = ["tb/esc_cluster_tb.sv", "models/ICGx1_ASAP7_75t_R.sv", "tb/esc_cluster_monitors.sv"]
 plusargs = ["+test=workload", "+test=material", "+test=geometry", "+test=variation", "+test=stalls", "+test=reset", "+test=regreset", "+test=regpause", "+test=pause", "+test=stagereset", "+test=tworow", "+test=special"]
+
+# ports that the interface leaves unused or constant
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[192]", "m_axis_tdata[193]", "m_axis_tdata[194]", "m_axis_tdata[195]", "m_axis_tdata[196]", "m_axis_tdata[197]", "m_axis_tdata[198]", "m_axis_tdata[199]", "m_axis_tdata[200]", "m_axis_tdata[201]", "m_axis_tdata[202]", "m_axis_tdata[203]", "m_axis_tdata[204]", "m_axis_tdata[205]", "m_axis_tdata[206]", "m_axis_tdata[207]", "m_axis_tdata[208]", "m_axis_tdata[209]", "m_axis_tdata[210]", "m_axis_tdata[211]", "m_axis_tdata[212]", "m_axis_tdata[213]", "m_axis_tdata[214]", "m_axis_tdata[215]", "m_axis_tdata[216]", "m_axis_tdata[217]", "m_axis_tdata[218]", "m_axis_tdata[219]", "m_axis_tdata[220]", "m_axis_tdata[221]", "m_axis_tdata[222]", "m_axis_tdata[223]", "m_axis_tdata[224]", "m_axis_tdata[225]", "m_axis_tdata[226]", "m_axis_tdata[227]", "m_axis_tdata[228]", "m_axis_tdata[229]", "m_axis_tdata[230]", "m_axis_tdata[231]", "m_axis_tdata[232]", "m_axis_tdata[233]", "m_axis_tdata[234]", "m_axis_tdata[235]", "m_axis_tdata[236]", "m_axis_tdata[237]", "m_axis_tdata[238]", "m_axis_tdata[239]", "m_axis_tdata[240]", "m_axis_tdata[241]", "m_axis_tdata[242]", "m_axis_tdata[243]", "m_axis_tdata[244]", "m_axis_tdata[245]", "m_axis_tdata[246]", "m_axis_tdata[247]", "m_axis_tdata[248]", "m_axis_tdata[249]", "m_axis_tdata[250]", "m_axis_tdata[251]", "m_axis_tdata[252]", "m_axis_tdata[253]", "m_axis_tdata[254]", "m_axis_tdata[255]"]
+reason = "a stress beat fills bits 191:0 and a velocity beat bits 95:0; every other bit is zero (Interface specification, \"Field output stream\")"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses whose bits 1:0 are ignored (Interface specification, \"Register map\")"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "the ingress counts a pass's length from its header and ignores s_axis_tlast (Interface specification, \"Field input stream\")"

@@ -10,6 +10,21 @@ source flow/lib/route_layers.tcl
 
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
+
+# The scan hook names its port buffers and nets after the bracketed port,
+# which the extracted SPEF and the netlist spell differently, so sign-off
+# found no parasitics for them and could not run power or IR (run r16).
+foreach inst [$block getInsts] {
+  if {[regexp {^(scan_(?:in|out))\[(\d+)\]_scan_buffer$} [$inst getName] -> port bit]} {
+    $inst rename ${port}_${bit}_buffer
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^(scan_(?:in|out))\[(\d+)\]_scan_net$} [$net getName] -> port bit]} {
+    $net rename ${port}_${bit}_net
+  }
+}
+
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "esc_tile"} {
