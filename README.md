@@ -15,11 +15,12 @@ arithmetic, registers and resets).
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
 cluster 12 of 12). The tile gives SIGNOFF PASS (run r15, its ECO variant,
-with its figures recorded in `runs/signoff.csv`). The top has been placed,
-clocked and globally routed (run r15) but not yet routed in detail, so it has
-no DRC count, GDS or sign-off run. Figures below come from the commit named
-in each run record (`runs/`) and from the benches at the commit of this
-README.
+with its figures recorded in `runs/signoff.csv`). The top reached GDS for the
+first time in run r16, on a detailed route held to two iterations that left
+7,649 violations, and its sign-off run (every check but drc, gatesim and rtl)
+fails on timing, slew, shorts and parasitics. Figures below come from the
+commit named in each run record (`runs/`) and from the benches at the commit
+of this README.
 
 ## Targets and results
 
@@ -39,9 +40,11 @@ README.
 | tile power and IR drop | IR drop 1% in the tile | 33.0 mW in the workload, 0.27% static drop | r15 |
 | cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 108,044 cells in the synthesized top with the tiles and SRAMs as 20 of them; the feeder alone about 83,000 | r14 |
 | cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 268.0 by 886.4 um (feeder 51.7 um, write-back 30.0 um), tile pitch 112.1 um | r14 |
-| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -0.3 ps, TNS -0.3 ps | r15 |
-| cluster clock tree | insertion 595 ps, skew 100 ps over both levels | top flops at 693 ps on average, tile registers 657 to 694 ps, SRAM clock pins 645 to 738 ps at SS; setup -235.0 ps and hold -71.4 ps after repair (13,934 hold buffers, 1,154 scan-input delay cells) | r15 |
-| cluster global route | no overflow | overflow 9; setup -221.1 ps, hold -84.0 ps | r15 |
+| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -18.3 ps, TNS -110.1 ps | r16 |
+| cluster clock tree | insertion 595 ps, skew 100 ps over both levels | top flops at 675 ps on average, tile registers 668 to 685 ps, SRAM clock pins 632 to 780 ps at SS; setup -157.3 ps and hold -86.8 ps after repair (15,535 hold buffers, 1,645 scan-input delay cells) | r16 |
+| cluster global route | no overflow | overflow 356 (two nets across tile 2); setup -336.5 ps, hold -127.7 ps | r16 |
+| cluster detailed route | no violation | 7,649 after two iterations (57,561 after the first) | r16 |
+| cluster sign-off | SIGNOFF PASS | fails: setup -388.6 ps (SS), hold -78.5 ps (FF), 2,096 slew pins, 388 shorts, 10 nets without parasitics; power and IR not run; drc, gatesim and rtl left out | r16 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on the final database of r15; top: chains 16 to 20 pass on the placement of r07, chains 0 to 15 traced to the tiles | `make dft` |
 | four-state reset | no control output unknown after reset | tile passes on its final database of r15; top passes on its synthesized netlist | `make dft` |
@@ -71,28 +74,28 @@ the placed top only).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's detailed routing. Run r14's detailed route had 51,728
-  violations after its first iteration (62 minutes on 14 threads, 46 GB) and
-  was stopped in its second. Run r15 reached global route (overflow 9,
-  setup -221.1 ps, hold -84.0 ps) and was not routed in detail, because its
-  worst paths called for the fixes of run r16. The top has no routed
-  database, DRC count, GDS, sign-off run or flat timing on final parasitics.
-- The top's timing (run r15). All 118 endpoints below -40 ps started at tile
-  0's or tile 7's reset copy, which synthesis had merged with the feeder,
-  write-back and register-file reset registers, so that it sat at
-  mid-height, 430 um from tile 0, and its path ran through the tile's
-  reset-to-`res_valid` arc (design review R17). Those copies are now kept
-  apart and placed beside their tiles. The next paths are the input
-  `s_axis_tvalid` to the ingress enables (-88 ps), `m_axis_tready` to the
-  output register (-44 ps) and the material lookup's row select (-43 ps).
-  633 endpoints still miss hold after repair, most of them write-back entry
-  registers fed by the middle tiles' result data.
-- The top's clock tree (run r15) reaches the top's flops at 693 ps on
-  average and the tiles' registers at 657 to 694 ps, against the 595 ps
+- The top's detailed routing (run r16). Held to two iterations so that the
+  top reached GDS in the session, the router went from 57,561 violations to
+  7,649 (most of them end-of-line keep-outs on M2 among the cells' pins, 700
+  shorts) in 69 minutes on 12 threads at 46.5 GB. The later iterations, which
+  would work on those alone, were not run.
+- The top's sign-off (run r16, every check but drc, gatesim and rtl):
+  setup -388.6 ps at SS over 7,394 endpoints, the worst from the ingress's
+  south tag to a row slice; hold -78.5 ps at FF over 2,674 endpoints, the
+  worst from the tiles' `busy` pins to the `busy_seen` registers now beside
+  them; 2,096 pins over the slew limit and 388 shorts (VDD to VSS among them)
+  on the unfinished route, with no repair after routing; power and IR not
+  run, since the SPEF and the netlist spelled the scan port buffers
+  differently (renamed at global route since). After the clock tree the
+  worst path was the register file's staging read into the material lookup
+  (-157 ps). The global route overflowed on two nets that the repair had
+  buffered in the channels above and below tile 2.
+- The top's clock tree (run r16) reaches the top's flops at 675 ps on
+  average and the tiles' registers at 668 to 685 ps, against the 595 ps
   insertion limit. The tree builder balances the free-running registers
   against the slowest gated branch with chains of delay buffers (13 stages
-  ahead of the register tree), so the insertion is set by the largest gated
-  branch, the material gate's 3,845 registers over 544 um.
+  ahead of the register tree in run r15), so the insertion is set by the
+  largest gated branch, the material gate's 3,845 registers over 544 um.
 - The workload's `cell_interval` is 20.57 against 18.0. The figure spans the
   change from the stress to the velocity pass, where the second pass's first
   plane only fills the banks, so no two-pass workload of this stream format
