@@ -12,6 +12,8 @@ arithmetic, registers and resets).
 
 ![The routed tile, 149.7 by 100.2 um, with the link pins on the west and east edges (run r04)](runs/r04_tile_routed.png)
 
+![The top, 268.0 by 886.4 um, after two iterations of detailed routing: SRAM and feeder columns on the west, the eight tiles, the write-back column on the east (run r16)](runs/r16_cluster_routed.png)
+
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
 cluster 12 of 12). The tile gives SIGNOFF PASS (run r15, its ECO variant,
@@ -28,7 +30,7 @@ of this README.
 |---|---|---|---|
 | bit-exact results, both passes | every beat equal to the model | tile bench 8 of 8 runs, cluster bench 12 of 12 runs pass | `signoff --only bench` |
 | throughput (`cell_interval`) | 18.0 cycles per 8 cells | 20.57 over the workload; 18.06 stress and 18.06 velocity per pass; W = 1 19.1; the tile alone 18.00 | cluster bench run `workload` |
-| coverage | 90% of lines and branches | tile 99.0% and 98.9% (r04); cluster 99.4% and 99.1% | `signoff --only coverage` |
+| coverage | 90% of lines and branches | tile 99.0% and 98.9% (r04, and in the sign-off run of r15); cluster 99.37% and 99.14% | `signoff --only coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 96.7% and 95% with the monitor bench (3 and 1 more proved equivalent), 93.3% and 85% by the main bench alone | `signoff --only mutants` |
 | tile size (LANES = 2) | 26,000 cells planned (lock: 52,000, times 1.5) | 62,216 cells, 9,902 flops, 7,798 um2 after synthesis | r03 |
 | tile outline | 58% at 1.5:1 | core 148.7 by 99.1 um, die 149.7 by 100.2 um; 61.0% after routing | r03, r04 |
@@ -38,8 +40,8 @@ of this README.
 | tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r15 |
 | tile electrical | Liberty slew 320 ps | 0 pins over (worst 304.9 ps at FF) after the ECO's full reroute | r15 |
 | tile power and IR drop | IR drop 1% in the tile | 33.0 mW in the workload, 0.27% static drop | r15 |
-| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 108,044 cells in the synthesized top with the tiles and SRAMs as 20 of them; the feeder alone about 83,000 | r14 |
-| cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 268.0 by 886.4 um (feeder 51.7 um, write-back 30.0 um), tile pitch 112.1 um | r14 |
+| cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 107,944 cells in the synthesized top with the tiles and SRAMs as 20 of them; sign-off counts 97,630 without buffers and ties; the feeder alone about 83,000 | r16 |
+| cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 268.0 by 886.4 um (feeder 51.7 um, write-back 30.0 um), tile pitch 112.1 um | r16 |
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -18.3 ps, TNS -110.1 ps | r16 |
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels | top flops at 675 ps on average, tile registers 668 to 685 ps, SRAM clock pins 632 to 780 ps at SS; setup -157.3 ps and hold -86.8 ps after repair (15,535 hold buffers, 1,645 scan-input delay cells) | r16 |
 | cluster global route | no overflow | overflow 356 (two nets across tile 2); setup -336.5 ps, hold -127.7 ps | r16 |
@@ -65,7 +67,7 @@ the RTL of every unit at full size, both testbenches with their coverage and
 mutation scores, the tile's schedule check, the SDC of both levels and modes
 with a proof and assertions for the scan multicycles and the tile clock
 enables, the tile's flow to GDS and its ECO stage (SIGNOFF PASS, run r15),
-the flow of the top through global routing, with its clock stage (SRAM
+the flow of the top to GDS, with its clock stage (SRAM
 clocks on the register tree, clock-gate cloning, tile clock chains from the
 port, delay cells on scan inputs short of hold) and its global-route step
 (tile-crossing nets led through the channels), the scan shift and four-state
