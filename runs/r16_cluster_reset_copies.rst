@@ -105,7 +105,8 @@ ones (``signoff run signoff/esc_cluster.toml --only lock,size,equiv,structure,
 crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,
 parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals``).
 Equivalence, placement, the power grid, the macros, antennas (the kit has
-none) and corners passed. What failed:
+none), corners and the SDC checks (sdc, constrained, exceptions) passed.
+What failed:
 
 =====================================  ============================================
 check                                  figure
@@ -127,6 +128,9 @@ structure                              64 constant outputs (``m_axis_tdata``
 crossings                              ``test_mode`` into the register-port
                                        gates' test enables, not yet listed; a
                                        shift-mode entry that matches nothing
+clocks                                 port skew 132.4 ps at SS (limit 50), mean
+                                       arrival 670 ps; clock slew 220 ps at TT on
+                                       14 pins (limit 60)
 =====================================  ============================================
 
 ::
@@ -141,4 +145,10 @@ stopped with 7,649 violations, 700 of them shorts, and no repair ran after
 routing. The port-buffer names are now changed at the start of the top's
 global-route step, as the tile's ECO does; the structure and crossing
 entries were added to the sign-off configuration after this run. Neither
-change is in this run's database.
+change is in this run's database. Both passed in a run of their own with
+the new entries (``--only structure,crossings``).
+
+The project's own scripts ran on the same database: the scan shift of the
+top's chains 16 to 20 (88 to 5,808 registers, shifted with the resets high
+and low; chains 0 to 15 traced to the tiles) and the four-state run with the
+tile's final netlists in place both pass.
