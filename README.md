@@ -46,10 +46,10 @@ of this README.
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels | top flops at 675 ps on average, tile registers 668 to 685 ps, SRAM clock pins 632 to 780 ps at SS; setup -157.3 ps and hold -86.8 ps after repair (15,535 hold buffers, 1,645 scan-input delay cells) | r16 |
 | cluster global route | no overflow | overflow 356 (two nets across tile 2); setup -336.5 ps, hold -127.7 ps | r16 |
 | cluster detailed route | no violation | 7,649 after two iterations (57,561 after the first) | r16 |
-| cluster sign-off | SIGNOFF PASS | fails: setup -388.6 ps (SS), hold -78.5 ps (FF), 2,096 slew pins, 388 shorts, 10 nets without parasitics; power and IR not run; drc, gatesim and rtl left out | r16 |
+| cluster sign-off | SIGNOFF PASS | fails: setup -388.6 ps (SS), hold -78.5 ps (FF), clock port skew 132.4 ps (SS), 2,096 slew pins, 388 shorts, 10 nets without parasitics; power and IR not run; drc, gatesim and rtl left out | r16 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
-| scan | every chain shifts | tile: two chains of 4,951 pass on the final database of r15; top: chains 16 to 20 pass on the placement of r07, chains 0 to 15 traced to the tiles | `make dft` |
-| four-state reset | no control output unknown after reset | tile passes on its final database of r15; top passes on its synthesized netlist | `make dft` |
+| scan | every chain shifts | tile: two chains of 4,951 pass on the final database of r15; top: chains 16 to 20 pass on the final database of r16, chains 0 to 15 traced to the tiles | `make dft` |
+| four-state reset | no control output unknown after reset | tile passes on its final database of r15, the top on its final database of r16 | `make dft` |
 | SLVT share, both levels | 35% of cells at most | 8.88% (estimate: placed top) | r11 |
 | gated flops, both levels | 90% at least | 99.21% (estimate: placed top) | r11 |
 | power, idle and two-row pencil | 12% and 40% of full load at most | 0.97% and 29.87% of 306.0 mW (estimate: placed top, estimated parasitics) | r11 |
