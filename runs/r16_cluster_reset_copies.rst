@@ -148,6 +148,10 @@ entries were added to the sign-off configuration after this run. Neither
 change is in this run's database. Both passed in a run of their own with
 the new entries (``--only structure,crossings``).
 
+The routing check was still tracing the routed top region by region after
+70 minutes, and the run was stopped there with the session, so routing,
+levels and goals were not decided.
+
 The project's own scripts ran on the same database: the scan shift of the
 top's chains 16 to 20 (88 to 5,808 registers, shifted with the resets high
 and low; chains 0 to 15 traced to the tiles) and the four-state run with the
