@@ -46,7 +46,7 @@ of this README.
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels | top flops at 675 ps on average, tile registers 668 to 685 ps, SRAM clock pins 632 to 780 ps at SS; setup -157.3 ps and hold -86.8 ps after repair (15,535 hold buffers, 1,645 scan-input delay cells) | r16 |
 | cluster global route | no overflow | overflow 356 (two nets across tile 2); setup -336.5 ps, hold -127.7 ps | r16 |
 | cluster detailed route | no violation | 7,649 after two iterations (57,561 after the first) | r16 |
-| cluster sign-off | SIGNOFF PASS | fails: setup -388.6 ps (SS), hold -78.5 ps (FF), clock port skew 132.4 ps (SS), 2,096 slew pins, 388 shorts, 10 nets without parasitics; power and IR not run; drc, gatesim and rtl left out | r16 |
+| cluster sign-off | SIGNOFF PASS | fails: setup -388.6 ps (SS), hold -78.5 ps (FF), clock port skew 132.4 ps (SS), 2,096 slew pins, 388 shorts, 10 nets without parasitics; power and IR not run; drc, gatesim and rtl left out; routing, levels and goals undecided (the routing check was stopped after 70 minutes) | r16 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on the final database of r15; top: chains 16 to 20 pass on the final database of r16, chains 0 to 15 traced to the tiles | `make dft` |
 | four-state reset | no control output unknown after reset | tile passes on its final database of r15, the top on its final database of r16 | `make dft` |
@@ -81,7 +81,8 @@ Open, each with its figure in `signoff/pending`:
   7,649 (most of them end-of-line keep-outs on M2 among the cells' pins, 700
   shorts) in 69 minutes on 12 threads at 46.5 GB. The later iterations, which
   would work on those alone, were not run.
-- The top's sign-off (run r16, every check but drc, gatesim and rtl):
+- The top's sign-off (run r16, every check but drc, gatesim and rtl; the
+  routing check was stopped undecided after 70 minutes):
   setup -388.6 ps at SS over 7,394 endpoints, the worst from the ingress's
   south tag to a row slice; hold -78.5 ps at FF over 2,674 endpoints, the
   worst from the tiles' `busy` pins to the `busy_seen` registers now beside
