@@ -1,9 +1,9 @@
 # Global route of the top, in place of the flow's own step. The flow's step
 # routes once with GLOBAL_ROUTE_ARGS and then again incrementally without
 # -allow_congestion, which stops on any overflow left (GRT-0116 in run r14).
-# Timing is repaired after the clock tree (clock.tcl), so this step only
-# routes, after the nets that would cross a tile have been led through a
-# channel.
+# The nets that would cross a tile are led through a channel or beside the
+# tile column first; after routing, slew and setup are repaired on the global
+# route's parasitics when GRT_REPAIR is set.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source flow/lib/route_layers.tcl
@@ -72,14 +72,43 @@ foreach net [$block getNets] {
     foreach box $tiles {
       set west [expr {min($dx, $lx)}]
       set east [expr {max($dx, $lx)}]
-      if {$west >= [$box xMin] || $east <= [$box xMax]
-          || $dy < [$box yMin] || $dy > [$box yMax] || $ly < [$box yMin] || $ly > [$box yMax]} {
+      set south [expr {min($dy, $ly)}]
+      set north [expr {max($dy, $ly)}]
+      set across [expr {$west < [$box xMin] && $east > [$box xMax]
+        && $dy >= [$box yMin] && $dy <= [$box yMax] && $ly >= [$box yMin] && $ly <= [$box yMax]}]
+      set over [expr {$south < [$box yMin] && $north > [$box yMax]
+        && $dx >= [$box xMin] && $dx <= [$box xMax] && $lx >= [$box xMin] && $lx <= [$box xMax]}]
+      if {!$across && !$over} {
         continue
       }
       if {[llength $loads] > 1} {
         incr multi
         utl::warn FLW 961 "[$net getName] crosses a tile and has [llength $loads] loads; left to the router"
         continue
+      }
+      set name [$net getName]
+      set buffer channel_buffer_${led}
+      set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      if {$over} {
+        # driver and load in the channels on either side of the tile (two
+        # repair buffers of a long wire in run r16, routed over tile 2 at 356
+        # overflow): lead the wire down the nearer column beside the tiles
+        set middle [expr {($dx + $lx) / 2}]
+        if {$middle - [$box xMin] < [$box xMax] - $middle} {
+          set column [expr {[$box xMin] - $side}]
+        } else {
+          set column [expr {[$box xMax] + $side}]
+        }
+        insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] -load_pins $load_pin \
+          -location [list [expr {double($column) / $scale}] [expr {double($ly) / $scale}]] \
+          -buffer_name ${buffer}_1 -net_name ${buffer}_1
+        insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] \
+          -load_pins [get_pins ${buffer}_1/A] \
+          -location [list [expr {double($column) / $scale}] [expr {double($dy) / $scale}]] \
+          -buffer_name ${buffer}_0 -net_name ${buffer}_0
+        utl::info FLW 964 "$name: led beside the tile at [format %.1f [expr {double($column) / $scale}]] um"
+        incr led
+        break
       }
       # the nearer channel, or the other one at the column's ends
       set middle [expr {($dy + $ly) / 2}]
@@ -101,9 +130,6 @@ foreach net [$block getNets] {
         set near_load [expr {[$box xMax] + $side}]
         set near_driver [expr {[$box xMin] - $side}]
       }
-      set name [$net getName]
-      set buffer channel_buffer_${led}
-      set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
       insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] -load_pins $load_pin \
         -location [list [expr {double($near_load) / $scale}] [expr {double($channel) / $scale}]] \
         -buffer_name ${buffer}_1 -net_name ${buffer}_1
@@ -128,6 +154,41 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Repair on the global route's parasitics. Run r16 had none after the clock
+# tree, and its sign-off found 2,096 pins over the slew limit (long wires
+# buffered at placement) and 2,674 hold misses at FF, against 363 left at
+# the tree's estimate.
+if {$::env(GRT_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  log_cmd global_route -start_incremental
+  repair_design_helper
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  log_cmd global_route -start_incremental
+  repair_timing_helper -setup -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $::env(GRT_REPAIR_PASSES)
+  # Hold is left to the routed database: at this point 5,712 endpoints
+  # missed hold by the flow's 15 ps margin and the repair inserted about 100
+  # buffers a minute (run r17's trial).
+  if {$::env(GRT_REPAIR_HOLD)} {
+    repair_timing_helper -hold
+  }
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -digits 1
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
