@@ -335,3 +335,15 @@ be timed.
 
 A run that reads an unrouted top with parasitics estimated from placement
 (``--placed``) is a development run, and its verdict is always FAIL.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e843f80, the last commit that changed ``rtl/``.
+The freeze follows run r17, whose routed top misses timing on the spread of
+its clock tree (the worst paths launch up to 225 ps after they are captured)
+and not on the depth of any path in the RTL; the worst logic path found there
+(the material lookup's slot compare, 790 ps at SS with global-route
+parasitics) fits the period with a balanced tree. From the freeze on, an RTL
+change needs a reason from a report, a design review finding or a failing
+test, and is listed with that reason in the run record that follows it.

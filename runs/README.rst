@@ -206,3 +206,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 7,649
      - see record
      - r16_cluster_reset_copies.rst
+   * - r17
+     - esc_cluster
+     - c2c85fe (placement and tree of e843f80)
+     - global route with repair, detailed route of 20 iterations, GDS; sign-off of every check, flat timing, targets, DFT
+     - -156.6 (global route), -269.7 (sign-off)
+     - -220,400 (sign-off, 5,016 endpoints)
+     - -132.7 (global route), -50.4 (sign-off; -93.1 at FF)
+     - 7
+     - 25
+     - 19,754
+     - r17_cluster_full_route.rst

@@ -12,17 +12,21 @@ arithmetic, registers and resets).
 
 ![The routed tile, 149.7 by 100.2 um, with the link pins on the west and east edges (run r04)](runs/r04_tile_routed.png)
 
-![The top, 268.0 by 886.4 um, after two iterations of detailed routing: SRAM and feeder columns on the west, the eight tiles, the write-back column on the east (run r16)](runs/r16_cluster_routed.png)
+![The routed top, 268.0 by 886.4 um: SRAM and feeder columns on the west, the eight tiles, the write-back column on the east (run r17)](runs/r17_cluster_routed.png)
 
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
-cluster 12 of 12). The tile gives SIGNOFF PASS (run r15, its ECO variant,
-with its figures recorded in `runs/signoff.csv`). The top reached GDS for the
-first time in run r16, on a detailed route held to two iterations that left
-7,649 violations, and its sign-off run (every check but drc, gatesim and rtl)
-fails on timing, slew, shorts and parasitics. Figures below come from the
-commit named in each run record (`runs/`) and from the benches at the commit
-of this README.
+cluster 12 of 12). The RTL is frozen at commit e843f80. The tile gives SIGNOFF
+PASS (run r15, its ECO variant, with its figures recorded in
+`runs/signoff.csv`). The top was routed in full for the first time in run r17
+(20 iterations, 25 violations left) and had its first sign-off run of every
+check: it fails on setup and hold, clock port skew, slew, IR drop, the
+router's leftovers (2 shorts) and two DRC rules of the grid, and passes
+equivalence, the RTL comparison, gatesim, power, parasitics, the grid, the
+macros, the SDC checks and levels. Every target that the sign-off command
+does not measure is met on the final netlists but flat timing and the clock
+figures. Figures below come from the commit named in each run record
+(`runs/`) and from the benches at the commit of this README.
 
 ## Targets and results
 
@@ -43,20 +47,20 @@ of this README.
 | cluster size | 14,000 cells planned (lock: 28,000, times 1.5) | 107,944 cells in the synthesized top with the tiles and SRAMs as 20 of them; sign-off counts 97,630 without buffers and ties; the feeder alone about 83,000 | r16 |
 | cluster outline | SRAM, feeder, tile and write-back columns, 12 um channels | die 268.0 by 886.4 um (feeder 51.7 um, write-back 30.0 um), tile pitch 112.1 um | r16 |
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -18.3 ps, TNS -110.1 ps | r16 |
-| cluster clock tree | insertion 595 ps, skew 100 ps over both levels | top flops at 675 ps on average, tile registers 668 to 685 ps, SRAM clock pins 632 to 780 ps at SS; setup -157.3 ps and hold -86.8 ps after repair (15,535 hold buffers, 1,645 scan-input delay cells) | r16 |
-| cluster global route | no overflow | overflow 356 (two nets across tile 2); setup -336.5 ps, hold -127.7 ps | r16 |
-| cluster detailed route | no violation | 7,649 after two iterations (57,561 after the first) | r16 |
-| cluster sign-off | SIGNOFF PASS | fails: setup -388.6 ps (SS), hold -78.5 ps (FF), clock port skew 132.4 ps (SS), 2,096 slew pins, 388 shorts, 10 nets without parasitics; power and IR not run; drc, gatesim and rtl left out; routing, levels and goals undecided (the routing check was stopped after 70 minutes) | r16 |
+| cluster clock tree | insertion 595 ps, skew 100 ps over both levels | flat timing of the final top: 860.3 ps insertion, 264.5 ps skew (top mean 644.7 ps, tile registers 633.1, SRAMs 623.7) | r17 |
+| cluster global route | no overflow | overflow 7; setup -156.6 ps after repair (1,123 endpoints), hold -132.7 ps | r17 |
+| cluster detailed route | no violation | 25 after 20 iterations (2 shorts to VDD at the tiles' west pins), 2 h 6 min on 12 threads | r17 |
+| cluster sign-off | SIGNOFF PASS | fails: setup -269.7 ps (SS), hold -93.1 ps (FF), port skew 166.2 ps (SS), 1,099 slew pins, IR drop 2.03% and 2.30% (limit 2%), 25 routing violations, 1 LVS short, 643 DRC markers in two grid rules; passes equiv, rtl, gatesim, power (370.6 mW), parasitics, grid, macros, sdc, constrained, exceptions, levels | r17 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
-| scan | every chain shifts | tile: two chains of 4,951 pass on the final database of r15; top: chains 16 to 20 pass on the final database of r16, chains 0 to 15 traced to the tiles | `make dft` |
-| four-state reset | no control output unknown after reset | tile passes on its final database of r15, the top on its final database of r16 | `make dft` |
-| SLVT share, both levels | 35% of cells at most | 8.88% (estimate: placed top) | r11 |
-| gated flops, both levels | 90% at least | 99.21% (estimate: placed top) | r11 |
-| power, idle and two-row pencil | 12% and 40% of full load at most | 0.97% and 29.87% of 306.0 mW (estimate: placed top, estimated parasitics) | r11 |
-| operand isolation | velocity-pass toggle rate in the lanes under 20% of the stress pass's | 6.58% (estimate: placed top) | r11 |
-| wake-up at gate level | 4 cycles | 1 cycle (estimate: placed top) | r11 |
-| IR drop, tile plus top | 3% per rail | tile 0.27% and 0.27%; the top has no grid analysis | r15 |
-| flat timing, both levels | setup and hold met, tile link budgets | development run on the clock tree of r10 only: setup -253.2 ps, hold -189.2 ps (FF), 32 of 57 link figures over budget | r12 |
+| scan | every chain shifts | tile: two chains of 4,951 pass on the final database of r15; top: chains 16 to 20 pass on the final database of r17, chains 0 to 15 traced to the tiles | `make dft` |
+| four-state reset | no control output unknown after reset | tile passes on its final database of r15, the top on its final database of r17 | `make dft` |
+| SLVT share, both levels | 35% of cells at most | 8.09% | r17 |
+| gated flops, both levels | 90% at least | 99.20% | r17 |
+| power, idle and two-row pencil | 12% and 40% of full load at most | 2.44% and 31.85% of the 312.1 mW of standard-cell power at full load (SRAMs 33.9 mW aside), final netlists with extracted parasitics | r17 |
+| operand isolation | velocity-pass toggle rate in the lanes under 20% of the stress pass's | 6.58% | r17 |
+| wake-up at gate level | 4 cycles | 1 cycle | r17 |
+| IR drop, tile plus top | 3% per rail | 2.30% (VDD) and 2.57% (VSS): tile 0.27%, top 2.03% and 2.30% | r15, r17 |
+| flat timing, both levels | setup and hold met, tile link budgets | setup -269.7 ps (SS), hold -100.7 ps (FF) in func and -42.0 ps in shift; 21 of 57 link figures over budget | r17 |
 
 ## What is closed and what is open
 
@@ -70,35 +74,39 @@ enables, the tile's flow to GDS and its ECO stage (SIGNOFF PASS, run r15),
 the flow of the top to GDS, with its clock stage (SRAM
 clocks on the register tree, clock-gate cloning, tile clock chains from the
 port, delay cells on scan inputs short of hold) and its global-route step
-(tile-crossing nets led through the channels), the scan shift and four-state
-scripts, the flat-timing script and the target checks (both run so far on
-the placed top only).
+(tile-crossing nets led through the channels or beside the tile column,
+repair of slew and setup on its parasitics), the scan shift and four-state
+scripts, the flat-timing script and the target checks, all run on the
+routed top of r17, where every target that the sign-off command does not
+measure is met (SLVT share, gated flops, IR drop over both levels, power
+ratios, operand isolation, wake-up), and the RTL freeze (commit e843f80,
+declared in the specification's section on it).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's detailed routing (run r16). Held to two iterations so that the
-  top reached GDS in the session, the router went from 57,561 violations to
-  7,649 (most of them end-of-line keep-outs on M2 among the cells' pins, 700
-  shorts) in 69 minutes on 12 threads at 46.5 GB. The later iterations, which
-  would work on those alone, were not run.
-- The top's sign-off (run r16, every check but drc, gatesim and rtl; the
-  routing check was stopped undecided after 70 minutes):
-  setup -388.6 ps at SS over 7,394 endpoints, the worst from the ingress's
-  south tag to a row slice; hold -78.5 ps at FF over 2,674 endpoints, the
-  worst from the tiles' `busy` pins to the `busy_seen` registers now beside
-  them; 2,096 pins over the slew limit and 388 shorts (VDD to VSS among them)
-  on the unfinished route, with no repair after routing; power and IR not
-  run, since the SPEF and the netlist spelled the scan port buffers
-  differently (renamed at global route since). After the clock tree the
-  worst path was the register file's staging read into the material lookup
-  (-157 ps). The global route overflowed on two nets that the repair had
-  buffered in the channels above and below tile 2.
-- The top's clock tree (run r16) reaches the top's flops at 675 ps on
-  average and the tiles' registers at 668 to 685 ps, against the 595 ps
-  insertion limit. The tree builder balances the free-running registers
-  against the slowest gated branch with chains of delay buffers (13 stages
-  ahead of the register tree in run r15), so the insertion is set by the
-  largest gated branch, the material gate's 3,845 registers over 544 um.
+- The top's timing (run r17): setup -269.7 ps at SS over 5,016 endpoints,
+  hold -93.1 ps at FF over 1,908, with no hold repair after the clock tree
+  on the routed database. The cause is the clock tree's spread, not the
+  logic: the registers' arrivals run from 625 to 880 ps around a mean of
+  695 ps, the worst setup paths launch up to 225 ps after they are
+  captured, and sign-off's port skew (166.2 ps at SS against 50) and flat
+  timing's skew (264.5 ps against 100) and insertion (860.3 ps against 595)
+  fail on the same spread. The latest leaves are the registers placed
+  beside the tiles (`busy_seen`, `tile_clk_en`), which the tree reaches by
+  long single wires, and a few gated branches; the tree builder pads the
+  gate sinks with up to 13 delay buffers. Balancing the leaves after the
+  tree, and clocking the tile-side registers from near the tiles, is the
+  next work; a hold ECO on the routed database follows it.
+- 1,099 pins over the 320 ps slew limit at SS after routing, with no repair
+  after the detailed route.
+- IR drop in the top: 2.03% (VDD) and 2.30% (VSS) against the top's 2%
+  (tile plus top 2.30% and 2.57% meets the 3% target).
+- The router's 25 leftovers at the tiles' west pins (19 M4 spacings, 4 M5
+  and M6 spacings to VDD, 2 M6 shorts to VDD that LVS also finds), and 643
+  DRC markers of two rules (M6 width, V7 enclosure by M7) where the grid's
+  straps cross the SRAM and feeder column, not yet traced to their shapes.
+- The detailed route takes 2 hours at 47.6 GB on 12 threads, all of the
+  machine's memory; nothing else can run beside it.
 - The workload's `cell_interval` is 20.57 against 18.0. The figure spans the
   change from the stress to the velocity pass, where the second pass's first
   plane only fills the banks, so no two-pass workload of this stream format
@@ -114,7 +122,6 @@ Open, each with its figure in `signoff/pending`:
   (`tb/esc_cluster_monitors.sv`, an extra bench of the sign-off
   configuration) catches the other three of the last five; the specification
   gives no rule that would catch these two.
-- RTL freeze is not declared: the top's timing after routing is not known.
 - The tile's locked limits give a planned size of 52,000 cells, twice the
   requirement's 26,000. The figure only bounds the size check from above, so it
   was not changed; it is noted here as a possible misstatement.
@@ -136,9 +143,9 @@ check and its selftest, the assertion and bench-fault demonstrations,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 tile's flow through global placement, `signoff run --early` at both levels
 and the floorplan check. The last clean-clone CI run whose length is known
-took 32 minutes, against the 20 that CI aims at; the cluster's mutants (15 to 20 minutes, now with the monitor bench) and
-the tile's synthesis and global placement set the length. The row-select
-assertion demonstration added since takes about a minute.
+took 19 minutes (the landing after run r16), against the 20 that CI aims
+at; the cluster's mutants (15 to 20 minutes, with the monitor bench) and the
+tile's synthesis and global placement set the length.
 
 ## Make targets
 
