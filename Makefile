@@ -129,13 +129,17 @@ CTS_SETTINGS_esc_cluster := PRE_CTS_TCL=flow/esc_cluster/clock_sinks.tcl CLOCK_T
 # with what is left, so that the overflow can be read before detailed routing
 # (make cluster-grt). After routing, the step repairs slew and the worst
 # fifth of the setup endpoints on the global route's parasitics (hold is
-# left to the routed database: see global_route.tcl).
+# left to the routed database: see global_route.tcl). The repair removes no
+# buffer there: in runs r19 and r20 each removal took a long wire's repeaters
+# out and the worst slack from -70.8 to -133.0 ps and from -175.4 to
+# -1,037.4 ps.
 # The metric reports of the routing stages take minutes at this size and are
 # not read. Detailed routing stops after 20 iterations and leaves what
 # violations remain to the DRC count.
 GRT_SETTINGS_esc_cluster := CHANNEL_BUFFER=BUFx4_ASAP7_75t_L \
 	GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion' \
-	GRT_REPAIR=1 GRT_REPAIR_TNS=20 GRT_REPAIR_PASSES=5 GRT_REPAIR_HOLD=0
+	GRT_REPAIR=1 GRT_REPAIR_TNS=20 GRT_REPAIR_PASSES=5 GRT_REPAIR_ITERATIONS=200 GRT_REPAIR_HOLD=0 \
+	SKIP_BUFFER_REMOVAL=1
 ROUTE_SETTINGS_esc_cluster := SKIP_REPORT_METRICS=1 DETAILED_ROUTE_END_ITERATION=20
 
 # the top's GDS takes in the tiles' layout; the SRAM model has none
@@ -262,16 +266,36 @@ cluster-final: $(CLUSTER)/6_final.gds
 cts: tile-cts cluster-cts
 route: tile-route cluster-route
 final: tile-final cluster-final
-# every level to GDS, the sign-off command at each, then the project's own scripts
-signoff: $(TILE_ECO)/6_final.gds $(TILE_ECO_VIEWS) $(CLUSTER)/6_final.gds
-	signoff run signoff/esc_tile.toml -j 4 --out $(BUILD)/signoff/esc_tile
-	signoff run signoff/esc_cluster.toml -j 4 --out $(BUILD)/signoff/esc_cluster
-	$(MAKE) dft
+
+# The top's final database is that of its ECO variant. CLUSTER_VARIANT=base
+# names the routed database before the ECO, for a run while the ECO's
+# detailed route cannot complete; sign-off reads the same variant (its
+# [vars] entry 'variant').
+CLUSTER_VARIANT ?= eco
+CLUSTER_FINAL := $(BUILD)/esc_cluster/results/asap7/esc_cluster/$(CLUSTER_VARIANT)
+SIGNOFF_JOBS ?= 4
+
+# Every level to GDS with its ECO, the sign-off command at each level, then
+# the project's own scripts (scan shift and four-state reset, flat timing,
+# the target checks) and the hand-off views. Every step runs, so that each
+# report exists, and the target fails when any step failed.
+signoff: $(TILE_ECO)/6_final.gds $(TILE_ECO_VIEWS) $(CLUSTER_FINAL)/6_final.gds
+	@failed=""; \
+	step() { echo "==== make signoff: $$1"; shift; "$$@" || failed="$$failed $$name"; }; \
+	name=signoff-esc_tile; step $$name signoff run signoff/esc_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/esc_tile; \
+	name=signoff-esc_cluster; step $$name signoff run signoff/esc_cluster.toml -D variant=$(CLUSTER_VARIANT) \
+		-j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/esc_cluster; \
+	name=dft; step $$name $(MAKE) dft; \
+	name=flat-timing; step $$name $(MAKE) flat-timing; \
+	name=targets; step $$name $(MAKE) targets; \
+	name=handoff; step $$name $(MAKE) handoff; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # scan shift through every chain and four-state reset, on the final databases
 # or, while those do not exist, on DFT_TILE=$(TILE)/4_cts.odb and the like
 DFT_TILE ?= $(TILE_ECO)/6_final.odb
-DFT_CLUSTER ?= $(CLUSTER)/6_final.odb
+DFT_CLUSTER ?= $(CLUSTER_FINAL)/6_final.odb
 
 # the databases are named, not made: a prerequisite would rebuild a level
 # through its stamps
@@ -301,7 +325,7 @@ dft:
 # final netlists and parasitics of the tile and the top; two sessions at a
 # time take about 9 GB each
 FLAT_INPUTS = --tile-netlist $(TILE_ECO)/6_final.v --tile-spef $(TILE_ECO)/6_final.spef \
-	--top-netlist $(CLUSTER)/6_final.v --top-spef $(CLUSTER)/6_final.spef --out $(BUILD)/flat_timing
+	--top-netlist $(CLUSTER_FINAL)/6_final.v --top-spef $(CLUSTER_FINAL)/6_final.spef --out $(BUILD)/flat_timing
 
 .PHONY: flat-timing flat-timing-selftest
 flat-timing:
@@ -315,7 +339,7 @@ flat-timing-selftest:
 # operand isolation and wake-up (VIEWS_BUILD names the build folder of the views)
 .PHONY: targets targets-selftest
 targets:
-	scripts/targets/targets.sh
+	CLUSTER_RESULTS=$(CLUSTER_FINAL) scripts/targets/targets.sh
 
 targets-selftest:
 	scripts/targets/targets.sh --selftest

@@ -1,9 +1,9 @@
 # The final databases are named here, never made: a prerequisite would
-# rebuild a level through its stamps. The top is taken from its ECO variant
-# once that has a GDS, and from the base variant before.
+# rebuild a level through its stamps. The top is taken from the variant that
+# sign-off reads (CLUSTER_VARIANT, the ECO's by default).
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_TILE ?= $(BUILD)/esc_tile/results/asap7/esc_tile/eco
-HANDOFF_VARIANT ?= $(if $(wildcard $(BUILD)/esc_cluster/results/asap7/esc_cluster/eco/6_final.gds),eco,base)
+HANDOFF_VARIANT ?= $(CLUSTER_VARIANT)
 HANDOFF_CLUSTER ?= $(BUILD)/esc_cluster/results/asap7/esc_cluster/$(HANDOFF_VARIANT)
 HANDOFF_TARGETS ?= $(BUILD)/targets
 HANDOFF_RUN ?= r17

@@ -2,10 +2,15 @@ include = "signoff/esc_cluster.limits.toml"
 design = "designs/esc_cluster.json"
 patience = 3
 
+# the top's variant to judge: the ECO's final database (make signoff passes
+# CLUSTER_VARIANT as -D variant=...)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/esc_cluster/results/asap7/esc_cluster/base/1_2_yosys.v"
-odb = "build/esc_cluster/results/asap7/esc_cluster/base/6_final.odb"
-gds = "build/esc_cluster/results/asap7/esc_cluster/base/6_final.gds"
+odb = "build/esc_cluster/results/asap7/esc_cluster/$variant/6_final.odb"
+gds = "build/esc_cluster/results/asap7/esc_cluster/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -45,6 +45,23 @@ proc centre_of {term} {
   set box [[$term getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# The input pin of the buffer that insert_buffer has just put ahead of a
+# load. With a single load pin, insert_buffer ignores -net and takes names of
+# its own (RSZ-0069), so the second buffer of each pair, which looked for the
+# first by the name given, was never inserted in runs r17 to r19 (STA-0363,
+# RSZ-3015): the nets had one buffer, beside the load.
+proc inserted_input {load} {
+  foreach term [[$load getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set buffer [$term getInst]
+      if {$buffer eq [$load getInst]} {
+        continue
+      }
+      return [get_pins [$buffer getName]/A]
+    }
+  }
+  utl::error FLW 965 "no buffer drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+}
 set half_channel [expr {round(0.5 * $::env(TILE_CHANNEL) * $scale)}]
 set side [expr {round(3.0 * $scale)}]
 set die [$block getDieArea]
@@ -102,8 +119,8 @@ foreach net [$block getNets] {
         insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] -load_pins $load_pin \
           -location [list [expr {double($column) / $scale}] [expr {double($ly) / $scale}]] \
           -buffer_name ${buffer}_1 -net_name ${buffer}_1
-        insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] \
-          -load_pins [get_pins ${buffer}_1/A] \
+        insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) \
+          -load_pins [inserted_input $load] \
           -location [list [expr {double($column) / $scale}] [expr {double($dy) / $scale}]] \
           -buffer_name ${buffer}_0 -net_name ${buffer}_0
         utl::info FLW 964 "$name: led beside the tile at [format %.1f [expr {double($column) / $scale}]] um"
@@ -133,8 +150,8 @@ foreach net [$block getNets] {
       insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] -load_pins $load_pin \
         -location [list [expr {double($near_load) / $scale}] [expr {double($channel) / $scale}]] \
         -buffer_name ${buffer}_1 -net_name ${buffer}_1
-      insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] \
-        -load_pins [get_pins ${buffer}_1/A] \
+      insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) \
+        -load_pins [inserted_input $load] \
         -location [list [expr {double($near_driver) / $scale}] [expr {double($channel) / $scale}]] \
         -buffer_name ${buffer}_0 -net_name ${buffer}_0
       utl::info FLW 962 "$name: led through the channel at [format %.1f [expr {double($channel) / $scale}]] um"
@@ -170,7 +187,13 @@ if {$::env(GRT_REPAIR)} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   log_cmd global_route -start_incremental
-  repair_timing_helper -setup -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $::env(GRT_REPAIR_PASSES)
+  # Each move here reroutes incrementally, about 4 s an iteration at this
+  # size: in run r19 the repair made 310 iterations in 20 minutes, gained
+  # 46 ps on the worst endpoint and 0.6 ns of TNS, and its last move took the
+  # worst slack from -70.8 to -133.0 ps. The iterations are bounded, so that
+  # the step ends in a known time.
+  repair_timing_helper -setup -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $::env(GRT_REPAIR_PASSES) \
+    -max_iterations $::env(GRT_REPAIR_ITERATIONS)
   # Hold is left to the routed database: at this point 5,712 endpoints
   # missed hold by the flow's 15 ps margin and the repair inserted about 100
   # buffers a minute (run r17's trial).

@@ -105,3 +105,52 @@ foreach inst [$block getInsts] {
 if {$moved != 32} {
   utl::error FLW 933 "$moved tile registers moved, 32 expected"
 }
+
+# The output stage's event registers, beat_sent and pass_sent, sample
+# m_axis_tready through one gate (out_valid && m_ready) beside the east edge
+# and drive the register file's counters and its clock gate's enable in the
+# register strip. Global placement left beat_sent in the strip, so that the
+# input port's path crossed the die (225 ps of wire at the global route of
+# run r19, the worst setup path). Moved onto the gate (first trial of run
+# r20), the counters' paths crossed the die instead and read -175 ps at the
+# global route. Each is therefore moved to the west end of the channel that
+# holds its gate, beside the tile column, with the repeaters between: about
+# 170 um of channel wire on the input side and the column's height on the
+# output side.
+set column_west ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "esc_tile"} {
+    set west [[$inst getBBox] xMin]
+    if {$column_west eq "" || $west < $column_west} {
+      set column_west $west
+    }
+  }
+}
+if {$column_west eq ""} {
+  utl::error FLW 937 "no tile found"
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_ctrl\.(beat_sent|pass_sent)\$} [$inst getName]]} {
+    continue
+  }
+  lassign [input_chain $inst] chain driver
+  if {$driver eq ""} {
+    utl::error FLW 934 "[$inst getName] has no driver on its data input"
+  }
+  set box [[$driver getInst] getBBox]
+  set target [list [expr {$column_west - $reach}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set before [$inst getBBox]
+  set distance [expr {(abs([$before xMin] - [lindex $target 0]) + abs([$before yMin] - [lindex $target 1])) / double($units)}]
+  foreach cell [concat [list $inst] $chain] {
+    $cell setLocation {*}$target
+    $cell setPlacementStatus PLACED
+  }
+  incr moved
+  utl::info FLW 935 "[$inst getName] and [llength $chain] repeaters moved [format %.1f $distance] um to\
+    [format {%.1f %.1f} [expr {double([lindex $target 0]) / $units}] [expr {double([lindex $target 1]) / $units}]] um,\
+    west of the channel that holds [[$driver getInst] getName]"
+}
+if {$moved != 2} {
+  utl::error FLW 936 "$moved output event registers moved, 2 expected"
+}
