@@ -239,3 +239,25 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      -
      - r19_cluster_htree.rst
+   * - r20
+     - esc_tile
+     - 3a467cf
+     - whole sign-off run of r15's final database: SIGNOFF PASS
+     - +27.6
+     - 0
+     - +12.9 (FF)
+     -
+     - 0
+     - 8,933
+     - r20_cluster_route.rst
+   * - r20
+     - esc_cluster
+     - d280b83
+     - placement, clock tree, global route; detailed route with 10 threads
+     - -73.8 (global route)
+     - -5,691.7 (repair's figure)
+     - -26.6 (global route)
+     - 0
+     - 58,151 after iteration 0
+     -
+     - r20_cluster_route.rst

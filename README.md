@@ -21,16 +21,22 @@ revised after the first full pass (planned sizes, the IR-drop split of 0.5%
 in the tile and 2.5% at the top, the throughput figure `pass_cell_interval`
 and goals on the frozen die areas), and both outlines and every pin are now
 fixed values in the floorplan scripts. The tile gives SIGNOFF PASS under the
-revised limits (run r18, 28 checks). The top was routed in full once (run
+revised limits (run r18, 28 checks, and again in a whole run at commit
+3a467cf, run r20). The top was routed in full once (run
 r17) and failed sign-off on its clock tree's spread. Its clock is now a
 scripted H-tree with every branch padded to the tile registers' arrival:
 on the clock-tree database of run r19 the top's registers lie between 515
 and 613 ps at SS (r17: 632 to 880 ps) around the tile registers' 549 ps,
 16 of 23,231 are more than 50 ps from their mean at SS and none at FF, and
 every sink of both levels lies within 117 ps at SS and 83 ps at FF. The
-global route has no overflow (r17: 7). The top has not
-been routed with the new tree, so its sign-off figures are still those of
-r17. Figures below name their run; run records are in `runs/`, and the
+global route has no overflow (r17: 7). Run r20 (commit d280b83) placed the
+top again with the output event registers beside the tile column, both
+buffers on every channel lead and a setup repair at global route that
+removes no buffer: -73.8 ps of setup and -26.6 ps of hold at global route
+(r19: -116.5 ps before a repair that stalled). Its detailed route was
+running when this README was written (iteration 0: 58,151 violations in
+50 minutes on 10 threads, 45.2 GB peak), so the top's sign-off figures are
+still those of r17. Figures below name their run; run records are in `runs/`, and the
 benches' figures come from the commit of this README.
 
 ## Targets and results
@@ -43,7 +49,7 @@ benches' figures come from the commit of this README.
 | mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 96.7% and 100% (the one survivor, a packer busy term, is equivalent in every run) | `signoff --only mutants` |
 | tile size (LANES = 2) | 124,000 cells (twice the planned 62,000) | 62,216 cells after synthesis, 57,336 counted by sign-off; 9,902 flops | r03, r18 |
 | tile outline | frozen, die area at most 15,000 um2 | die 149.742 by 100.170 um (14,999.7 um2), core 148.662 by 99.090 um; 61.0% after routing | r18 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS under the revised limits, 28 checks passed | r18 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS under the revised limits, 28 checks passed; a whole run at commit 3a467cf passes with the same figures (23 minutes on 4 cores) | r18, r20 |
 | tile timing, routed | setup and hold met at SS, TT and FF | setup +27.6 ps (SS), +181.5 (TT), +263.8 (FF); hold +37.6, +22.7, +12.9 ps | r15 |
 | tile clock tree | latency within 595 ps over both levels, skew 100 ps | 264 ps mean latency at SS, 11.3 ps port skew | r15 |
 | tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r15 |
@@ -53,7 +59,7 @@ benches' figures come from the commit of this README.
 | cluster outline | frozen, die area at most 237,600 um2 | die 268.002 by 886.410 um (237,557 um2; feeder 51.7 um, write-back 30.0 um), tile pitch 112.128 um | r16 |
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -18.3 ps, TNS -110.1 ps | r16 |
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | clock-tree database, placement parasitics: top registers 514.9 to 612.6 ps (mean 559.0), tile registers 547.6 to 551.2, SRAMs 495.7 to 544.5 at SS (span 116.9 ps, 16 flops beyond 50 ps of the mean); 336.6 to 419.8 ps at FF (span 83.2 ps). Flat timing of the routed r17 top: 860.3 ps insertion, 264.5 ps skew | r19, r17 |
-| cluster global route | no overflow | no overflow; setup -116.5 ps and hold -27.9 ps before repair, whose setup pass stalled and was stopped (r17: overflow 7, -156.6 ps after repair) | r19, r17 |
+| cluster global route | no overflow | no overflow; setup -73.8 ps and hold -26.6 ps after repair (-167.4 ps before); r19: -116.5 ps before a repair that stalled; r17: overflow 7, -156.6 ps after repair | r20, r19, r17 |
 | cluster detailed route | no violation | 25 after 20 iterations (2 shorts to VDD at the tiles' west pins), 2 h 6 min on 12 threads | r17 |
 | cluster sign-off | SIGNOFF PASS | run r17, before the revised limits and the new tree: fails setup -269.7 ps (SS), hold -93.1 ps (FF), port skew 166.2 ps (SS), 1,099 slew pins, 25 routing violations, 1 LVS short, 643 DRC markers in two grid rules; passes equiv, rtl, gatesim, power (370.6 mW), parasitics, grid, macros, sdc, constrained, exceptions, levels; under the revised limits its size, IR drop and goals pass | r17 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
@@ -99,24 +105,32 @@ judges it:
   -35.1 ps with placement parasitics after repair (49 endpoints short of
   hold, 7,845 hold buffers and 419 scan-input pads). None of this is
   confirmed on a routed database yet.
-- At global route (r19) the worst setup path is a port path, from
-  `m_axis_tready` on the east edge across the die to `u_ctrl.beat_sent` in
-  the feeder column; and flat timing with placement parasitics reads 23 of
-  57 tile link figures over budget, mostly `res_*` and `op_ready`, whose
-  write-back queues and packers placement keeps near mid-height rather
-  than beside their tiles.
+- At global route (r20) the worst setup path runs in the material lookup,
+  from `out_zero` through a fanout of 134 to `north_data[34]`, whose clock
+  arrives 103 ps before the launching register's on the global route's
+  parasitics; 235 endpoints were left short by the repair. r19's worst
+  path (`m_axis_tready` across the die to `u_ctrl.beat_sent`) is gone.
+  Flat timing with placement parasitics (r19) read 23 of 57 tile link
+  figures over budget, mostly `res_*` and `op_ready`, whose write-back
+  queues and packers placement keeps near mid-height rather than beside
+  their tiles; fences for them are the next placement change (the placer's
+  region support is recent and has a known crash in timing-driven mode, so
+  it needs a trial of its own).
 - The top's ECO stage (`make cluster-eco`) repairs hold at SS, TT and FF, and
   slew, on the extracted parasitics (tried on r17: hold -89.5 to -11.3 ps at
   FF, 1,099 slew pins to 125). It now takes up only the wires of the changed
   cells (5,859) and is split into a repair step and a route step, but the
   detailed router still sweeps every clip of the die in its first
   iterations and passed 22 to 30 GB on 4 threads, so no ECO database has
-  been routed and the stage is not in `make signoff`. The split has not run
+  been routed. `make signoff` now runs it (the top's final database is the
+  ECO's); `CLUSTER_VARIANT=base` judges the routed database before it. The split has not run
   end to end, the repair adds about 4,600 hold buffers to r17, and only the
   functional mode is repaired (the shift constraints could not be loaded as
   a second mode in the same session).
 - The detailed route of the top took 2 hours at 47.6 GB on 12 threads in
-  r17, all of the machine's memory.
+  r17, all of the machine's memory; in r20, on 10 threads, its first
+  iteration took 50 minutes and peaked at 45.2 GB. Its memory follows the
+  die, not the threads, and has not been brought down.
 - Flat timing, clock insertion and skew over both levels, scan shift, the
   four-state run and the target checks were last run on r17's databases.
 - Hand-off: the top's views are built from r17's databases; release 1.0 is
@@ -128,6 +142,13 @@ judges it:
 - The clock tree review's C5 to C8 stay open: the SRAMs are clocked while
   idle, paths that meet only at the H-tree root lose more to derates, the
   link hold at FF and a check that the routed H-tree buffers are unchanged.
+
+## Release 1.0
+
+Not made, and not signed off: the top has no database at SIGNOFF PASS, so
+the clean-checkout `make signoff` that the release needs has not been run
+and no commit is tagged `v1.0`. The tile alone passes (runs r18 and r20).
+What stays open is listed above and, by check, in `signoff/pending`.
 
 ## Tools
 
