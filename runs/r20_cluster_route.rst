@@ -81,6 +81,20 @@ only: the router's memory follows the die, not its threads.
    [INFO DRT-0199]   Number of violations = 58151.
    [INFO DRT-0267] cpu time = 07:48:21, elapsed time = 00:49:38, memory = 40409.62 (MB), peak = 45205.37 (MB)
 
+=========  ====================  ==================  ====================
+iteration  r20 violations        r20 time, peak      r17 (12 threads)
+=========  ====================  ==================  ====================
+0          58,151                49 min 38 s, 45.2   55,017, 30 min 44 s
+1          9,084                 68 min 17 s, 45.6   7,502, 39 min 5 s
+2          6,833                 48 min 55 s, 45.6   5,241, 21 min 33 s
+=========  ====================  ==================  ====================
+
+Peak memory in GB, from the router's own lines. After iteration 2 the
+route is about twice as slow as r17's and leaves a third more violations;
+the free memory of the machine fell to 1.9 GB during iteration 1. The
+later iterations and the final stage were still running when this record
+was first committed.
+
 The tile's whole sign-off run
 -----------------------------
 

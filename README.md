@@ -34,8 +34,8 @@ top again with the output event registers beside the tile column, both
 buffers on every channel lead and a setup repair at global route that
 removes no buffer: -73.8 ps of setup and -26.6 ps of hold at global route
 (r19: -116.5 ps before a repair that stalled). Its detailed route was
-running when this README was written (iteration 0: 58,151 violations in
-50 minutes on 10 threads, 45.2 GB peak), so the top's sign-off figures are
+running when this README was written (58,151 violations after iteration 0,
+6,833 after iteration 2, 2 h 47 min so far on 10 threads, 45.6 GB peak), so the top's sign-off figures are
 still those of r17. Figures below name their run; run records are in `runs/`, and the
 benches' figures come from the commit of this README.
 
