@@ -253,11 +253,11 @@ Overflow is the global router's, and DRC the detailed router's count.
    * - r20
      - esc_cluster
      - d280b83
-     - placement, clock tree, global route; detailed route with 10 threads
+     - placement, clock tree, global route; detailed route stopped in iteration 3 (10 threads)
      - -73.8 (global route)
      - -5,691.7 (repair's figure)
      - -26.6 (global route)
      - 0
-     - 58,151 after iteration 0
+     - 6,833 after iteration 2
      -
      - r20_cluster_route.rst

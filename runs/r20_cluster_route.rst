@@ -91,9 +91,17 @@ iteration  r20 violations        r20 time, peak      r17 (12 threads)
 
 Peak memory in GB, from the router's own lines. After iteration 2 the
 route is about twice as slow as r17's and leaves a third more violations;
-the free memory of the machine fell to 1.9 GB during iteration 1. The
-later iterations and the final stage were still running when this record
-was first committed.
+the free memory of the machine fell to 1.9 GB during iteration 1. Iteration 3 had
+2,219 violations left at 80% of its clips (3 h 15 min into the route) when
+the working session ended; the route stopped there, so no routed database
+of r20 exists. Its global-route database (``5_1_grt.odb``) is the input of
+the next route (``make cluster-final``), which at this pace needs about
+3.5 to 4 hours on 10 threads before the final stage.
+
+Not run on r20: the end of the detailed route, the final stage, the ECO
+stage, sign-off, flat timing, scan shift, the four-state run and the target
+checks. No layout picture of r20 is committed: the picture script needs a
+few GB, which the router left no room for.
 
 The tile's whole sign-off run
 -----------------------------

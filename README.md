@@ -33,10 +33,11 @@ global route has no overflow (r17: 7). Run r20 (commit d280b83) placed the
 top again with the output event registers beside the tile column, both
 buffers on every channel lead and a setup repair at global route that
 removes no buffer: -73.8 ps of setup and -26.6 ps of hold at global route
-(r19: -116.5 ps before a repair that stalled). Its detailed route was
-running when this README was written (58,151 violations after iteration 0,
-6,833 after iteration 2, 2 h 47 min so far on 10 threads, 45.6 GB peak), so the top's sign-off figures are
-still those of r17. Figures below name their run; run records are in `runs/`, and the
+(r19: -116.5 ps before a repair that stalled). Its detailed route
+was stopped in iteration 3 of 20 when the working session ended (58,151
+violations after iteration 0, 6,833 after iteration 2, 2,219 at 80% of
+iteration 3, 3 h 15 min on 10 threads, 45.6 GB peak), so the top's sign-off
+figures are still those of r17. Figures below name their run; run records are in `runs/`, and the
 benches' figures come from the commit of this README.
 
 ## Targets and results
