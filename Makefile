@@ -25,6 +25,14 @@ orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_SDC=$(BUI
 	DONT_USE_CELLS='$(DONT_USE)' SDC_FILE=$(BUILD)/$(1)/flow.sdc VERILOG_FILES='$($(1)_rtl)' \
 	TILE_RESULTS=$(TILE_RESULTS)
 
+# The detailed router runs with jemalloc where it is installed. It gives the
+# freed memory of each batch of clips back, where glibc keeps it: on two
+# small blocks of this project the routed databases were bit-identical, the
+# peak fell by a tenth and the mean by two fifths. The allocator changes no
+# result, so no stamp holds it.
+JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+router_env := $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC))
+
 # A stamp holds the hash of a stage's inputs and settings and is rewritten only
 # when that hash changes, so a stage reruns on a change of content, not of date.
 define stamp
@@ -100,7 +108,7 @@ $(BUILD)/$(1)/route.stamp: $(call results,$(1))/5_1_grt.odb FORCE
 	$$(call stamp,$$< flow/$(1)/config.mk,$(ROUTE_SETTINGS_$(1)))
 
 $(call results,$(1))/5_route.odb: $(BUILD)/$(1)/route.stamp
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(ROUTE_SETTINGS_$(1))
+	$(router_env) $$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(ROUTE_SETTINGS_$(1))
 
 $(BUILD)/$(1)/final.stamp: $(call results,$(1))/5_route.odb FORCE
 	$$(call stamp,$$< flow/$(1)/config.mk,$(FINAL_SETTINGS_$(1)))
@@ -243,7 +251,7 @@ $(BUILD)/esc_cluster/eco_route.stamp: $(CLUSTER_ECO)/7_1_eco_grt.odb FORCE
 # detailed routing of those nets, fill and the finish stage
 $(CLUSTER_ECO)/6_final.gds: private TILE_RESULTS := $(TILE_ECO)
 $(CLUSTER_ECO)/6_final.gds: $(BUILD)/esc_cluster/eco_route.stamp | $(TILE_ECO)/6_final.gds
-	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route \
+	$(router_env) $(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route \
 		FLOW_VARIANT=eco
 	cp $(CLUSTER_ECO)/7_1_eco_grt.sdc $(CLUSTER_ECO)/6_1_fill.sdc
 	cp $(CLUSTER_ECO)/6_1_fill.sdc $(CLUSTER_ECO)/6_final.sdc

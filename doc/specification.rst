@@ -170,8 +170,10 @@ Every branch of one level has the same length, and branches longer than
 120 um are split into equal repeater stages, so every tap sees the same wire
 and six buffer stages. Nodes are BUFx16f and repeaters BUFx12f, both SLVT.
 The H-tree's buffers are placed on the row grid as FIRM, they and their
-nets are dont_touch, and the nets carry a non-default rule of twice the
-width and spacing on M4 to M7. Each tile's clock pin hangs on its node
+nets are dont_touch, and the nets carry a non-default rule of the default
+width and twice the spacing on M4 to M7. A wider wire is not used: ASAP7
+allows only the widths of each layer's width table on M4 to M7 (24, 120 nm
+and up on M4 and M5) and wants a via as wide as the wire it lands on. Each tile's clock pin hangs on its node
 through one SLVT BUFx12f stub 3 um from the pin, the same cell and wire for
 every tile.
 

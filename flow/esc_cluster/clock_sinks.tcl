@@ -346,20 +346,23 @@ if {[llength [$root getITerms]] != 1} {
   utl::error FLW 964 "clk still drives [expr {[llength [$root getITerms]] - 1}] pins besides the H-tree root"
 }
 
-# The H-tree is routed first, on a wide and double-spaced rule from M4 up.
+# The H-tree is routed first, at default width and double spacing from M4
+# up. Twice the width (r17 to r21) is 48 nm on M4 and M5, a width that the
+# layers' width tables do not allow, and left Rect Only violations at every
+# bend and pin landing of the tree in r21. The wider widths of the tables
+# need vias as wide as the wire, which the router does not build for a rule.
 # The rule names every routing layer, since the router's parasitics look up
-# the rule's width on whatever layer a wire takes; M1 to M3 keep their
-# default width and spacing, for pin access.
+# the rule's width on whatever layer a wire takes.
 set tech [$db getTech]
 set rule [odb::dbTechNonDefaultRule_create $tech clock_trunk]
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} {
     continue
   }
-  set scale_rule [expr {[$layer getRoutingLevel] >= 4 ? 2 : 1}]
+  set scale_spacing [expr {[$layer getRoutingLevel] >= 4 ? 2 : 1}]
   set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-  $layer_rule setWidth [expr {$scale_rule * [$layer getWidth]}]
-  $layer_rule setSpacing [expr {$scale_rule * [$layer getSpacing]}]
+  $layer_rule setWidth [$layer getWidth]
+  $layer_rule setSpacing [expr {$scale_spacing * [$layer getSpacing]}]
 }
 foreach net $::htree_nets {
   $net setNonDefaultRule $rule
