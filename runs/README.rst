@@ -261,3 +261,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 6,833 after iteration 2
      -
      - r20_cluster_route.rst
+   * - r21
+     - esc_cluster
+     - 007d56a
+     - detailed route of r20's global route to the end (10 threads, 5 h 17 min, 47,119 MB); final stage stopped on floating VDD pieces (PSM-0069)
+     -
+     -
+     -
+     - 0
+     - 218
+     -
+     - r21_cluster_routed.rst

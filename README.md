@@ -12,7 +12,7 @@ arithmetic, registers and resets).
 
 ![The routed tile, 149.7 by 100.2 um, with the link pins on the west and east edges (run r04)](runs/r04_tile_routed.png)
 
-![The routed top, 268.0 by 886.4 um: SRAM and feeder columns on the west, the eight tiles, the write-back column on the east (run r17)](runs/r17_cluster_routed.png)
+![The routed top, 268.0 by 886.4 um: SRAM and feeder columns on the west, the eight tiles, the write-back column on the east (run r21)](runs/r21_cluster_routed.png)
 
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
@@ -33,11 +33,18 @@ global route has no overflow (r17: 7). Run r20 (commit d280b83) placed the
 top again with the output event registers beside the tile column, both
 buffers on every channel lead and a setup repair at global route that
 removes no buffer: -73.8 ps of setup and -26.6 ps of hold at global route
-(r19: -116.5 ps before a repair that stalled). Its detailed route
-was stopped in iteration 3 of 20 when the working session ended (58,151
-violations after iteration 0, 6,833 after iteration 2, 2,219 at 80% of
-iteration 3, 3 h 15 min on 10 threads, 45.6 GB peak), so the top's sign-off
-figures are still those of r17. Figures below name their run; run records are in `runs/`, and the
+(r19: -116.5 ps before a repair that stalled). Run r21 routed that
+database to the end: after 20 iterations (5 h 17 min on 10 threads, a
+router peak of 47,119 MB on a machine of 48,327 MB) the router leaves 218
+violations, 210 of them `Rect Only` on M4 to M6, mostly on the H-tree's own
+nets, whose rule doubled the width of those layers to 48 and 64 nm, widths
+that the layers' width tables do not allow (the rule now keeps the default
+width and doubles the spacing, commit a865357), and one M6 short at the
+east pins of tile 4. The 25 leftovers of r17 at the tiles' west pins are
+gone. The final stage then stopped on the grid's connectivity check (six
+floating M6 pieces of VDD at y = 47 um in the feeder column, PSM-0069), so
+r21 has no GDS and no sign-off run, and the top's sign-off figures
+are still those of r17. Figures below name their run; run records are in `runs/`, and the
 benches' figures come from the commit of this README.
 
 ## Targets and results
@@ -61,7 +68,7 @@ benches' figures come from the commit of this README.
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -18.3 ps, TNS -110.1 ps | r16 |
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | clock-tree database, placement parasitics: top registers 514.9 to 612.6 ps (mean 559.0), tile registers 547.6 to 551.2, SRAMs 495.7 to 544.5 at SS (span 116.9 ps, 16 flops beyond 50 ps of the mean); 336.6 to 419.8 ps at FF (span 83.2 ps). Flat timing of the routed r17 top: 860.3 ps insertion, 264.5 ps skew | r19, r17 |
 | cluster global route | no overflow | no overflow; setup -73.8 ps and hold -26.6 ps after repair (-167.4 ps before); r19: -116.5 ps before a repair that stalled; r17: overflow 7, -156.6 ps after repair | r20, r19, r17 |
-| cluster detailed route | no violation | 25 after 20 iterations (2 shorts to VDD at the tiles' west pins), 2 h 6 min on 12 threads | r17 |
+| cluster detailed route | no violation | 218 after 20 iterations (210 Rect Only, mostly on the H-tree's rule of illegal width; 1 M6 short at tile 4's east pins), 5 h 17 min on 10 threads, router peak 47,119 MB; r17: 25 (2 shorts to VDD at the tiles' west pins), 2 h 6 min on 12 threads | r21, r17 |
 | cluster sign-off | SIGNOFF PASS | run r17, before the revised limits and the new tree: fails setup -269.7 ps (SS), hold -93.1 ps (FF), port skew 166.2 ps (SS), 1,099 slew pins, 25 routing violations, 1 LVS short, 643 DRC markers in two grid rules; passes equiv, rtl, gatesim, power (370.6 mW), parasitics, grid, macros, sdc, constrained, exceptions, levels; under the revised limits its size, IR drop and goals pass | r17 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on the final database of r15; top: chains 16 to 20 pass on the final database of r17, chains 0 to 15 traced to the tiles | `make dft` |
@@ -96,7 +103,13 @@ freeze (commit e843f80).
 Open, each with its figure in `signoff/pending` where the sign-off command
 judges it:
 
-- The top has not been routed with the new clock tree. Its last sign-off
+- The top with the new clock tree was routed in r21 (218 router
+  violations, mostly `Rect Only` on the H-tree's wide rule, now changed),
+  but its final stage stopped on six floating M6 pieces of VDD in the
+  feeder column (PSM-0069), which the top's grid script must lose before
+  the next run from the floorplan; r21 has no GDS and was not judged. The
+  next route needs 5 to 5.5 hours on 10 threads and must start at the
+  opening of a session. The top's last sign-off
   run (r17, old tree) fails setup, hold, port skew, slew, the router's
   leftovers and two grid DRC rules. On the clock-tree database of r19 the
   spread is mostly gone (see the table), but the insertion delay (559 ps
@@ -157,7 +170,9 @@ The project needs these installed tools: `signoff` (the sign-off command; only
 its `SIGNOFF PASS` counts as signed off), OpenROAD and OpenROAD-flow-scripts
 with the ASAP7 platform (`$FLOW_HOME`), OpenSTA (`sta`), Yosys with
 `read_slang`, Verilator 5 with SAIF tracing, Icarus Verilog, KLayout, Python 3
-with NumPy, `jq`, GNU time (`/usr/bin/time`) and GNU make.
+with NumPy, `jq`, GNU time (`/usr/bin/time`) and GNU make. The detailed router runs with
+jemalloc (`libjemalloc2`) where it is installed, and with glibc's allocator
+otherwise (run r21 gives the reason).
 
 ## Test command
 
