@@ -260,6 +260,23 @@ $(CLUSTER_ECO)/6_final.gds: $(BUILD)/esc_cluster/eco_route.stamp | $(TILE_ECO)/6
 .PHONY: cluster-eco
 cluster-eco: $(CLUSTER_ECO)/6_final.gds
 
+# A global-route database of the base variant, made before a change of the
+# grid's stack pads or the H-tree's rule, brought up to both by
+# grt_update.tcl and routed and finished as the flow variant "update",
+# without placing the top again (run r22 routes r20's). The base flow itself
+# reruns from the floorplan on those changes; this target has no stamp and
+# always runs in full.
+CLUSTER_UPDATE := $(BUILD)/esc_cluster/results/asap7/esc_cluster/update
+
+.PHONY: cluster-update
+cluster-update:
+	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/grt_update.tcl RUN_LOG_NAME_STEM=5_0_update \
+		FLOW_VARIANT=update BASE_RESULTS=$(CLUSTER)
+	cp $(CLUSTER)/5_1_grt.sdc $(CLUSTER)/clock_period.txt $(CLUSTER_UPDATE)/
+	$(router_env) $(call orfs,esc_cluster) FLOW_VARIANT=update do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		$(ROUTE_SETTINGS_esc_cluster)
+	$(call orfs,esc_cluster) FLOW_VARIANT=update do-finish do-gds $(FINAL_SETTINGS_esc_cluster)
+
 .PHONY: tile-cts tile-grt tile-route tile-final cluster-cts cluster-grt cluster-route cluster-final
 tile-cts: $(TILE)/4_cts.odb
 tile-grt: $(TILE)/5_1_grt.odb

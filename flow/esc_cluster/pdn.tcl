@@ -39,9 +39,11 @@ pdngen
 # more V7 row than its M7 pad from V6 covers, and its end cuts break V7.M7.EN.1.
 # The strap keeps its full stacks at the other M8 straps it crosses.
 set removed 0
+set pads 0
 foreach net {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     set stacks {}
+    set cut_boxes {}
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
         dict lappend stacks [$sbox getViaXY] $sbox
@@ -56,12 +58,36 @@ foreach net {VDD VSS} {
         }
       }
       if {[dict exists $rows M7] && [dict exists $rows M6] && [dict get $rows M7] > [dict get $rows M6]} {
+        set box {}
         foreach sbox $sboxes {
+          set edges [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          if {$box eq {}} {
+            set box $edges
+          } else {
+            set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+              [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+          }
           odb::dbSBox_destroy $sbox
         }
+        lappend cut_boxes $box
         incr removed
+      }
+    }
+    # the stack's M6 and M7 pads are wires of their own: without their vias
+    # they float (PSM-0069 in the final report)
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni {M6 M7}} {
+        continue
+      }
+      foreach box $cut_boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$sbox xMin] >= $x0 && [$sbox yMin] >= $y0 && [$sbox xMax] <= $x1 && [$sbox yMax] <= $y1} {
+          odb::dbSBox_destroy $sbox
+          incr pads
+          break
+        }
       }
     }
   }
 }
-utl::info FLW 40 "removed $removed short via stacks under M8"
+utl::info FLW 40 "removed $removed short via stacks under M8 and $pads pads left by them"
