@@ -233,8 +233,14 @@ tile-eco-views: $(TILE_ECO_VIEWS)
 # the tile views that sign-off reads, those of the tile's ECO variant.
 CLUSTER_ECO := $(BUILD)/esc_cluster/results/asap7/esc_cluster/eco
 
-$(BUILD)/esc_cluster/eco.stamp: $(CLUSTER)/6_final.gds $(TILE_ECO_VIEWS) FORCE
-	$(call stamp,$(CLUSTER)/6_1_fill.odb $(CLUSTER)/6_final.spef $(TILE_ECO_VIEWS) flow/esc_cluster/config.mk \
+# ECO_FROM names the routed variant that the ECO starts from: base, or update
+# after 'make cluster-update' (which has no stamp, so its database is taken
+# as it is).
+ECO_FROM ?= base
+ECO_BASE := $(BUILD)/esc_cluster/results/asap7/esc_cluster/$(ECO_FROM)
+
+$(BUILD)/esc_cluster/eco.stamp: $(ECO_BASE)/6_final.gds $(TILE_ECO_VIEWS) FORCE
+	$(call stamp,$(ECO_BASE)/6_1_fill.odb $(ECO_BASE)/6_final.spef $(TILE_ECO_VIEWS) flow/esc_cluster/config.mk \
 		flow/esc_cluster/setup.tcl flow/esc_cluster/eco.tcl flow/esc_cluster/eco_wires.tcl flow/lib/route_layers.tcl \
 		constraints/esc_cluster.sdc constraints/esc_cluster.scan.sdc constraints/esc_cluster.shift.sdc,)
 
@@ -243,7 +249,7 @@ $(BUILD)/esc_cluster/eco.stamp: $(CLUSTER)/6_final.gds $(TILE_ECO_VIEWS) FORCE
 $(CLUSTER_ECO)/7_1_eco_grt.odb: private TILE_RESULTS := $(TILE_ECO)
 $(CLUSTER_ECO)/7_1_eco_grt.odb: $(BUILD)/esc_cluster/eco.stamp | $(TILE_ECO)/6_final.gds
 	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco \
-		BASE_RESULTS=$(CLUSTER)
+		BASE_RESULTS=$(ECO_BASE)
 
 $(BUILD)/esc_cluster/eco_route.stamp: $(CLUSTER_ECO)/7_1_eco_grt.odb FORCE
 	$(call stamp,$< flow/esc_cluster/eco_route.tcl flow/esc_cluster/eco_wires.tcl flow/lib/route_layers.tcl,)

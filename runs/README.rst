@@ -264,10 +264,10 @@ Overflow is the global router's, and DRC the detailed router's count.
    * - r21
      - esc_cluster
      - 007d56a
-     - detailed route of r20's global route to the end (10 threads, 5 h 17 min, 47,119 MB); final stage stopped on floating VDD pieces (PSM-0069)
-     -
-     -
-     -
+     - detailed route of r20's global route to the end (10 threads, 5 h 17 min, 47,119 MB); final stage stopped on floating VDD pieces (PSM-0069); SS timing read on its extraction
+     - -153.1 (extracted, SS)
+     - -185,413 (3,801 endpoints)
+     - -5.9 (SS; FF not read)
      - 0
      - 218
      -
