@@ -88,11 +88,14 @@ module esc_matlookup (
   logic [2:0]         row_south;
   logic [2:0]         row_north;
   logic               turn;
+  logic [1:0][3:0]    half_final;
+  logic [1:0][3:0]    half_buoyancy;
+  logic [1:0][3:0]    half_link;
   logic [1:0]         relay_valid;
-  logic [1:0][2:0]    relay_row;
+  logic [1:0][1:0]    relay_slot;
   logic [1:0]         relay_velocity;
   logic [1:0]         reserve_valid;
-  logic [1:0][2:0]    reserve_row;
+  logic [1:0][1:0]    reserve_slot;
   logic [1:0]         reserve_velocity;
   logic [1:0][703:0]  reserve_data;
   logic [1:0]         relay_room;
@@ -114,13 +117,13 @@ module esc_matlookup (
   logic               last_read;
   logic               sent_valid;
   logic               sent_half;
-  logic [2:0]         sent_row;
+  logic [1:0]         sent_slot;
   logic               sent_zero;
   logic               sent_velocity;
   logic               out_valid;
   logic               out_half;
-  logic [2:0]         out_row;
-  logic               out_zero;
+  logic [1:0]         out_slot;
+  logic [2:0]         out_zero;
   logic               out_velocity;
   logic [703:0]       out_data;
 
@@ -129,7 +132,6 @@ module esc_matlookup (
   logic               mat_write;
   logic [5:0]         mat_address;
   logic [2:0][255:0]  mat_rdata;
-  logic [703:0]       out_word;
 
   // passes between header and last material read
   assign in_use = header_count - finished;
@@ -297,14 +299,19 @@ module esc_matlookup (
   // reserve behind it, so a row whose tile is still full does not hold back the rows after
   // it. A read is issued only while an entry is sure to be free when its word arrives,
   // counting the reads in flight, so the macros' output is always taken at once.
+  assign half_final = material_final;
+  assign half_buoyancy = buoyancy_room;
+  assign half_link = link_room;
+
+  // each half listens to its own four packers only
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       // buoyancy is copied by the packer, stress words leave with the last coefficient beat
       if (relay_velocity[h]) begin
-        release_now[h] = relay_valid[h] && buoyancy_room[relay_row[h]];
+        release_now[h] = relay_valid[h] && half_buoyancy[h][relay_slot[h]];
       end
       else begin
-        release_now[h] = relay_valid[h] && material_final[relay_row[h]] && link_room[relay_row[h]];
+        release_now[h] = relay_valid[h] && half_final[h][relay_slot[h]] && half_link[h][relay_slot[h]];
       end
       advance[h] = !relay_valid[h] || release_now[h];
       capture[h] = out_valid && out_half == 1'(h);
@@ -393,43 +400,64 @@ module esc_matlookup (
   always_ff @(posedge material_clk) begin
     if (issue_any) begin
       sent_half <= issue_half;
-      sent_row <= issue_row;
+      sent_slot <= issue_row[1:0];
       sent_zero <= issue_zero;
       sent_velocity <= issue_velocity;
     end
     if (sent_valid) begin
       out_half <= sent_half;
-      out_row <= sent_row;
-      out_zero <= sent_zero;
+      out_slot <= sent_slot;
       out_velocity <= sent_velocity;
     end
   end
 
-  assign out_data = out_zero ? '0 : out_word;
+  // Each macro has its own copy of the zero flag, placed beside it, for its part of
+  // the word. Without keep, synthesis merges the copies into one register whose
+  // fanout reaches across all three macros.
+  for (genvar m = 0; m < 3; m++) begin : gen_zero
+    (* keep *) always_ff @(posedge material_clk) begin
+      if (sent_valid) begin
+        out_zero[m] <= sent_zero;
+      end
+    end
+  end
 
-  // relay entries of both halves
+  assign out_data[255:0] = out_zero[0] ? '0 : mat_rdata[0];
+  assign out_data[511:256] = out_zero[1] ? '0 : mat_rdata[1];
+  assign out_data[703:512] = out_zero[2] ? '0 : mat_rdata[2][191:0];
+
+  // The reserve is always empty when a word arrives, because a read is issued only
+  // with an entry free for it, so the reserve takes every word and only the relay
+  // waits on the packers.
   always_ff @(posedge material_clk) begin
     for (int h = 0; h < 2; h++) begin
       if (advance[h] && reserve_valid[h]) begin
-        relay_row[h] <= reserve_row[h];
+        relay_slot[h] <= reserve_slot[h];
         relay_velocity[h] <= reserve_velocity[h];
       end
       else if (advance[h] && capture[h]) begin
-        relay_row[h] <= out_row;
+        relay_slot[h] <= out_slot;
         relay_velocity[h] <= out_velocity;
       end
-      if (capture[h] && (reserve_valid[h] || !advance[h])) begin
-        reserve_row[h] <= out_row;
+      if (capture[h]) begin
+        reserve_slot[h] <= out_slot;
         reserve_velocity[h] <= out_velocity;
         reserve_data[h] <= out_data;
       end
     end
+  end
+
+  // relay data, one register per half beside its packers
+  always_ff @(posedge material_clk) begin
     if (advance[0] && reserve_valid[0]) begin
       south_data <= reserve_data[0];
     end
     else if (advance[0] && capture[0]) begin
       south_data <= out_data;
     end
+  end
+
+  always_ff @(posedge material_clk) begin
     if (advance[1] && reserve_valid[1]) begin
       north_data <= reserve_data[1];
     end
@@ -438,12 +466,11 @@ module esc_matlookup (
     end
   end
 
-  assign out_word = {mat_rdata[2][191:0], mat_rdata[1], mat_rdata[0]};
   assign south_valid = relay_valid[0];
-  assign south_row = relay_row[0];
+  assign south_row = {1'b0, relay_slot[0]};
   assign south_velocity = relay_velocity[0];
   assign north_valid = relay_valid[1];
-  assign north_row = relay_row[1];
+  assign north_row = {1'b1, relay_slot[1]};
   assign north_velocity = relay_velocity[1];
 
   // macro commands
