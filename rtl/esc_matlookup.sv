@@ -64,6 +64,9 @@ module esc_matlookup (
   logic [21:0][31:0]  staging;
   logic               stage_seen;
   logic               stage_apply;
+  logic [4:0]         stage_word;
+  logic [31:0]        stage_data;
+  logic [21:0]        word_enable;
   logic [1:0]         linger;
   logic               activity;
 
@@ -150,8 +153,9 @@ module esc_matlookup (
   assign commit_allowed = in_use == 2'd0 || barred;
 
   // The commit is armed a cycle after it is allowed, and an armed commit holds further
-  // issues, so it goes as soon as the reads in flight have left the macros.
-  assign commit_go = commit_armed && !sent_valid && !out_valid && material_enable;
+  // issues, so it goes as soon as the reads in flight have left the macros and the
+  // staging row has taken every write.
+  assign commit_go = commit_armed && !sent_valid && !out_valid && !stage_seen && !stage_apply && material_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,13 +233,36 @@ module esc_matlookup (
     end
   end
 
+  // Index and data are copied beside the staging row, and each word has its own
+  // registered enable, to keep the wire from the register strip and the word decode
+  // in separate cycles.
+  always_ff @(posedge clk) begin
+    stage_word <= stage_index;
+    if (stage_write) begin
+      stage_data <= stage_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_enable <= '0;
+    end
+    else begin
+      for (int w = 0; w < 22; w++) begin
+        word_enable[w] <= stage_seen && stage_word == 5'(w);
+      end
+    end
+  end
+
   // staging row, the macros' write data
   always_ff @(posedge material_clk) begin
-    if (!rst_n) begin
-      staging <= '0;
-    end
-    else if (stage_apply && stage_index < 5'd22) begin
-      staging[stage_index] <= stage_wdata;
+    for (int w = 0; w < 22; w++) begin
+      if (!rst_n) begin
+        staging[w] <= '0;
+      end
+      else if (word_enable[w]) begin
+        staging[w] <= stage_data;
+      end
     end
   end
 
