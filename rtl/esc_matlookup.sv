@@ -67,6 +67,9 @@ module esc_matlookup (
   logic [4:0]         stage_word;
   logic [31:0]        stage_data;
   logic [21:0]        word_enable;
+  logic [21:0]        word_select;
+  logic [2:0][31:0]   group_value;
+  logic [2:0][31:0]   group_rdata;
   logic [1:0]         linger;
   logic               activity;
 
@@ -266,8 +269,22 @@ module esc_matlookup (
     end
   end
 
+  // staging read, one group per macro
+  always_comb begin
+    group_value = '0;
+    for (int w = 0; w < 22; w++) begin
+      if (word_select[w]) begin
+        group_value[w / 8] = group_value[w / 8] | staging[w];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    stage_rdata <= stage_index < 5'd22 ? staging[stage_index] : 32'd0;
+    for (int w = 0; w < 22; w++) begin
+      word_select[w] <= stage_word == 5'(w);
+    end
+    group_rdata <= group_value;
+    stage_rdata <= group_rdata[0] | group_rdata[1] | group_rdata[2];
   end
 
   // index queues, two per row because a row's next bank read may come before its lookup

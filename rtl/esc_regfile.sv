@@ -37,11 +37,16 @@ module esc_regfile (
 
   typedef enum logic [2:0] {
     IDLE,
+    LOAD,
     ACCESS,
     READ,
     COMMIT_WAIT,
     ACK
   } state_t;
+
+  // A staging read takes four cycles from the address to stage_rdata: the copy
+  // beside the staging row, the word select, the group and the result.
+  localparam logic [1:0] READ_WAIT = 2'd2;
 
   state_t      state;
   state_t      state_next;
@@ -53,13 +58,19 @@ module esc_regfile (
   logic [31:0] cell_count;
   logic [31:0] pass_count;
 
+  logic        id_access;
+  logic        status_access;
+  logic        cell_access;
+  logic        pass_access;
   logic        stage_access;
   logic        commit_access;
-  logic        status_access;
   logic        write_dropped;
   logic        dropped;
   logic        serving;
+  logic        waiting;
   logic        abandon;
+  logic [1:0]  read_wait;
+  logic [31:0] status_value;
   logic        perform;
   logic        effect;
   logic        commit_start;
@@ -72,17 +83,28 @@ module esc_regfile (
     .q  (request_seen)
   );
 
-  // decode, word addresses
-  assign stage_access = address >= 10'h040 && address < 10'h040 + 10'(MATERIAL_WORDS);
-  assign commit_access = address == 10'h060;
-  assign status_access = address == 10'h001;
+  // decode of word addresses, registered during LOAD
+  always_ff @(posedge gated_clk) begin
+    id_access <= address == 10'h000;
+    status_access <= address == 10'h001;
+    cell_access <= address == 10'h002;
+    pass_access <= address == 10'h003;
+    stage_access <= address >= 10'h040 && address < 10'h040 + 10'(MATERIAL_WORDS);
+    commit_access <= address == 10'h060;
+  end
 
   // The staging row is the pending row until it is committed. Writes to it
   // are acknowledged at once and dropped, because holding them would stall
   // the register port until the pass ends, which a host may wait on.
   assign dropped = write && (stage_access || commit_access) && commit_valid;
-  assign serving = state == ACCESS || state == READ || state == COMMIT_WAIT;
-  assign abandon = serving && !reg_run;
+
+  // A register-port reset seen in LOAD or in the read wait ends the transfer
+  // without REG_ABORT, since nothing has been performed that the host could miss.
+  // ACCESS falls within the time that the reset takes to reach the core after a
+  // request, so only a commit can still be caught.
+  assign serving = state == ACCESS || state == COMMIT_WAIT;
+  assign waiting = state == LOAD || state == READ;
+  assign abandon = (serving || waiting) && !reg_run;
   assign perform = state == ACCESS && !abandon;
   assign effect = perform && !dropped;
   assign commit_start = effect && write && commit_access;
@@ -93,8 +115,11 @@ module esc_regfile (
     case (state)
       IDLE: begin
         if (request_seen && reg_run) begin
-          state_next = ACCESS;
+          state_next = LOAD;
         end
+      end
+      LOAD: begin
+        state_next = ACCESS;
       end
       ACCESS: begin
         if (perform) begin
@@ -110,7 +135,9 @@ module esc_regfile (
         end
       end
       READ: begin
-        state_next = ACK;
+        if (read_wait == 2'd0) begin
+          state_next = ACK;
+        end
       end
       COMMIT_WAIT: begin
         if (commit_done) begin
@@ -150,7 +177,7 @@ module esc_regfile (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (state == IDLE && state_next == ACCESS) begin
+    if (state == IDLE && state_next == LOAD) begin
       write <= request_write;
       address <= request_address;
       stage_wdata <= request_wdata;
@@ -179,7 +206,7 @@ module esc_regfile (
       else if (effect && write && status_access && stage_wdata[1]) begin
         index_error_flag <= 1'b0;
       end
-      if (abandon) begin
+      if (serving && abandon) begin
         reg_abort <= 1'b1;
       end
       else if (effect && write && status_access && stage_wdata[3]) begin
@@ -210,24 +237,20 @@ module esc_regfile (
     end
   end
 
-  // read data
-  always_comb begin
-    read_value = '0;
-    case (address)
-      10'h000: read_value = CLUSTER_ID;
-      10'h001: read_value = {26'd0, write_dropped, 1'b0, reg_abort, commit_valid, index_error_flag, busy};
-      10'h002: read_value = cell_count;
-      10'h003: read_value = pass_count;
-      default: begin
-        if (stage_access) begin
-          read_value = stage_rdata;
-        end
-      end
-    endcase
-  end
+  // read data, taken when the staging read has come through
+  assign status_value = {26'd0, write_dropped, 1'b0, reg_abort, commit_valid, index_error_flag, busy};
+  assign read_value = ({32{id_access}} & CLUSTER_ID) | ({32{status_access}} & status_value)
+                    | ({32{cell_access}} & cell_count) | ({32{pass_access}} & pass_count)
+                    | ({32{stage_access}} & stage_rdata);
 
   always_ff @(posedge gated_clk) begin
-    if (state == READ) begin
+    if (state == ACCESS) begin
+      read_wait <= READ_WAIT;
+    end
+    else if (read_wait != 2'd0) begin
+      read_wait <= read_wait - 2'd1;
+    end
+    if (state == READ && read_wait == 2'd0) begin
       read_data <= read_value;
     end
   end
