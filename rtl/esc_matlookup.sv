@@ -64,6 +64,12 @@ module esc_matlookup (
   logic [21:0][31:0]  staging;
   logic               stage_seen;
   logic               stage_apply;
+  logic [4:0]         stage_word;
+  logic [31:0]        stage_data;
+  logic [21:0]        word_enable;
+  logic [21:0]        word_select;
+  logic [2:0][31:0]   group_value;
+  logic [2:0][31:0]   group_rdata;
   logic [1:0]         linger;
   logic               activity;
 
@@ -88,11 +94,14 @@ module esc_matlookup (
   logic [2:0]         row_south;
   logic [2:0]         row_north;
   logic               turn;
+  logic [1:0][3:0]    half_final;
+  logic [1:0][3:0]    half_buoyancy;
+  logic [1:0][3:0]    half_link;
   logic [1:0]         relay_valid;
-  logic [1:0][2:0]    relay_row;
+  logic [1:0][1:0]    relay_slot;
   logic [1:0]         relay_velocity;
   logic [1:0]         reserve_valid;
-  logic [1:0][2:0]    reserve_row;
+  logic [1:0][1:0]    reserve_slot;
   logic [1:0]         reserve_velocity;
   logic [1:0][703:0]  reserve_data;
   logic [1:0]         relay_room;
@@ -114,13 +123,13 @@ module esc_matlookup (
   logic               last_read;
   logic               sent_valid;
   logic               sent_half;
-  logic [2:0]         sent_row;
+  logic [1:0]         sent_slot;
   logic               sent_zero;
   logic               sent_velocity;
   logic               out_valid;
   logic               out_half;
-  logic [2:0]         out_row;
-  logic               out_zero;
+  logic [1:0]         out_slot;
+  logic [2:0]         out_zero;
   logic               out_velocity;
   logic [703:0]       out_data;
 
@@ -129,7 +138,6 @@ module esc_matlookup (
   logic               mat_write;
   logic [5:0]         mat_address;
   logic [2:0][255:0]  mat_rdata;
-  logic [703:0]       out_word;
 
   // passes between header and last material read
   assign in_use = header_count - finished;
@@ -148,8 +156,9 @@ module esc_matlookup (
   assign commit_allowed = in_use == 2'd0 || barred;
 
   // The commit is armed a cycle after it is allowed, and an armed commit holds further
-  // issues, so it goes as soon as the reads in flight have left the macros.
-  assign commit_go = commit_armed && !sent_valid && !out_valid && material_enable;
+  // issues, so it goes as soon as the reads in flight have left the macros and the
+  // staging row has taken every write.
+  assign commit_go = commit_armed && !sent_valid && !out_valid && !stage_seen && !stage_apply && material_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,18 +236,55 @@ module esc_matlookup (
     end
   end
 
-  // staging row, the macros' write data
-  always_ff @(posedge material_clk) begin
-    if (!rst_n) begin
-      staging <= '0;
-    end
-    else if (stage_apply && stage_index < 5'd22) begin
-      staging[stage_index] <= stage_wdata;
+  // Index and data are copied beside the staging row, and each word has its own
+  // registered enable, to keep the wire from the register strip and the word decode
+  // in separate cycles.
+  always_ff @(posedge clk) begin
+    stage_word <= stage_index;
+    if (stage_write) begin
+      stage_data <= stage_wdata;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_rdata <= stage_index < 5'd22 ? staging[stage_index] : 32'd0;
+    if (!rst_n) begin
+      word_enable <= '0;
+    end
+    else begin
+      for (int w = 0; w < 22; w++) begin
+        word_enable[w] <= stage_seen && stage_word == 5'(w);
+      end
+    end
+  end
+
+  // staging row, the macros' write data
+  always_ff @(posedge material_clk) begin
+    for (int w = 0; w < 22; w++) begin
+      if (!rst_n) begin
+        staging[w] <= '0;
+      end
+      else if (word_enable[w]) begin
+        staging[w] <= stage_data;
+      end
+    end
+  end
+
+  // staging read, one group per macro
+  always_comb begin
+    group_value = '0;
+    for (int w = 0; w < 22; w++) begin
+      if (word_select[w]) begin
+        group_value[w / 8] = group_value[w / 8] | staging[w];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 22; w++) begin
+      word_select[w] <= stage_word == 5'(w);
+    end
+    group_rdata <= group_value;
+    stage_rdata <= group_rdata[0] | group_rdata[1] | group_rdata[2];
   end
 
   // index queues, two per row because a row's next bank read may come before its lookup
@@ -297,14 +343,19 @@ module esc_matlookup (
   // reserve behind it, so a row whose tile is still full does not hold back the rows after
   // it. A read is issued only while an entry is sure to be free when its word arrives,
   // counting the reads in flight, so the macros' output is always taken at once.
+  assign half_final = material_final;
+  assign half_buoyancy = buoyancy_room;
+  assign half_link = link_room;
+
+  // each half listens to its own four packers only
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       // buoyancy is copied by the packer, stress words leave with the last coefficient beat
       if (relay_velocity[h]) begin
-        release_now[h] = relay_valid[h] && buoyancy_room[relay_row[h]];
+        release_now[h] = relay_valid[h] && half_buoyancy[h][relay_slot[h]];
       end
       else begin
-        release_now[h] = relay_valid[h] && material_final[relay_row[h]] && link_room[relay_row[h]];
+        release_now[h] = relay_valid[h] && half_final[h][relay_slot[h]] && half_link[h][relay_slot[h]];
       end
       advance[h] = !relay_valid[h] || release_now[h];
       capture[h] = out_valid && out_half == 1'(h);
@@ -393,43 +444,64 @@ module esc_matlookup (
   always_ff @(posedge material_clk) begin
     if (issue_any) begin
       sent_half <= issue_half;
-      sent_row <= issue_row;
+      sent_slot <= issue_row[1:0];
       sent_zero <= issue_zero;
       sent_velocity <= issue_velocity;
     end
     if (sent_valid) begin
       out_half <= sent_half;
-      out_row <= sent_row;
-      out_zero <= sent_zero;
+      out_slot <= sent_slot;
       out_velocity <= sent_velocity;
     end
   end
 
-  assign out_data = out_zero ? '0 : out_word;
+  // Each macro has its own copy of the zero flag, placed beside it, for its part of
+  // the word. Without keep, synthesis merges the copies into one register whose
+  // fanout reaches across all three macros.
+  for (genvar m = 0; m < 3; m++) begin : gen_zero
+    (* keep *) always_ff @(posedge material_clk) begin
+      if (sent_valid) begin
+        out_zero[m] <= sent_zero;
+      end
+    end
+  end
 
-  // relay entries of both halves
+  assign out_data[255:0] = out_zero[0] ? '0 : mat_rdata[0];
+  assign out_data[511:256] = out_zero[1] ? '0 : mat_rdata[1];
+  assign out_data[703:512] = out_zero[2] ? '0 : mat_rdata[2][191:0];
+
+  // The reserve is always empty when a word arrives, because a read is issued only
+  // with an entry free for it, so the reserve takes every word and only the relay
+  // waits on the packers.
   always_ff @(posedge material_clk) begin
     for (int h = 0; h < 2; h++) begin
       if (advance[h] && reserve_valid[h]) begin
-        relay_row[h] <= reserve_row[h];
+        relay_slot[h] <= reserve_slot[h];
         relay_velocity[h] <= reserve_velocity[h];
       end
       else if (advance[h] && capture[h]) begin
-        relay_row[h] <= out_row;
+        relay_slot[h] <= out_slot;
         relay_velocity[h] <= out_velocity;
       end
-      if (capture[h] && (reserve_valid[h] || !advance[h])) begin
-        reserve_row[h] <= out_row;
+      if (capture[h]) begin
+        reserve_slot[h] <= out_slot;
         reserve_velocity[h] <= out_velocity;
         reserve_data[h] <= out_data;
       end
     end
+  end
+
+  // relay data, one register per half beside its packers
+  always_ff @(posedge material_clk) begin
     if (advance[0] && reserve_valid[0]) begin
       south_data <= reserve_data[0];
     end
     else if (advance[0] && capture[0]) begin
       south_data <= out_data;
     end
+  end
+
+  always_ff @(posedge material_clk) begin
     if (advance[1] && reserve_valid[1]) begin
       north_data <= reserve_data[1];
     end
@@ -438,12 +510,11 @@ module esc_matlookup (
     end
   end
 
-  assign out_word = {mat_rdata[2][191:0], mat_rdata[1], mat_rdata[0]};
   assign south_valid = relay_valid[0];
-  assign south_row = relay_row[0];
+  assign south_row = {1'b0, relay_slot[0]};
   assign south_velocity = relay_velocity[0];
   assign north_valid = relay_valid[1];
-  assign north_row = relay_row[1];
+  assign north_row = {1'b1, relay_slot[1]};
   assign north_velocity = relay_velocity[1];
 
   // macro commands
