@@ -64,11 +64,11 @@ module esc_feeder
   logic              header_room;
   logic              stream_busy;
   logic              south_valid;
-  column_tag_t       south_tag;
   logic [255:0]      south_data;
   logic              north_valid;
-  column_tag_t       north_tag;
   logic [255:0]      north_data;
+  column_tag_t [8:0] slice_tag;
+  column_tag_t [7:0] packer_tag;
 
   // banks
   logic [8:0]        bank_enable;
@@ -150,11 +150,11 @@ module esc_feeder
     .pass_height   (pass_height),
     .pass_planes   (pass_planes),
     .south_valid   (south_valid),
-    .south_tag     (south_tag),
     .south_data    (south_data),
     .north_valid   (north_valid),
-    .north_tag     (north_tag),
     .north_data    (north_data),
+    .slice_tag     (slice_tag),
+    .packer_tag    (packer_tag),
     .corner_release(corner_release),
     .old_release   (old_release),
     .stream_enable (stream_enable),
@@ -192,7 +192,7 @@ module esc_feeder
       .echo_clk          (echo_clk[k]),
       .rst_n             (rst_n),
       .bus_valid         (k < 5 ? south_valid : north_valid),
-      .bus_tag           (k < 5 ? south_tag : north_tag),
+      .bus_tag           (slice_tag[k]),
       .bus_data          (k < 5 ? south_data : north_data),
       .bank_enable       (bank_enable[k]),
       .bank_write        (bank_write[k]),
@@ -367,7 +367,7 @@ module esc_feeder
       .new_lower_take    (new_lower_take[y]),
       .new_upper_take    (new_upper_take[y]),
       .bus_valid         (y < 4 ? south_valid : north_valid),
-      .bus_tag           (y < 4 ? south_tag : north_tag),
+      .bus_tag           (packer_tag[y]),
       .bus_data          (y < 4 ? south_data : north_data),
       .old_release       (old_release[y]),
       .material_valid    (y < 4 ? material_south_valid : material_north_valid),

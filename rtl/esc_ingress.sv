@@ -24,13 +24,13 @@ module esc_ingress
   output logic [3:0]   pass_height,
   output logic [15:0]  pass_planes,
 
-  // column bus, one copy for each half of the column
+  // column bus, one copy for each half of the column and one tag for each slice and packer
   output logic         south_valid,
-  output column_tag_t  south_tag,
   output logic [255:0] south_data,
   output logic         north_valid,
-  output column_tag_t  north_tag,
   output logic [255:0] north_data,
+  output column_tag_t [8:0] slice_tag,
+  output column_tag_t [7:0] packer_tag,
 
   // destinations freed downstream
   input  logic [8:0]   corner_release,
@@ -432,13 +432,34 @@ module esc_ingress
     if (emit && use_head) begin
       carry <= head_data;
     end
-    if (emit && south_touch) begin
-      south_tag <= tag;
+  end
+
+  // The bus data loads on the touch flag alone, which keeps emit and the destination
+  // checks off its enable. Consumers sample it only with the valid bit.
+  always_ff @(posedge stream_clk) begin
+    if (south_touch) begin
       south_data <= rotated;
     end
-    if (emit && north_touch) begin
-      north_tag <= tag;
+    if (north_touch) begin
       north_data <= rotated;
+    end
+  end
+
+  // One tag register for each slice and packer, to be placed beside its pickup
+  // decode. Without keep, synthesis merges the copies of each half.
+  for (genvar k = 0; k < 9; k++) begin : g_slice_tag
+    (* keep *) always_ff @(posedge stream_clk) begin
+      if (k < 5 ? south_touch : north_touch) begin
+        slice_tag[k] <= tag;
+      end
+    end
+  end
+
+  for (genvar y = 0; y < 8; y++) begin : g_packer_tag
+    (* keep *) always_ff @(posedge stream_clk) begin
+      if (y < 4 ? south_touch : north_touch) begin
+        packer_tag[y] <= tag;
+      end
     end
   end
 
