@@ -156,14 +156,25 @@ module esc_rowslice
   assign show_prev = prev_ready && new_done;
   assign show_new = echo_full && prev_done;
   assign do_read = read_due && prev_done && (credit != 2'd0 || !new_needs_index);
-  assign do_write = write_due && !read_due && corner_complete && group_done
+  assign do_write = write_due && !read_due && (corner_complete || complete) && (group_done || group_beat)
                  && (!echo_due || (!echo_full && new_done))
                  && (!new_halo || prev_done);
 
-  // The ingress registers the release, and its next beat for this slice reaches the
-  // pickup two edges after that, by which time the bank and the echo register have
-  // taken the new corner.
-  assign corner_release = do_write;
+  // The release is registered here and again in the ingress, so the wire along the
+  // column runs between two registers. The write may start on the column's last
+  // beat, which keeps the round trip as short as with one register. The next beat
+  // for this slice reaches the pickup three edges after the write, by which time
+  // the bank and the echo register have taken the new corner.
+
+  // kept apart from bank_write, which has the same input and sits beside the bank
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corner_release <= 1'b0;
+    end
+    else begin
+      corner_release <= do_write;
+    end
+  end
 
   // bank port registers
   always_ff @(posedge clk) begin
@@ -313,7 +324,7 @@ module esc_rowslice
 
   assign busy = column_busy || read_sent || prev_ready || echo_full || prev_lower_pending || prev_upper_pending
              || new_lower_pending || new_upper_pending || credit != 2'd2 || capture || index_valid
-             || halo_load || echo_load || pop_seen;
+             || corner_release || halo_load || echo_load || pop_seen;
 
   column_overrun: assert property (@(posedge clk) disable iff (!rst_n)
       !(first_touch && column_busy))
