@@ -223,8 +223,11 @@ module esc_packer
     end
   end
 
+  // The free entry takes the next beat in every cycle with room, and load only moves
+  // the write counter. An entry is read only once it has been counted, so this keeps
+  // the late load off the 256 enables.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (link_room) begin
       queue_data[queue_written[0]] <= next_data;
       queue_last[queue_written[0]] <= next_last;
       queue_pass_last[queue_written[0]] <= next_last && (beat == 3'd0 ? control[2] : last_cell);
