@@ -84,6 +84,11 @@ module esc_rowslice
   logic         echo_due;
   logic         output_new;
   logic         output_halo;
+  logic         output_new_next;
+  logic         output_halo_next;
+  logic [1:0]   pick_echo;
+  logic [1:0]   pick_halo;
+  logic [1:0]   pick_bank;
   logic         output_lower;
   logic         output_upper;
   logic         output_needs_index;
@@ -203,7 +208,29 @@ module esc_rowslice
   end
 
   assign output_word = output_halo ? {8'd0, halo} : bank_rdata[199:0];
-  assign corner = output_new ? echo : output_word[191:0];
+
+  // The corner goes out through a single AND-OR level, with its own one-hot select
+  // register for each half of the word.
+  assign output_new_next = show_new || (output_new && !show_prev);
+  assign output_halo_next = do_read ? new_halo : output_halo;
+
+  for (genvar h = 0; h < 2; h++) begin : g_pick
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pick_echo[h] <= 1'b0;
+        pick_halo[h] <= 1'b0;
+        pick_bank[h] <= 1'b1;
+      end
+      else begin
+        pick_echo[h] <= output_new_next;
+        pick_halo[h] <= !output_new_next && output_halo_next;
+        pick_bank[h] <= !output_new_next && !output_halo_next;
+      end
+    end
+
+    assign corner[96 * h +: 96] = ({96{pick_echo[h]}} & echo[96 * h +: 96]) | ({96{pick_halo[h]}} & halo[96 * h +: 96])
+                                | ({96{pick_bank[h]}} & bank_rdata[96 * h +: 96]);
+  end
 
   // column state
   always_ff @(posedge clk) begin
