@@ -57,11 +57,15 @@ module esc_rowslice
   localparam int VELOCITY_GROUP = index_word(1'b1, 0) / 8;
   localparam int BYTE = SLICE % 4;
 
-  logic         participating;
+  logic         in_range;
   logic         first_touch;
   logic         complete;
   logic         group_beat;
   logic         index_beat;
+  (* keep *) logic       due_first;
+  (* keep *) logic       due_complete;
+  (* keep *) logic       due_group;
+  (* keep *) logic [5:0] due_word;
 
   // column held for the write
   logic [191:0] new_corner;
@@ -107,26 +111,41 @@ module esc_rowslice
   logic         show_new;
   logic         do_read;
   logic         do_write;
+  logic         write_ready;
+  (* keep *) logic write_idle;
+  (* keep *) logic write_beat;
 
-  // bus pickup
-  assign participating = bus_valid && SLICE <= int'(bus_tag.height);
-  assign first_touch = participating && int'(bus_tag.beat) == (bus_tag.velocity ? VELOCITY_FIRST : STRESS_FIRST);
-  assign complete = participating && int'(bus_tag.beat) == (bus_tag.velocity ? VELOCITY_COMPLETE : STRESS_COMPLETE);
-  assign group_beat = participating && int'(bus_tag.beat) == (bus_tag.velocity ? VELOCITY_GROUP : STRESS_GROUP);
+  // Bus pickup. The tag is decoded on its own, and the valid bit, which comes from
+  // mid-height, enters last. Keep stops synthesis from merging the two again.
+  assign in_range = SLICE <= int'(bus_tag.height);
+  assign due_first = in_range && int'(bus_tag.beat) == (bus_tag.velocity ? VELOCITY_FIRST : STRESS_FIRST);
+  assign due_complete = in_range && int'(bus_tag.beat) == (bus_tag.velocity ? VELOCITY_COMPLETE : STRESS_COMPLETE);
+  assign due_group = in_range && int'(bus_tag.beat) == (bus_tag.velocity ? VELOCITY_GROUP : STRESS_GROUP);
+
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      if (bus_tag.velocity) begin
+        due_word[j] = in_range && int'(bus_tag.beat) == corner_word(1'b1, SLICE, j) / 8;
+      end
+      else begin
+        due_word[j] = in_range && j < 3 && int'(bus_tag.beat) == corner_word(1'b0, SLICE, j) / 8;
+      end
+    end
+  end
+
+  assign first_touch = bus_valid && due_first;
+  assign complete = bus_valid && due_complete;
+  assign group_beat = bus_valid && due_group;
   assign index_beat = group_beat && SLICE < 8;
 
   always_ff @(posedge clk) begin
-    if (participating) begin
-      for (int j = 0; j < 6; j++) begin
+    for (int j = 0; j < 6; j++) begin
+      if (bus_valid && due_word[j]) begin
         if (bus_tag.velocity) begin
-          if (int'(bus_tag.beat) == corner_word(1'b1, SLICE, j) / 8) begin
-            new_corner[32 * j +: 32] <= bus_data[32 * (corner_word(1'b1, SLICE, j) % 8) +: 32];
-          end
+          new_corner[32 * j +: 32] <= bus_data[32 * (corner_word(1'b1, SLICE, j) % 8) +: 32];
         end
-        else if (j < 3) begin
-          if (int'(bus_tag.beat) == corner_word(1'b0, SLICE, j) / 8) begin
-            new_corner[32 * j +: 32] <= bus_data[32 * (corner_word(1'b0, SLICE, j) % 8) +: 32];
-          end
+        else begin
+          new_corner[32 * j +: 32] <= bus_data[32 * (corner_word(1'b0, SLICE, j) % 8) +: 32];
         end
       end
     end
@@ -161,17 +180,18 @@ module esc_rowslice
   assign show_prev = prev_ready && new_done;
   assign show_new = echo_full && prev_done;
   assign do_read = read_due && prev_done && (credit != 2'd0 || !new_needs_index);
-  assign do_write = write_due && !read_due && (corner_complete || complete) && (group_done || group_beat)
-                 && (!echo_due || (!echo_full && new_done))
-                 && (!new_halo || prev_done);
+
+  // the write with and without a bus beat, picked by the valid bit
+  assign write_ready = write_due && !read_due && (!echo_due || (!echo_full && new_done)) && (!new_halo || prev_done);
+  assign write_idle = write_ready && corner_complete && group_done;
+  assign write_beat = write_ready && (corner_complete || due_complete) && (group_done || due_group);
+  assign do_write = bus_valid ? write_beat : write_idle;
 
   // The release is registered here and again in the ingress, so the wire along the
   // column runs between two registers. The write may start on the column's last
   // beat, which keeps the round trip as short as with one register. The next beat
   // for this slice reaches the pickup three edges after the write, by which time
   // the bank and the echo register have taken the new corner.
-
-  // kept apart from bank_write, which has the same input and sits beside the bank
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       corner_release <= 1'b0;
@@ -181,8 +201,9 @@ module esc_rowslice
     end
   end
 
-  // bank port registers
-  always_ff @(posedge clk) begin
+  // Bank port registers, kept apart from corner_release, which has the input of
+  // bank_write. They sit beside the bank and the release goes up the column.
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_enable <= 1'b0;
       bank_write <= 1'b0;
