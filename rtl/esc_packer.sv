@@ -58,7 +58,9 @@ module esc_packer
   logic [191:0] old_value;
   logic         old_pending;
   logic         old_pending_next;
-  logic         old_participating;
+  logic         old_range;
+  (* keep *) logic       due_old_last;
+  (* keep *) logic [5:0] due_old_word;
   logic         old_done;
 
   logic         packet_velocity;
@@ -77,6 +79,18 @@ module esc_packer
   logic [255:0] next_data;
   logic         next_last;
 
+  // one-hot beat and the word selects of the next beat
+  logic [5:0]   phase;
+  logic         pick_lower_low;
+  logic         pick_lower_high;
+  logic         pick_upper_down;
+  logic         pick_upper;
+  logic         pick_old_low;
+  logic         pick_old_high;
+  logic         pick_buoyancy;
+  logic         pick_material_low;
+  logic         pick_material_high;
+
   logic [1:0][255:0] queue_data;
   logic [1:0]   queue_last;
   logic [1:0]   queue_pass_last;
@@ -85,9 +99,23 @@ module esc_packer
   logic         queue_filled;
   logic         send;
 
-  // old values
-  assign old_participating = bus_valid && ROW < int'(bus_tag.height) && !bus_tag.priming && !bus_tag.first_plane;
-  assign old_done = old_participating && int'(bus_tag.beat) == (bus_tag.velocity ? VELOCITY_OLD_LAST : STRESS_OLD_LAST);
+  // Old values. The tag is decoded on its own, and the valid bit, which comes from
+  // mid-height, enters last. Keep stops synthesis from merging the two again.
+  assign old_range = ROW < int'(bus_tag.height) && !bus_tag.priming && !bus_tag.first_plane;
+  assign due_old_last = old_range && int'(bus_tag.beat) == (bus_tag.velocity ? VELOCITY_OLD_LAST : STRESS_OLD_LAST);
+
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      if (bus_tag.velocity) begin
+        due_old_word[j] = old_range && j < 3 && int'(bus_tag.beat) == old_word(1'b1, ROW, j) / 8;
+      end
+      else begin
+        due_old_word[j] = old_range && int'(bus_tag.beat) == old_word(1'b0, ROW, j) / 8;
+      end
+    end
+  end
+
+  assign old_done = bus_valid && due_old_last;
 
   // before beat 0 the packet kind comes from the lower slice's column
   assign packet_velocity = beat == 3'd0 ? prev_tag.velocity : velocity;
@@ -98,34 +126,27 @@ module esc_packer
 
   always_comb begin
     available = 1'b0;
-    next_data = '0;
     next_last = 1'b0;
     if (!packet_velocity) begin
       case (beat)
         3'd0: begin
           available = prev_lower_pending && prev_upper_pending;
-          next_data = {61'd0, control, upper_corner[95:0], lower_corner[95:0]};
         end
         3'd1: begin
           available = new_lower_pending && new_upper_pending;
-          next_data = {64'd0, upper_corner[95:0], lower_corner[95:0]};
           next_last = packet_priming;
         end
         3'd2: begin
           available = old_pending;
-          next_data = {64'd0, old_value};
         end
         3'd3: begin
           available = material_mine;
-          next_data = material_data[255:0];
         end
         3'd4: begin
           available = material_mine;
-          next_data = material_data[511:256];
         end
         default: begin
           available = 1'b1;
-          next_data = {64'd0, old_value};
           next_last = 1'b1;
         end
       endcase
@@ -134,29 +155,46 @@ module esc_packer
       case (beat)
         3'd0: begin
           available = prev_lower_pending;
-          next_data = {61'd0, control, lower_corner};
         end
         3'd1: begin
           available = prev_upper_pending;
-          next_data = {64'd0, upper_corner};
         end
         3'd2: begin
           available = new_lower_pending;
-          next_data = {64'd0, lower_corner};
         end
         3'd3: begin
           available = new_upper_pending;
-          next_data = {64'd0, upper_corner};
           next_last = packet_priming;
         end
         default: begin
           available = old_pending && !buoyancy_room;
-          next_data = {128'd0, buoyancy, old_value[95:0]};
           next_last = 1'b1;
         end
       endcase
     end
   end
+
+  // The beat multiplexer is one AND-OR level over the sources, selected from the
+  // one-hot beat. Only the upper half of beat 0 depends on the lower slice's column.
+  assign pick_lower_low = phase[0] || (phase[1] && !velocity) || (phase[2] && velocity);
+  assign pick_lower_high = (phase[0] && prev_tag.velocity) || (phase[2] && velocity);
+  assign pick_upper_down = (phase[0] && !prev_tag.velocity) || (phase[1] && !velocity);
+  assign pick_upper = (phase[1] || phase[3]) && velocity;
+  assign pick_old_low = ((phase[2] || phase[5]) && !velocity) || (phase[4] && velocity);
+  assign pick_old_high = (phase[2] || phase[5]) && !velocity;
+  assign pick_buoyancy = phase[4] && velocity;
+  assign pick_material_low = phase[3] && !velocity;
+  assign pick_material_high = phase[4] && !velocity;
+
+  assign next_data[95:0] = ({96{pick_lower_low}} & lower_corner[95:0]) | ({96{pick_upper}} & upper_corner[95:0])
+                         | ({96{pick_old_low}} & old_value[95:0]) | ({96{pick_material_low}} & material_data[95:0])
+                         | ({96{pick_material_high}} & material_data[351:256]);
+  assign next_data[191:96] = ({96{pick_lower_high}} & lower_corner[191:96]) | ({96{pick_upper_down}} & upper_corner[95:0])
+                           | ({96{pick_upper}} & upper_corner[191:96]) | ({96{pick_old_high}} & old_value[191:96])
+                           | {64'd0, {32{pick_buoyancy}} & buoyancy} | ({96{pick_material_low}} & material_data[191:96])
+                           | ({96{pick_material_high}} & material_data[447:352]);
+  assign next_data[255:192] = ({64{phase[0]}} & {61'd0, control}) | ({64{pick_material_low}} & material_data[255:192])
+                            | ({64{pick_material_high}} & material_data[511:448]);
 
   // Beats go through a two-entry queue in front of the link register. op_ready comes late
   // from the tile, so it only moves the queue head into the link register, and the packet
@@ -179,6 +217,7 @@ module esc_packer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= '0;
+      phase <= 6'd1;
       op_valid <= 1'b0;
       queue_written <= '0;
       queue_read <= '0;
@@ -194,6 +233,9 @@ module esc_packer
     end
     else begin
       beat <= beat_next;
+      if (load) begin
+        phase <= next_last ? 6'd1 : phase << 1;
+      end
       old_pending <= old_pending_next;
       if (send) begin
         op_valid <= 1'b1;
@@ -247,14 +289,12 @@ module esc_packer
       priming <= prev_tag.priming;
       last_cell <= control[2];
     end
-    if (old_participating) begin
-      for (int j = 0; j < 6; j++) begin
+    for (int j = 0; j < 6; j++) begin
+      if (bus_valid && due_old_word[j]) begin
         if (bus_tag.velocity) begin
-          if (j < 3 && int'(bus_tag.beat) == old_word(1'b1, ROW, j) / 8) begin
-            old_value[32 * j +: 32] <= bus_data[32 * (old_word(1'b1, ROW, j) % 8) +: 32];
-          end
+          old_value[32 * j +: 32] <= bus_data[32 * (old_word(1'b1, ROW, j) % 8) +: 32];
         end
-        else if (int'(bus_tag.beat) == old_word(1'b0, ROW, j) / 8) begin
+        else begin
           old_value[32 * j +: 32] <= bus_data[32 * (old_word(1'b0, ROW, j) % 8) +: 32];
         end
       end
