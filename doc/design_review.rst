@@ -419,3 +419,88 @@ and what became of them:
      - The budget table names the statistic and the run.
      - Text corrected.
 
+
+Feeder column revision
+----------------------
+
+The routed top of run r21 missed setup at SS on paths that cross the feeder
+column (Specification, "Feeder column timing"), and the feeder's RTL was
+changed for it. The revised sections of the specification and the register
+port's interface were reviewed against the requirements alone, by hand, from
+the plan's own figures (F1 to F6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - A commit from idle with ``reg_rst_n`` falling in the ``reg_clk``
+       cycle after the one that takes the request: the core finishes the
+       commit and raises its acknowledge, the port's reset clears it before
+       ``reg_ack`` rises, and ``REG_ABORT`` stays clear although the
+       acknowledge was lost.
+     - The interface and the specification say that ``REG_ABORT`` reports
+       only a reset that reaches the core while it serves, that an
+       acknowledge can also be lost in the port afterwards with the bit
+       clear, and that a host repeats its last write or commit after a port
+       reset (both are idempotent). The design is unchanged.
+     - Text corrected. The ``regreset`` sweep checks that the bit is never
+       set in these cycles; it does not check ``reg_ack`` or the row in each
+       of them.
+   * - F2
+     - medium
+     - ``reg_rst_n`` falling in the ``reg_clk`` cycle before the edge that
+       takes a request: the synchronized reset falls at that same edge, so
+       the request is taken as the port enters reset, and request and reset
+       reach the core within a cycle of each other. The plan's claim that
+       the reset always follows the request by a ``reg_clk`` period is
+       false.
+     - The outcome is stated: the core stays in ``IDLE`` or ends the
+       transfer in ``LOAD``, nothing is performed and ``REG_ABORT`` stays
+       clear. Qualifying the take with a later reset stage (a change of
+       ``esc_regport``) was not made.
+     - Argued in the specification ("Register-port reset during a
+       transfer"). No testbench run holds ``reg_req`` over this case; open.
+   * - F3
+     - low
+     - The ``ACCESS`` terms of ``REG_ABORT`` can never be reached, because a
+       reset that follows a taken request arrives in cycle 4 or later.
+     - The table says which states set the bit and that only
+       ``COMMIT_WAIT`` is reachable.
+     - Text corrected. A mutant of the unreachable term cannot be killed by
+       any run; the sign-off mutant run of this revision names it if one is
+       drawn there.
+   * - F4
+     - medium
+     - Without a register at the SRAMs' outputs, a word leaves the SRAMs at
+       their access time and the north SRAM feeds the south relay across
+       about 400 um in the same cycle.
+     - The path and its one long wire are stated; a register there was
+       rejected because it cost ``pass_cell_interval`` (18.01).
+     - Open until a routed top with the revised RTL is timed.
+   * - F5
+     - low
+     - The cycle budget left out the 5% late derate on the data path and
+       any skew between taps.
+     - The budget counts both: about 630 ps for wire and logic after clock
+       to output.
+     - Text corrected.
+   * - F6
+     - low
+     - The staging read's latency works only if the index copy loads by
+       the end of ``LOAD``.
+     - The specification says that the copy loads in every cycle from the
+       held address, and in which cycle ``stage_rdata`` holds the word.
+     - Cluster testbench run ``material`` (a read one cycle short fails it).
+
+The review could not decide from the text whether ``pass_cell_interval``
+holds at W above 1 with the later corner release, or whether the moved bank
+write can meet a read of the same bank. The cluster testbench's ``workload``
+(W = 64, 18.00) and ``geometry`` runs cover both, and every bank is read and
+written in the same order and at the same addresses as before the revision.

@@ -291,8 +291,8 @@ bit  name              access  meaning
 0    BUSY              RO      a pass is in progress: from its header beat until its last result
 1    INDEX_ERROR       W1C     a material index of 64 or more was looked up
 2    COMMIT_PENDING    RO      a committed row waits for the running pass to end
-3    REG_ABORT         W1C     the register-port reset reached the core while it was serving a
-                               transfer
+3    REG_ABORT         W1C     the register-port reset reached the core while it was performing a
+                               transfer or waiting for a commit's SRAM write
 4    CORE_ABORT        W1C     a transfer was ended by a core reset and was acknowledged unserved
 5    WRITE_DROPPED     W1C     a write to a STAGE register or to COMMIT was dropped because a commit
                                was pending
@@ -391,16 +391,23 @@ What a register-port reset does
 ``reg_rst_n`` alone clears the register-port domain: its request and
 acknowledge state and ``STATUS.CORE_ABORT``. Passes in progress go on
 unchanged. In the core, an access that has been performed stays performed, and
-an access not yet started is never performed. If the core was serving a
-transfer when the reset reached it, ``STATUS.REG_ABORT`` is set.
+an access not yet started is never performed. If the core was performing a
+transfer, or waiting for a commit's SRAM write, when the reset reached it,
+``STATUS.REG_ABORT`` is set. A read that waits for its data is ended without
+it, because a read changes nothing.
 
-The core serves a read for two ``clk`` cycles and a write for one, and the
-reset reaches it at least one ``reg_clk`` period after the request, so only a
-commit with no pass in progress can be caught. This happens when
+The core performs a transfer in the second ``clk`` cycle after it sees the
+request, and a reset that falls after the request is taken reaches it at
+least one ``reg_clk`` period after the request, so only a commit with no pass
+in progress can be caught. A reset that falls in the ``reg_clk`` cycle before
+the request is taken ends the transfer unperformed, with ``REG_ABORT``
+clear. This happens when
 ``reg_rst_n`` falls in the ``reg_clk`` cycle at whose end the request is
 taken. Such a commit has been performed, so ``REG_ABORT`` reports a lost
-acknowledge and not a lost write. A clear ``REG_ABORT`` does not show that
-the last transfer was performed. A host that reset the port should therefore
+acknowledge and not a lost write. An acknowledge can also be lost in the
+register port after the core has finished, and ``REG_ABORT`` then stays
+clear. A clear ``REG_ABORT`` does not show that the last transfer was
+performed, or that it was not. A host that reset the port should therefore
 read STATUS and repeat its last write if that write is not known to have
 landed.
 

@@ -141,6 +141,120 @@ also synchronized into the other, so a one-sided reset ends a transfer in a
 defined way. A toggle handshake is not used, because a one-sided reset leaves
 its two toggles unequal.
 
+Feeder column timing
+--------------------
+
+The ingress sits at mid-height, and its consumers (nine row slices and eight
+packet builders), the three material SRAMs and the register strip are spread
+along the 886 um column. A register-to-register path between two taps of the
+H-tree has about 780 ps for clock to output, wire and logic at SS: 1,000 ps
+less 30 ps of uncertainty, about 60 ps that the derates take from clock paths
+that share little more than the tree's root, about 20 ps of setup, and the
+skew between the two taps, which the tree holds near zero at the mean (each
+top register within 50 ps of it). The 5% late derate on the data path takes a
+twentieth of the rest, which leaves about 630 ps for wire and logic after
+110 ps from clock to output. A repeated wire across half the column costs
+about 230 ps of it. A signal that crosses the column therefore meets a
+register at its far end, or a few gates at most, and no cycle carries two
+long wires. The routed
+top of run r21 broke this rule on the paths below, and the units were changed
+as described in the rest of this section.
+
+=======================================================  ===========  =========
+path in run r21 (SS, extracted)                          worst slack  endpoints
+=======================================================  ===========  =========
+``stage_rdata`` from the register file's address         -153.1 ps    32
+``reserve_data`` from the south relay row                -149.9 ps    668
+``staging`` from ``stage_apply``                         -136.6 ps    102
+``south_data`` from the south relay row                  -127.9 ps    672
+packer ``old_value`` from ingress ``south_tag``          -115.0 ps    250
+``north_data`` from ``out_zero``                         -114.9 ps    72
+ingress ``north_data`` from ingress ``corner_seen``      -103.9 ps    122
+slice ``new_corner`` from ingress ``south_tag``          -97.2 ps     129
+``read_data`` from the register file's address           -84.1 ps     32
+packer ``queue_data`` from slice ``output_halo``         -61.8 ps     99
+=======================================================  ===========  =========
+
+Column bus
+~~~~~~~~~~
+
+The column bus carries one valid bit and one 256-bit data register for each
+half of the column. Each row slice and each packet builder has its own copy of
+the tag register in the ingress, loaded with the same value in the same cycle,
+so that the copy can be placed beside the consumer's pickup decode. Synthesis
+keeps the copies apart. The data and tag registers of a half load whenever the
+next beat touches that half, emitted or not, and every consumer samples them
+only in a cycle in which the half's valid bit is set. Each consumer decodes
+its tag copy on its own and combines the result with the valid bit last.
+
+A row slice registers its corner release and the ingress registers it again,
+so the release crosses the column between two registers. To keep the round
+trip, a slice may write its column to the bank in the cycle of the beat that
+completes the corner or carries the index. When that beat is the last
+condition, as on the critical loop at W = 1, the ingress sees the release in
+the same cycle as before; otherwise one cycle later.
+
+A slice's corner output is one AND-OR level over the echo register, the halo
+register and the bank output, selected by one-hot registers kept per half of
+the word. The packet builder's beat multiplexer is one AND-OR level selected
+by a one-hot copy of the beat (``phase``). The free queue entry takes the next
+beat in every cycle with room, and ``load`` only advances the write counter.
+
+Material words
+~~~~~~~~~~~~~~
+
+A material read is issued in cycle 0, the SRAMs read at the end of cycle 1,
+and the word is taken into its half's relay or reserve at the end of cycle 2,
+as before. Each half (rows 0 to 3, rows 4 to 7) releases its relay on the flags
+of its own four packet builders alone, selected by the relay's row within the
+half. A read is issued only while its half has an entry free for the word,
+counting the reads in flight, so the reserve is always empty when a word
+arrives. The reserve therefore loads every word of its half on registered
+state alone, and only the relay's enable waits on the packet builders. Each
+SRAM has its own copy of the zero flag, which clears that SRAM's part of the
+word for an index of 64 or more.
+
+The word leaves the SRAMs in cycle 2 with their access time in place of a
+register's clock to output, and a word spans all three SRAMs, so the north
+SRAM (``u_mat2``, y = 700 um) feeds the south relay across about 400 um, and
+the south SRAM (``u_mat0``, y = 252 um) the north relay. That path has one
+long wire, the zero gate at its start and the load multiplexer at its end;
+its slack is read on the routed top.
+
+A register stage at the SRAMs' outputs was tried and not kept: with it,
+``pass_cell_interval`` read 18.01, because the extra cycle in the loop from a
+release to the next word delayed the third and fourth words of a half where
+words bunch at a plane boundary.
+
+Staging row and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A staging write still lands three cycles after ``stage_write``. In the first
+cycle the index and data are copied beside the row, in the second the
+addressed word's enable is registered, and in the third the word is written.
+A commit is held until no staging write is in flight. A staging read passes
+four registers: the index copy, which loads in every cycle from the register
+file's held address, a select per word, one partial result per SRAM's group
+of words (0 to 7, 8 to 15, 16 to 21) and ``stage_rdata``. The address is held
+from the end of ``IDLE``, so ``stage_rdata`` holds the addressed word from the
+fourth cycle after it, the last cycle of ``READ``.
+
+The register file takes a request in a ``LOAD`` cycle, in which the address is
+decoded into registered selects, and performs it in ``ACCESS``. A read then
+waits three cycles in ``READ`` before ``read_data`` is loaded and the
+acknowledge raised.
+
+=============  ======================  ======================
+access         core cycles before      core cycles now
+=============  ======================  ======================
+write          1                       2
+read           2                       5
+=============  ======================  ======================
+
+The figures count from the cycle in which the synchronized request is first
+seen to the acknowledge. In the cluster testbench a read of ID took 43 cycles
+of ``clk`` from ``reg_req`` rising to ``reg_ack`` falling, against 38 before.
+
 Clocks and gating
 -----------------
 
@@ -269,22 +383,30 @@ takes place while the tile's clock is stopped.
 Register-port reset during a transfer
 -------------------------------------
 
-The register file in ``esc_regfile`` serves a transfer in three states:
-``ACCESS`` (one cycle, the access is performed), ``READ`` (one cycle, the
-read data is loaded) and ``COMMIT_WAIT`` (a commit from idle, until the
-material lookup reports the SRAM write). ``STATUS.REG_ABORT`` is set when
-the register-port reset, seen in the core as ``reg_run_core``, falls while
-the register file is in one of these states.
+The register file in ``esc_regfile`` takes a transfer in ``LOAD`` (one
+cycle), performs it in ``ACCESS`` (one cycle), then waits for a read's data in
+``READ`` (three cycles) or for a commit from idle in ``COMMIT_WAIT`` (until the
+material lookup reports the SRAM write). A register-port reset, seen in the
+core as ``reg_run_core``, that falls in any of these states ends the transfer.
+``STATUS.REG_ABORT`` is set only when it falls in ``ACCESS`` or
+``COMMIT_WAIT``: a transfer ended in ``LOAD`` has not been performed, and a
+read ended in ``READ`` has changed nothing.
 
 =====================================  ================================
-transfer                               core cycles served
+transfer                               states that set ``REG_ABORT``
+                                       when the reset arrives there
 =====================================  ================================
-read                                   2 (``ACCESS``, ``READ``)
-write to STATUS, a STAGE register or   1 (``ACCESS``)
+read                                   ``ACCESS`` (cycle 2)
+write to STATUS, a STAGE register or   ``ACCESS`` (cycle 2)
 COMMIT during a pass
-COMMIT with no pass in progress        5 (``ACCESS`` and four cycles
-                                       in ``COMMIT_WAIT``)
+COMMIT with no pass in progress        ``ACCESS`` and ``COMMIT_WAIT``
+                                       (cycles 2 to 6)
 =====================================  ================================
+
+Cycles count from the first cycle in which ``request_seen`` is high. As the
+next paragraph shows, a reset that follows a taken request arrives in cycles 4
+to 6 or later, so only ``COMMIT_WAIT`` can in fact be caught, and the
+``ACCESS`` term of ``REG_ABORT`` is never reached.
 
 The register file leaves ``IDLE`` only while ``request_seen`` and
 ``reg_run_core`` are both high. Both come from ``reg_clk`` registers through
@@ -293,13 +415,26 @@ synchronized reset from ``u_reg_reset``. The port takes a request only at an
 edge where its synchronized reset is still high, and that reset falls at an
 edge of ``reg_clk``, so it falls at least one ``reg_clk`` period after the
 request rises. In the core the gap is five cycles, or four to six when
-the synchronizers resolve differently. A read or a write is served for at
-most two cycles and is therefore always finished before the reset arrives.
-Only a commit from idle can be caught, and only when ``reg_rst_n`` falls in
-the ``reg_clk`` cycle that ends with the edge at which the request is taken,
-with ``reg_req`` still high at that edge. A reset that falls one ``reg_clk``
-cycle later reaches the core ten cycles after the request, when the
-acknowledge has already been raised, and leaves ``REG_ABORT`` clear.
+the synchronizers resolve differently. ``ACCESS`` is the second cycle after
+the request is seen, so a read or a write is always performed before the
+reset arrives. Only a commit from idle can be caught, and only when
+``reg_rst_n`` falls in the ``reg_clk`` cycle that ends with the edge at which
+the request is taken, with ``reg_req`` still high at that edge. A reset that
+falls one ``reg_clk`` cycle later reaches the core ten cycles after the
+request, when the core's acknowledge has already been raised, and leaves
+``REG_ABORT`` clear. That acknowledge still has to pass the port's own
+synchronizer, so the port's reset can clear it before ``reg_ack`` rises: the
+commit is then performed, its acknowledge lost and ``REG_ABORT`` clear.
+``REG_ABORT`` therefore reports only a reset that reached the core while it
+served, and a host that reset the port repeats its last write or commit, which
+is harmless because both are idempotent.
+
+A reset that falls in the ``reg_clk`` cycle before the edge that takes a
+request falls at that same edge in the port's synchronizer, so the request is
+taken as the port enters reset. The request and the reset then reach the core
+within a cycle of each other: the core stays in ``IDLE``, or ends the transfer
+in ``LOAD``, and nothing is performed. The transfer is lost, with
+``REG_ABORT`` clear.
 
 A commit that sets ``REG_ABORT`` has been performed. The commit request
 (``commit_valid``) is raised in ``ACCESS``, at least two cycles before the
@@ -546,3 +681,8 @@ and not on the depth of any path in the RTL; the worst logic path found there
 parasitics) fits the period with a balanced tree. From the freeze on, an RTL
 change needs a reason from a report, a design review finding or a failing
 test, and is listed with that reason in the run record that follows it.
+
+The balanced tree did not make the routed top of run r21 fit the period (see
+`Feeder column timing`_), so the feeder's RTL was changed after the freeze:
+the ingress, row slices, packet builders, material lookup and register file
+(merge commits a078006 and 72bde31). The tile's RTL is unchanged.
