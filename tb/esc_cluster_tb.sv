@@ -924,6 +924,100 @@ module esc_cluster_tb;
     reset_done = 1'b1;
   endtask
 
+  // reg_ack as the host sees it while a reset case is watched
+  bit watch_ack = 1'b0;
+  bit ack_watched = 1'b0;
+
+  always @(negedge reg_clk) if (watch_ack && reg_ack === 1'b1) ack_watched = 1'b1;
+
+  int violations = 0;
+
+  function automatic string seen(input bit high);
+    string text = high ? "seen" : "not seen";
+    return text;
+  endfunction
+
+  function automatic string written(input bit changed);
+    string text = changed ? "written" : "kept";
+    return text;
+  endfunction
+
+  task automatic violation(input string what);
+    $display("violation: %s", what);
+    violations++;
+  endtask
+
+  // A reset that falls in the reg_clk cycle before the one that takes the
+  // request is sampled low once at the edge before the take, so the port's
+  // synchronized reset falls at the very edge that takes it. reg_req rises
+  // after the reset has fallen and is held over that edge only.
+  task automatic same_edge_transfer(input logic [11:0] address, input logic [31:0] data, input string what);
+    @(negedge reg_clk);
+    #1.3;
+    reg_rst_n = 1'b0;
+    ack_watched = 1'b0;
+    watch_ack = 1'b1;
+    reg_raise(1'b1, address, data);
+    if (reg_shadow != 2'b10) fail($sformatf("%s: reg_rst_n was not sampled low exactly once before the request", what));
+
+    @(negedge reg_clk);
+    if (!reg_in_reset) fail($sformatf("%s: the port did not enter reset at the edge that takes the request", what));
+    reg_req = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b1;
+
+    // a late acknowledge would rise within a commit's length after the reset
+    wait_reg_leaving();
+    repeat (2 * REG_PROMPT) @(negedge reg_clk);
+    watch_ack = 1'b0;
+    if (ack_watched) violation($sformatf("%s: reg_ack rose for a transfer taken as the port entered reset", what));
+  endtask
+
+  task automatic same_edge_cases();
+    int          other = 1 - row_state;
+    int          record = staging_record(other);
+    int          word = 7;
+    logic [11:0] address = ADDR_STAGE + 12'(4 * word);
+    logic [31:0] status;
+    int          state;
+
+    // staging write
+    write_staging(record);
+    same_edge_transfer(address, ~row_word(record, word), "same-edge staging write");
+    reg_read(ADDR_STATUS, status);
+    if (status != 0) violation($sformatf("same-edge staging write: STATUS 0x%08h, expected 0", status));
+    if (status != 0) reg_write(ADDR_STATUS, status);
+    reg_read(address, status);
+    if (status !== row_word(record, word))
+      violation($sformatf("same-edge staging write: STAGE%0d reads 0x%08h, expected its old value 0x%08h",
+                          word, status, row_word(record, word)));
+    $display("same-edge staging write: reg_ack %s, STAGE%0d 0x%08h (old 0x%08h, new 0x%08h)",
+             seen(ack_watched), word, status, row_word(record, word), ~row_word(record, word));
+    reg_write(address, ~row_word(record, word));
+    expect_read(address, ~row_word(record, word), "staging write after a same-edge reset");
+    reg_write(address, row_word(record, word));
+    expect_read(ADDR_STATUS, 0, "STATUS after the staging writes that follow a same-edge reset");
+
+    // commit from idle
+    same_edge_transfer(ADDR_COMMIT, 32'd5, "same-edge commit");
+    reg_read(ADDR_STATUS, status);
+    if (status != 0) violation($sformatf("same-edge commit: STATUS 0x%08h, expected 0", status));
+    check_row(state);
+    if (state != row_state) violation("same-edge commit: row 5 was written");
+    $display("same-edge commit: reg_ack %s, STATUS 0x%08h, row 5 %s",
+             seen(ack_watched), status, written(state != row_state));
+    if (status != 0) reg_write(ADDR_STATUS, status);
+    row_state = state;
+    reg_write(ADDR_COMMIT, 32'd5);
+    expect_read(ADDR_STATUS, 0, "STATUS after a commit that follows a same-edge reset");
+    check_row(state);
+    if (state != other) fail("a commit after a same-edge reset did not write row 5");
+    row_state = state;
+
+    if (violations != 0) fail($sformatf("%0d violations in the same-edge cases", violations));
+  endtask
+
   task automatic test_regreset();
     logic [31:0] data;
     logic [31:0] status;
@@ -1097,6 +1191,9 @@ module esc_cluster_tb;
     check_row(state);
     if (state == row_state) fail("a commit that set REG_ABORT was not performed");
     row_state = state;
+
+    // reg_rst_n one cycle earlier
+    same_edge_cases();
 
     // both resets together in mid-commit
     write_staging(staging_record(1 - row_state));
