@@ -1018,6 +1018,69 @@ module esc_cluster_tb;
     if (violations != 0) fail($sformatf("%0d violations in the same-edge cases", violations));
   endtask
 
+  // reg_rst_n falls a number of reg_clk cycles after the one that takes a
+  // commit from idle. The host holds reg_req until it sees reg_ack or the
+  // port is in reset, and then follows the documented rule: read STATUS,
+  // clear REG_ABORT, and repeat the commit unless it was acknowledged.
+  task automatic lost_ack_sweep(input int cycles);
+    for (int late = 1; late <= cycles; late++) begin
+      int          other = 1 - row_state;
+      int          ack_edge = -1;
+      int          entry_edge = -1;
+      int          state;
+      int          restored;
+      logic [31:0] status;
+      string       acknowledge;
+
+      write_staging(staging_record(other));
+      reset_done = 1'b0;
+      reg_raise(1'b1, ADDR_COMMIT, 32'd5);
+      fork
+        begin
+          #(1.3 + 2.0 * REG_HALF * late);
+          reg_rst_n = 1'b0;
+          repeat (8) @(posedge reg_clk);
+          #1.1;
+          reg_rst_n = 1'b1;
+          reset_done = 1'b1;
+        end
+      join_none
+
+      // edges are counted from the one that takes the request
+      for (int edge_index = 0; !reset_done; edge_index++) begin
+        @(negedge reg_clk);
+        if (reg_ack === 1'b1 && ack_edge < 0) ack_edge = edge_index;
+        if (reg_in_reset && entry_edge < 0) entry_edge = edge_index;
+        if (reg_req && (ack_edge >= 0 || entry_edge >= 0)) reg_req = 1'b0;
+      end
+      if (entry_edge != late + 1) fail($sformatf("the port entered reset at edge %0d, not %0d", entry_edge, late + 1));
+      wait_reg_leaving();
+
+      reg_read(ADDR_STATUS, status);
+      check_row(state);
+      if ((status & ~REG_ABORT) != 0) violation($sformatf("reset %0d cycles late: STATUS 0x%08h", late, status));
+      if ((status & REG_ABORT) != 0)
+        violation($sformatf("reset %0d cycles late: REG_ABORT set by a reset that reached the core after the commit", late));
+      if (state != other) violation($sformatf("reset %0d cycles late: row 5 was not written", late));
+      acknowledge = ack_edge < 0 ? "lost, commit repeated" : $sformatf("high after edge %0d", ack_edge);
+      $display("commit, reg_rst_n low from edge %0d (port in reset from %0d): row 5 %s, REG_ABORT %0d, reg_ack %s",
+               late, entry_edge, written(state == other), int'((status & REG_ABORT) != 0), acknowledge);
+
+      // the host's recovery
+      if (status != 0) reg_write(ADDR_STATUS, status);
+      restored = state;
+      if (ack_edge < 0) begin
+        reg_write(ADDR_COMMIT, 32'd5);
+        check_row(restored);
+      end
+      expect_read(ADDR_STATUS, 0, "STATUS after the host's recovery from a port reset");
+      if (restored != other) fail($sformatf("reset %0d cycles late: row 5 not restored by the host", late));
+      row_state = restored;
+    end
+
+    if (violations != 0) fail($sformatf("%0d violations in the lost-acknowledge sweep", violations));
+  endtask
+
   task automatic test_regreset();
     logic [31:0] data;
     logic [31:0] status;
@@ -1192,8 +1255,9 @@ module esc_cluster_tb;
     if (state == row_state) fail("a commit that set REG_ABORT was not performed");
     row_state = state;
 
-    // reg_rst_n one cycle earlier
+    // reg_rst_n one cycle earlier and one or more cycles later
     same_edge_cases();
+    lost_ack_sweep(commit_reg_cycles);
 
     // both resets together in mid-commit
     write_staging(staging_record(1 - row_state));
