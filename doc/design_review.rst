@@ -450,9 +450,10 @@ the plan's own figures (F1 to F6).
        acknowledge can also be lost in the port afterwards with the bit
        clear, and that a host repeats its last write or commit after a port
        reset (both are idempotent). The design is unchanged.
-     - Text corrected. The ``regreset`` sweep checks that the bit is never
-       set in these cycles; it does not check ``reg_ack`` or the row in each
-       of them.
+     - Text corrected. Cluster testbench run ``regreset`` sweeps the reset
+       over edges 1 to 9 after the taking edge of a commit from idle and
+       checks the row, ``REG_ABORT`` and the host's repeated commit in each;
+       ``reg_ack`` is lost for edges 1 to 3.
    * - F2
      - medium
      - ``reg_rst_n`` falling in the ``reg_clk`` cycle before the edge that
@@ -465,8 +466,11 @@ the plan's own figures (F1 to F6).
        transfer in ``LOAD``, nothing is performed and ``REG_ABORT`` stays
        clear. Qualifying the take with a later reset stage (a change of
        ``esc_regport``) was not made.
-     - Argued in the specification ("Register-port reset during a
-       transfer"). No testbench run holds ``reg_req`` over this case; open.
+     - Cluster testbench run ``regreset``: a staging write and a commit
+       with the reset first sampled low one edge before the taking edge and
+       ``reg_req`` held (nothing performed, no ``reg_ack``, STATUS zero).
+       One phase of the two clocks only; the synchronizers' one-cycle
+       spread cannot occur in the simulator.
    * - F3
      - low
      - The ``ACCESS`` terms of ``REG_ABORT`` can never be reached, because a

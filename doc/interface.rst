@@ -399,17 +399,16 @@ it, because a read changes nothing.
 The core performs a transfer in the second ``clk`` cycle after it sees the
 request, and a reset that falls after the request is taken reaches it at
 least one ``reg_clk`` period after the request, so only a commit with no pass
-in progress can be caught. A reset that falls in the ``reg_clk`` cycle before
-the request is taken ends the transfer unperformed, with ``REG_ABORT``
-clear. This happens when
-``reg_rst_n`` falls in the ``reg_clk`` cycle at whose end the request is
-taken. Such a commit has been performed, so ``REG_ABORT`` reports a lost
+in progress can be caught. This happens when ``reg_rst_n`` falls in the
+``reg_clk`` cycle at whose end the request is taken. Such a commit has been
+performed, so ``REG_ABORT`` reports a lost
 acknowledge and not a lost write. An acknowledge can also be lost in the
 register port after the core has finished, and ``REG_ABORT`` then stays
 clear. A clear ``REG_ABORT`` does not show that the last transfer was
-performed, or that it was not. A host that reset the port should therefore
-read STATUS and repeat its last write if that write is not known to have
-landed.
+performed, or that it was not. A reset that is sampled low one ``reg_clk``
+edge earlier ends the transfer unperformed, with ``REG_ABORT`` clear. A host
+that reset the port should therefore read STATUS and repeat its last write if
+that write is not known to have landed.
 
 Both resets together clear everything but the SRAM contents.
 

@@ -429,9 +429,9 @@ commit is then performed, its acknowledge lost and ``REG_ABORT`` clear.
 served, and a host that reset the port repeats its last write or commit, which
 is harmless because both are idempotent.
 
-A reset that falls in the ``reg_clk`` cycle before the edge that takes a
-request falls at that same edge in the port's synchronizer, so the request is
-taken as the port enters reset. The request and the reset then reach the core
+A reset first sampled low at the ``reg_clk`` edge before the one that takes
+a request falls at the taking edge in the port's synchronizer, so the request
+is taken as the port enters reset. The request and the reset then reach the core
 within a cycle of each other: the core stays in ``IDLE``, or ends the transfer
 in ``LOAD``, and nothing is performed. The transfer is lost, with
 ``REG_ABORT`` clear.
@@ -451,6 +451,14 @@ STATUS then reads exactly ``REG_ABORT``, that writing 0 keeps the bit and
 writing 1 clears it, and that the material row holds the committed contents.
 The same run sweeps ``reg_rst_n`` over every ``reg_clk`` cycle of a commit
 with ``reg_req`` lowered together with the reset, which never sets the bit.
+It also takes a staging write and a commit from idle with the reset first
+sampled low one edge before the taking edge and ``reg_req`` held over it, and
+checks that neither is performed, that ``reg_ack`` stays low and that STATUS
+reads zero. Finally it sweeps the reset's first low sample over edges 1 to 9
+after the taking edge of a commit from idle, with ``reg_req`` held until
+``reg_ack`` or the port's reset: the row is written and ``REG_ABORT`` is clear
+in every case, ``reg_ack`` is lost for edges 1 to 3, and a repeated commit
+leaves STATUS zero and the row as written.
 
 Floorplan
 ---------
