@@ -271,4 +271,26 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 0
      - 218
      -
-     - r21_cluster_routed.rst
+     - r21_cluster_routed.rst, r21_cluster_routed_timing.rst
+   * - r22
+     - esc_cluster
+     - e980e62 (placement, tree and guides of r20)
+     - r20's global route with the grid's floating pads removed and the H-tree rule at default width (variant ``update``), detailed route (12 threads, 2 h 40 min, 42,373 MB), GDS; layout and timing checks of sign-off
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - r22_cluster_update_route.rst
+   * - r23
+     - esc_cluster
+     - 72bde31
+     - revised feeder RTL: synthesis, placement, clock tree, global route with repair (3 threads)
+     - -89.6 (tree), -38.3 (global route)
+     - -2,681.7 (global route, 185 endpoints)
+     - -4.4 (tree), -25.9 (global route)
+     - 0
+     -
+     -
+     - r23_cluster_feeder_revision.rst
