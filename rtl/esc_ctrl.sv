@@ -53,6 +53,7 @@ module esc_ctrl (
 );
 
   logic       reset_root;
+  logic       valid_seen;
   logic       asleep;
   logic [1:0] wake_count;
   logic       wake_start;
@@ -136,9 +137,16 @@ module esc_ctrl (
     end
   end
 
+  // The port's valid is registered before the wake detector, so that the
+  // input delay ends at this register and not at the tile enables along the
+  // column. This costs one cycle of the wake-up.
+  always_ff @(posedge clk) begin
+    valid_seen <= s_valid;
+  end
+
   // wake detector and tile clock enables; a wake holds every tile clock for
   // four cycles, by which time the feeder's row_active has taken over
-  assign wake_start = s_valid && asleep;
+  assign wake_start = valid_seen && asleep;
   assign wake = wake_start || wake_count != 2'd0;
   assign clk_en_next = row_active | busy_seen | {8{wake}};
 
