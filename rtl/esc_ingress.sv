@@ -49,7 +49,11 @@ module esc_ingress
     logic       north_touch;
   } beat_flags_t;
 
-  // input buffer
+  // input register and buffer
+  logic [255:0]       input_data;
+  logic               input_user;
+  logic               input_valid;
+  logic               input_occupied;
   logic [1:0]         fill;
   logic [1:0]         fill_next;
   logic [255:0]       head_data;
@@ -57,7 +61,7 @@ module esc_ingress
   logic [255:0]       second_data;
   logic               second_user;
   logic               head_valid;
-  logic               push;
+  logic               move;
   logic               pop;
 
   // pass state
@@ -118,18 +122,44 @@ module esc_ingress
   logic               emit;
   column_tag_t        tag;
 
+  // The port is registered ahead of the buffer, so that its input delay ends
+  // at a register. The input register loads on s_ready alone, and s_ready is
+  // set only while the buffer has room for the beat already in it, so a beat
+  // waits there only while s_ready is low.
+  always_ff @(posedge clk) begin
+    if (s_ready) begin
+      input_data <= s_data;
+      input_user <= s_user;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end
+    else if (s_ready) begin
+      input_valid <= s_valid;
+    end
+    else if (move) begin
+      input_valid <= 1'b0;
+    end
+  end
+
   assign head_valid = fill != 2'd0;
-  assign push = s_valid && s_ready;
+  assign move = input_valid && (fill != 2'd2 || pop);
 
   always_comb begin
     fill_next = fill;
-    if (push && !pop) begin
+    if (move && !pop) begin
       fill_next = fill + 2'd1;
     end
-    else if (pop && !push) begin
+    else if (pop && !move) begin
       fill_next = fill - 2'd1;
     end
   end
+
+  // the input register may hold a beat after this edge
+  assign input_occupied = s_ready || (input_valid && !move);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,7 +168,7 @@ module esc_ingress
     end
     else begin
       fill <= fill_next;
-      s_ready <= fill_next != 2'd2;
+      s_ready <= fill_next != 2'd2 || !input_occupied;
     end
   end
 
@@ -149,19 +179,20 @@ module esc_ingress
         head_user <= second_user;
       end
       else begin
-        head_data <= s_data;
-        head_user <= s_user;
+        head_data <= input_data;
+        head_user <= input_user;
       end
     end
-    else if (push) begin
-      if (fill == 2'd0) begin
-        head_data <= s_data;
-        head_user <= s_user;
-      end
-      else begin
-        second_data <= s_data;
-        second_user <= s_user;
-      end
+    else if (move && fill == 2'd0) begin
+      head_data <= input_data;
+      head_user <= input_user;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move && (pop ? fill == 2'd2 : fill == 2'd1)) begin
+      second_data <= input_data;
+      second_user <= input_user;
     end
   end
 
@@ -463,7 +494,11 @@ module esc_ingress
     end
   end
 
-  assign stream_busy = active || head_valid || corner_busy != '0 || old_busy != '0;
+  assign stream_busy = active || input_valid || head_valid || corner_busy != '0 || old_busy != '0;
+
+  input_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+      !(s_ready && input_valid && !move))
+    else $error("input register loaded over a beat that had no room in the buffer");
 
   header_while_busy: assert property (@(posedge clk) disable iff (!rst_n)
       !(header_take && carry_valid))
