@@ -200,6 +200,67 @@ the word. The packet builder's beat multiplexer is one AND-OR level selected
 by a one-hot copy of the beat (``phase``). The free queue entry takes the next
 beat in every cycle with room, and ``load`` only advances the write counter.
 
+Input port
+~~~~~~~~~~
+
+The field input is registered at the port before it reaches the ingress
+buffer or the wake detector. Its input delay of 450 ps leaves about 500 ps
+of the cycle, which is too little for a gate, the enables of a 256-bit
+register and a wire along the column. The global route of run r23 failed on
+these paths only.
+
+===============================================  ===========  =========
+path in run r23 (SS, global route)               worst slack  endpoints
+===============================================  ===========  =========
+``tile_clk_en`` from ``s_axis_tvalid``           -38.3 ps     2
+ingress ``head_data`` from ``s_axis_tvalid``     -37.9 ps     134
+ingress ``second_data`` from ``s_axis_tvalid``   -19.9 ps     32
+controller ``asleep`` from ``s_axis_tvalid``     -11.8 ps     1
+===============================================  ===========  =========
+
+The ingress's input register (``input_data``, ``input_user``) loads from
+the port in every cycle in which ``s_ready`` is set, and its valid bit takes
+``s_valid`` in those cycles. A beat in the input register moves into the
+two-entry buffer (``head_data``, ``second_data``) at the next edge at which
+the buffer has room, so the buffer's enables depend on registers only.
+``s_ready`` is set for the next cycle when the buffer will hold fewer than
+two beats or the input register will be empty. A beat therefore waits in the
+input register only while ``s_ready`` is low, and the ingress holds at most
+three beats. While the ingress takes one beat in every cycle, the buffer
+holds one beat and ``s_ready`` stays high, so the stream keeps its rate of
+one beat a cycle.
+
+``s_ready`` cannot depend on ``s_axis_tvalid``, so with a full buffer and an
+empty input register it is set for one cycle and cleared in the next, whether
+or not a beat is offered. ``s_axis_tready`` is still ``s_ready`` held low by
+the reset state, with no path from an input. A beat reaches the head of the
+buffer one cycle later than before. In the cluster testbench every figure is
+unchanged and the results leave one cycle later.
+
+=================================  ============  ============  ===========
+figure                             before        now           limit
+=================================  ============  ============  ===========
+``pass_cell_interval``             18.00         18.00
+``w1_step_interval``               18.00         18.00
+``pass_cell_interval_h2w1``        20.57         20.57
+``wake_cycles``                    0             0
+first tile clock edge after the    1 cycle       2 cycles      4 cycles
+first valid beat
+=================================  ============  ============  ===========
+
+The controller registers ``s_axis_tvalid`` on its own (``valid_seen``), and
+the wake detector starts from that register. The ingress's input register
+and ``valid_seen`` have different inputs, so synthesis keeps them apart and
+each can be placed at the port.
+
+The assertion ``input_overrun`` requires that the input register never loads
+while it holds a beat that cannot move into the buffer. The assertion
+``wake_up`` requires tile 0's clock gate to be open within 2 cycles of the
+edge that samples a valid beat while every tile clock is stopped. Before the
+input register this bound held one cycle of margin, and it now equals the
+wake-up, so the assertion is kept as it was. With a bound of 1 cycle it
+fails in the workload and tworow runs.
+
 Material words
 ~~~~~~~~~~~~~~
 
@@ -354,10 +415,12 @@ A gate's clock pin sees the clock about 200 ps before the registers that
 it drives (about 350 ps against 550 ps at SS), so its enable has only about
 800 ps, less setup and uncertainty. Root-gate enables therefore come straight
 from a register placed beside the gate, and each clone of a top gate shares
-its original's enable net, which repair buffers along the column. The first valid beat is
-registered at edge 1, which also sets the tile clock enables, and the tile
-clocks open at edge 2, within the 4-cycle wake-up. The ingress keeps
-``s_axis_tready`` high while it has room, so no beat is lost during wake-up.
+its original's enable net, which repair buffers along the column. The first
+valid beat is registered at edge 1 (``valid_seen`` in the controller), the
+wake detector sets the tile clock enables at edge 2, and the tile clocks open
+at edge 3, 2 cycles after the beat and within the 4-cycle wake-up. The
+ingress keeps ``s_axis_tready`` high while it has room, so no beat is lost
+during wake-up.
 
 The core reset is registered once after its synchronizer and once more
 beside its consumers: one copy each for the feeder, the register file and
