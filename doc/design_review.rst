@@ -427,7 +427,8 @@ The routed top of run r21 missed setup at SS on paths that cross the feeder
 column (Specification, "Feeder column timing"), and the feeder's RTL was
 changed for it. The revised sections of the specification and the register
 port's interface were reviewed against the requirements alone, by hand, from
-the plan's own figures (F1 to F6).
+the plan's own figures (F1 to F6), and the field input register added after
+run r23 in the same way (F7 to F11).
 
 .. list-table::
    :header-rows: 1
@@ -502,6 +503,51 @@ the plan's own figures (F1 to F6).
      - The specification says that the copy loads in every cycle from the
        held address, and in which cycle ``stage_rdata`` holds the word.
      - Cluster testbench run ``material`` (a read one cycle short fails it).
+
+   * - F7
+     - medium
+     - (Input register.) If the two-entry buffer's clock were gated by the
+       wake-up, a beat moved out of the input register at the first edge
+       after wake-up would be lost while the next beat overwrites it.
+     - The input register, its valid bit and the buffer run on the ungated
+       clock; the specification says so.
+     - Text corrected; cluster testbench run ``tworow`` (wake from idle,
+       bit-exact results).
+   * - F8
+     - medium
+     - The input register loads on ``s_ready``, while the port's
+       ``s_axis_tready`` is ``s_ready`` held low by the reset state, so a
+       beat could be captured as valid without a transfer and enter twice.
+     - The valid bit takes ``s_axis_tvalid`` qualified by the same reset
+       state (``ingress_open``), so a valid load is exactly a transfer; the
+       specification says so.
+     - Text corrected; cluster testbench runs ``reset`` and ``stagereset``.
+       No assertion ties a valid load to a transfer.
+   * - F9
+     - medium
+     - A core reset in mid-pass discards up to three accepted beats, and the
+       next beat from the source may be a data beat: the plan did not say
+       how the ingress finds the next header.
+     - The interface says that a beat with ``s_axis_tuser`` low is dropped
+       where a header is due, and the specification gives the discard count.
+     - Text corrected. No testbench run offers data beats after a mid-pass
+       core reset; open.
+   * - F10
+     - low
+     - At idle the input register loads in every cycle with ``s_ready``
+       high, 258 more flops on the ungated clock following ``s_axis_tdata``.
+     - None in the design; the idle and two-row power figures must be read
+       again on the revised netlist.
+     - Open until the next gate-level power run (the last figures are run
+       r17's).
+   * - F11
+     - low
+     - ``wake_up`` counts from the edge that samples the beat, which can be a
+       cycle after the beat is first offered when ``s_ready`` is low.
+     - None; the requirement counts from the first valid input beat, and the
+       figure stays within 4 cycles in that case as well.
+     - Cluster testbench ``wake_cycles`` (tworow) and the assertion
+       ``wake_up``.
 
 The review could not decide from the text whether ``pass_cell_interval``
 holds at W above 1 with the later corner release, or whether the moved bank

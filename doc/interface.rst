@@ -58,8 +58,10 @@ others         zero, ignored
 Headers outside these ranges are not supported, and the result of one is
 undefined. ``s_axis_tlast`` is not used for framing. The ingress counts the
 pass's length from its header and ignores ``s_axis_tlast`` and any
-``s_axis_tuser`` on a data beat. A source sets ``s_axis_tlast`` on the last
-beat of each pass.
+``s_axis_tuser`` on a data beat. Where a header is due, a beat with
+``s_axis_tuser`` low is taken and dropped, so after a core reset in mid-pass
+the ingress discards beats until the next header. A source sets
+``s_axis_tlast`` on the last beat of each pass.
 
 Data beats
 ~~~~~~~~~~

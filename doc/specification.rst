@@ -230,6 +230,13 @@ three beats. While the ingress takes one beat in every cycle, the buffer
 holds one beat and ``s_ready`` stays high, so the stream keeps its rate of
 one beat a cycle.
 
+The input register, its valid bit and the two-entry buffer run on the
+ungated clock, so no beat waits for a clock gate during wake-up. The valid bit
+takes ``s_axis_tvalid`` qualified by the same reset state that holds
+``s_axis_tready`` low (``ingress_open``), so a valid load is exactly a
+transfer at the port. A core reset clears the input register with the rest of
+the ingress, so up to three accepted beats are discarded (two before).
+
 ``s_ready`` cannot depend on ``s_axis_tvalid``, so with a full buffer and an
 empty input register it is set for one cycle and cleared in the next, whether
 or not a beat is offered. ``s_axis_tready`` is still ``s_ready`` held low by

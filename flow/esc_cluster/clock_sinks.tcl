@@ -97,6 +97,19 @@ proc add_buffer {name master source x y} {
   set x [expr {$row_x + round(($x - $row_x) / double($site)) * $site}]
   $buffer setLocation [free_x $x $row_y [[$buffer getMaster] getWidth] $site] $row_y
   $buffer setPlacementStatus FIRM
+
+  # global_connect leaves dont_touch instances alone, so the tree's buffers
+  # get their supplies here (run r22's grid check found all 41 unconnected)
+  foreach term [$buffer getITerms] {
+    switch [[$term getMTerm] getSigType] {
+      POWER {
+        $term connect [$::block findNet VDD]
+      }
+      GROUND {
+        $term connect [$::block findNet VSS]
+      }
+    }
+  }
   set fixed [$source isDoNotTouch]
   $source setDoNotTouch 0
   [$buffer findITerm A] connect $source
