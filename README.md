@@ -12,40 +12,29 @@ arithmetic, registers and resets).
 
 ![The routed tile, 149.7 by 100.2 um, with the link pins on the west and east edges (run r04)](runs/r04_tile_routed.png)
 
-![The routed top, 268.0 by 886.4 um: SRAM and feeder columns on the west, the eight tiles, the write-back column on the east (run r21)](runs/r21_cluster_routed.png)
+![The routed top, 268.0 by 886.4 um: SRAM and feeder columns on the west, the eight tiles, the write-back column on the east (run r22)](runs/r22_cluster_routed.png)
 
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
-cluster 12 of 12). The RTL is frozen at commit e843f80. The limits were
-revised after the first full pass (planned sizes, the IR-drop split of 0.5%
-in the tile and 2.5% at the top, the throughput figure `pass_cell_interval`
-and goals on the frozen die areas), and both outlines and every pin are now
-fixed values in the floorplan scripts. The tile gives SIGNOFF PASS under the
-revised limits (run r18, 28 checks, and again in a whole run at commit
-3a467cf, run r20). The top was routed in full once (run
-r17) and failed sign-off on its clock tree's spread. Its clock is now a
-scripted H-tree with every branch padded to the tile registers' arrival:
-on the clock-tree database of run r19 the top's registers lie between 515
-and 613 ps at SS (r17: 632 to 880 ps) around the tile registers' 549 ps,
-16 of 23,231 are more than 50 ps from their mean at SS and none at FF, and
-every sink of both levels lies within 117 ps at SS and 83 ps at FF. The
-global route has no overflow (r17: 7). Run r20 (commit d280b83) placed the
-top again with the output event registers beside the tile column, both
-buffers on every channel lead and a setup repair at global route that
-removes no buffer: -73.8 ps of setup and -26.6 ps of hold at global route
-(r19: -116.5 ps before a repair that stalled). Run r21 routed that
-database to the end: after 20 iterations (5 h 17 min on 10 threads, a
-router peak of 47,119 MB on a machine of 48,327 MB) the router leaves 218
-violations, 210 of them `Rect Only` on M4 to M6, mostly on the H-tree's own
-nets, whose rule doubled the width of those layers to 48 and 64 nm, widths
-that the layers' width tables do not allow (the rule now keeps the default
-width and doubles the spacing, commit a865357), and one M6 short at the
-east pins of tile 4. The 25 leftovers of r17 at the tiles' west pins are
-gone. The final stage then stopped on the grid's connectivity check (six
-floating M6 pieces of VDD at y = 47 um in the feeder column, PSM-0069), so
-r21 has no GDS and no sign-off run, and the top's sign-off figures
-are still those of r17. Figures below name their run; run records are in `runs/`, and the
-benches' figures come from the commit of this README.
+cluster 12 of 12). The tile's RTL is frozen at commit e843f80; the feeder's
+RTL was revised after the freeze (merge commits a078006 and 72bde31) because
+the routed top of run r21 missed setup at SS by 153.1 ps on 3,801 endpoints,
+all on paths across the 886 um feeder column (record
+`runs/r21_cluster_routed_timing.rst`). The limits were revised after the
+first full pass, and both outlines and every pin are fixed values in the
+floorplan scripts. The tile gives SIGNOFF PASS under the revised limits
+(runs r18 and r20). The top has a scripted H-tree balanced to the tile
+registers' 549 ps. Run r22 routed r20's global route (old feeder) with the
+grid's floating pads removed and the H-tree's rule at the default width:
+zero router violations after six iterations, 2 h 40 min on 12 threads,
+42,373 MB at the router's peak under jemalloc (r21: 218 left after 20
+iterations, 5 h 17 min, 47,119 MB), and its final report's connectivity
+check passes. Run r23 built the revised feeder to global route: -38.3 ps
+of setup and 185 failing endpoints after repair (r20: -73.8 ps, 684), the
+worst now from the input port `s_axis_tvalid`; it has not been routed. The
+top's last whole sign-off figures are still r17's; r22's layout and timing
+checks are listed below. Figures name their run; run records are in `runs/`,
+and the benches' figures come from the commit of this README.
 
 ## Targets and results
 
@@ -84,78 +73,75 @@ benches' figures come from the commit of this README.
 ## What is closed and what is open
 
 Closed: the interface specification and the block specification, the design
-review table (R1 to R21, and the clock tree review C1 to C10), each finding
-with its test or its open state, the bit-exact reference model, the RTL of
-every unit at full size, both testbenches with their coverage and mutation
-scores, `pass_cell_interval` at 18.00 in the workload, a directed run that
-sets `STATUS.REG_ABORT`, the tile's schedule check, the SDC of both levels
-and modes with a proof and assertions for the scan multicycles and the tile
-clock enables, the tile's flow to GDS with its ECO stage (SIGNOFF PASS under
-the revised limits, run r18), the frozen outline and pin tables of both
-levels with the floorplan check that holds placed designs to them, the top's
-flow to GDS with its scripted H-tree (run r19), the top's grid without the
-M6 width and V7 enclosure faults and clear of the tiles' west pins (checked
-on the grid alone with the kit's deck), the scan shift and four-state
-scripts, the flat-timing script and the target checks, the hand-off views
-with their read-back (`make handoff`, on the r17 databases), and the RTL
-freeze (commit e843f80).
+review table (R1 to R21, the clock tree review C1 to C10 and the feeder
+revision's F1 to F11), each finding with its test or its open state, the
+bit-exact reference model, the RTL of every unit at full size, both
+testbenches with their coverage and mutation scores, `pass_cell_interval` at
+18.00 in the workload, a directed run that sets `STATUS.REG_ABORT` and the
+register-port reset cases around the taking edge, the tile's schedule check,
+the SDC of both levels and modes with a proof and assertions for the scan
+multicycles and the tile clock enables, the tile's flow to GDS with its ECO
+stage (SIGNOFF PASS under the revised limits, runs r18 and r20), the frozen
+outline and pin tables of both levels with the floorplan check that holds
+placed designs to them, the top's flow to GDS with its scripted H-tree, the
+top's grid without floating pads (r22's final report passes its
+connectivity check), the H-tree's rule routed without violations (r22), the
+scan shift and four-state scripts, the flat-timing script and the target
+checks, and the hand-off views with their read-back (`make handoff`, on the
+r17 databases).
 
 Open, each with its figure in `signoff/pending` where the sign-off command
 judges it:
 
-- The top with the new clock tree was routed in r21 (218 router
-  violations, mostly `Rect Only` on the H-tree's wide rule, now changed),
-  but its final stage stopped on six floating M6 pieces of VDD in the
-  feeder column (PSM-0069), which the top's grid script must lose before
-  the next run from the floorplan; r21 has no GDS and was not judged. The
-  next route needs 5 to 5.5 hours on 10 threads and must start at the
-  opening of a session. The top's last sign-off
-  run (r17, old tree) fails setup, hold, port skew, slew, the router's
-  leftovers and two grid DRC rules. On the clock-tree database of r19 the
-  spread is mostly gone (see the table), but the insertion delay (559 ps
-  mean, 613 ps latest at SS before derates) leaves no margin under 595 ps,
-  the padding overshoots the tile registers by about 10 ps on average, and
-  16 flops lie beyond the 50 ps window at SS. Setup is -34.3 ps and hold
-  -35.1 ps with placement parasitics after repair (49 endpoints short of
-  hold, 7,845 hold buffers and 419 scan-input pads). None of this is
-  confirmed on a routed database yet.
-- At global route (r20) the worst setup path runs in the material lookup,
-  from `out_zero` through a fanout of 134 to `north_data[34]`, whose clock
-  arrives 103 ps before the launching register's on the global route's
-  parasitics; 235 endpoints were left short by the repair. r19's worst
-  path (`m_axis_tready` across the die to `u_ctrl.beat_sent`) is gone.
-  Flat timing with placement parasitics (r19) read 23 of 57 tile link
-  figures over budget, mostly `res_*` and `op_ready`, whose write-back
-  queues and packers placement keeps near mid-height rather than beside
-  their tiles; fences for them are the next placement change (the placer's
-  region support is recent and has a known crash in timing-driven mode, so
-  it needs a trial of its own).
-- The top's ECO stage (`make cluster-eco`) repairs hold at SS, TT and FF, and
-  slew, on the extracted parasitics (tried on r17: hold -89.5 to -11.3 ps at
-  FF, 1,099 slew pins to 125). It now takes up only the wires of the changed
-  cells (5,859) and is split into a repair step and a route step, but the
-  detailed router still sweeps every clip of the die in its first
-  iterations and passed 22 to 30 GB on 4 threads, so no ECO database has
-  been routed. `make signoff` now runs it (the top's final database is the
-  ECO's); `CLUSTER_VARIANT=base` judges the routed database before it. The split has not run
-  end to end, the repair adds about 4,600 hold buffers to r17, and only the
-  functional mode is repaired (the shift constraints could not be loaded as
-  a second mode in the same session).
-- The detailed route of the top took 2 hours at 47.6 GB on 12 threads in
-  r17, all of the machine's memory; in r20, on 10 threads, its first
-  iteration took 50 minutes and peaked at 45.2 GB. Its memory follows the
-  die, not the threads, and has not been brought down.
+- Top timing. The routed top of r21 missed setup at SS by 153.1 ps on 3,801
+  endpoints, every one on a path across the feeder column: about 50 to 80 ps
+  of each went to the derates on clock paths that share only the H-tree's
+  root, and the rest to two long wires, or one with deep logic at both
+  ends, in one cycle. The feeder's RTL was revised for it (ingress tag
+  copies, corner release, slice and packet-builder selects, the material
+  lookup's relay per half, staging and register reads through registers,
+  and a register behind the field input port), and the revised top reached
+  global route at -38.3 ps with 185 failing endpoints in r23 (r20: -73.8 ps,
+  684), before the port register was added; a build of the top with the
+  port register (r24) ran to global route at the end of this work (see its
+  record). Neither revised top has been routed. In r21 the routed miss was
+  about twice the global route's.
+- r22 (the old feeder, routed clean) was judged by sign-off's layout and
+  timing checks only; the results are in its record and in
+  `signoff/pending`. Its H-tree buffers had no supply connection in the
+  database (the grid check), which the clock script now makes.
+- The top's ECO stage (`make cluster-eco`, from `ECO_FROM=base` or
+  `update`) repairs hold at SS, TT and FF and slew on the extracted
+  parasitics; its detailed route of the changed nets swept the whole die at
+  22 to 30 GB on 4 threads in a trial on r17 and has not completed on any
+  database. Only the functional mode is repaired.
+- The detailed route of the top takes 2 h 40 min on 12 threads with a
+  router peak of 42.4 GB under jemalloc (r22), of the machine's 48 GB, so
+  nothing large can run beside it.
 - Flat timing, clock insertion and skew over both levels, scan shift, the
-  four-state run and the target checks were last run on r17's databases.
+  four-state run, the power and target checks were last run on r17's
+  databases; the idle and two-row power figures must be read again on the
+  revised feeder (review F10), and the gate-level wake-up will read 2 cycles
+  (the port register's cycle).
 - Hand-off: the top's views are built from r17's databases; release 1.0 is
   not made.
-- One cluster mutant survives (the packet builder's busy term of row 4),
-  equivalent in every run: its terms are high only while the row's own
-  activity holds the gate open. The pencil of H = 2 and W = 1 loses two
-  18-cycle slots in its velocity pass (20.57); no goal covers it.
+- Mutants: the cluster's sign-off run on the revised RTL (CI groups)
+  passes with two survivors, the packet builder's busy term of row 4
+  (equivalent in every run) and tile 1's result-buffer entry condition
+  (`esc_resbuf`, line 84), which a better cluster test must catch.
+- Weaknesses of the revision that no run has shown yet: each half's relay
+  enable in the material lookup still gathers four packet builders' flags
+  and drives 704 registers in one cycle, which passes only if placement
+  keeps the half together; the farthest material SRAM feeds the other
+  half's relay across about 400 um in one cycle (review F4); the column
+  bus's valid bits still cross the column into one gate of logic; the
+  packet builder's one-hot `phase` assumes a beat count of at most 5, which
+  no assertion checks; no run offers data beats after a mid-pass core reset
+  (review F9).
 - The clock tree review's C5 to C8 stay open: the SRAMs are clocked while
-  idle, paths that meet only at the H-tree root lose more to derates, the
-  link hold at FF and a check that the routed H-tree buffers are unchanged.
+  idle, paths that meet only at the H-tree root lose more to derates (now
+  measured, 50 to 80 ps in r21), the link hold at FF and a check that the
+  routed H-tree buffers are unchanged.
 
 ## Release 1.0
 
@@ -198,7 +184,8 @@ tile's synthesis and global placement set the length.
 | `flat-timing`, `flat-timing-selftest` | flat timing of both levels in sta, every mode and corner, with the clock and tile link figures |
 | `targets`, `targets-selftest` | SLVT share, gated flops, IR drop over both levels, and the gate-level cluster run for power, operand isolation and wake-up; the selftests feed each check a bad input |
 | `check-floorplan`, `check-floorplan-cluster`, `check-floorplan-selftest` | the placed design against the frozen outline, the pin tables and the scan plan |
-| `cluster-eco` | the top's ECO stage on its routed database: repair (checkpoint `7_1_eco_grt.odb`), then the route of the changed nets, fill and GDS |
+| `cluster-eco` | the top's ECO stage on its routed database: repair (checkpoint `7_1_eco_grt.odb`), then the route of the changed nets, fill and GDS; `ECO_FROM=update` starts it from the `update` variant |
+| `cluster-update` | the base variant's global-route database brought up to the grid's pad removal and the H-tree rule (`grt_update.tcl`), then routed, finished and written as the variant `update` without placing the top again (run r22); no stamp, so it always runs in full |
 | `signoff` | every level to GDS with its ECO, `signoff run` at both levels, `make dft`, `make flat-timing`, `make targets` and `make handoff`; every step runs and the target fails if any failed. `CLUSTER_VARIANT=base` judges the top's routed database before its ECO (sign-off reads it as `-D variant=base`), `SIGNOFF_JOBS` sets `signoff run -j` |
 | `handoff`, `handoff-selftest`, `handoff-pins` | hand-off views of both levels with their read-back, and the committed pin table |
 
