@@ -832,6 +832,20 @@ module esc_cluster_tb;
     gap_percent = 0;
     expect_read(ADDR_STATUS, 0, "STATUS after the passes");
     expect_counters(results_in(0, segment_count), passes_in(0, segment_count));
+
+    // slow reader on the four-row pass, one beat in 5 to 9 cycles
+    // Each row then gets a beat every 20 to 36 cycles, from just over one step
+    // to two, so its tile keeps results waiting and often finishes a cell in
+    // the cycle that its oldest beat is taken.
+    for (int period = 5; period <= 9; period++) begin
+      ready_mode = READY_PATTERN;
+      stall_period = period;
+      stall_length = period - 1;
+      run_segments(2, 1);
+    end
+    ready_mode = READY_HIGH;
+    expect_read(ADDR_STATUS, 0, "STATUS after the slow reader");
+    expect_counters_now();
   endtask
 
   task automatic test_reset();
