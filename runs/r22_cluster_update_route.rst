@@ -68,3 +68,89 @@ the two runs cannot be compared on it.
 
 The picture was made from the final database (``6_final.odb``) with
 ``scripts/layout_picture.tcl``.
+
+Sign-off checks
+---------------
+
+The layout and timing checks of ``signoff run`` were run on the variant
+``update`` in two runs beside each other (``--only`` with 4 and 3 jobs), so
+the verdict is SIGNOFF PARTIAL; the function checks were not run on this
+database, whose feeder RTL has since been revised.
+
+==============================  =================================  ===============================
+check                           r22                                r17
+==============================  =================================  ===============================
+routing                         pass (58 min)                      25 violations
+lvs                             pass                               1 short at the tiles' west pins
+drc                             see below                          643 markers in two grid rules
+grid                            fail: 82 supply pins on no net     pass
+ir (TT)                         VDD 2.55%, VSS 1.84% (see below)   2.03%, 2.30%
+placement, macros, power        pass                               macros and power pass
+size, equiv, structure          pass                               size and equiv pass
+parasitics, corners, sdc        pass                               parasitics and sdc pass
+constrained, exceptions, levels pass                               pass
+setup, SS / TT / FF             -147.2 / +38.8 / +137.9 ps         -269.7 / -62.9 / +32.4 ps
+hold, SS / TT / FF              -0.5 / -18.0 / -29.0 ps            -50.4 / -64.4 / -93.1 ps
+setup endpoints missing (SS)    3,876 of 75,291                    5,016 of 74,941
+port skew (SS)                  42.2 ps (limit 50), pass           166.2 ps
+clock latency, skew (SS)        527.2 ps, 78.6 ps                  644.7 ps mean
+clock slew (TT)                 63.1 ps on 2 pins (limit 60)       204.2 ps on 3 pins
+slew over 320 ps, SS/TT/FF      1,314 / 966 / 1,674 pins           1,099 / 816 / 1,257 pins
+==============================  =================================  ===============================
+
+::
+
+   FAIL  grid         6 of 7 items passed, 568 s
+           fail pins: 82 supply pins are on no net of their kind (global_connect ties cells that were added late): clock_stub_7/VDD, clock_stub_7/VSS, ...
+   ERROR ir           0 of 1 items passed, 730 s
+           error run: the current of clock_stub_7, clock_stub_6, clock_stub_4 and 38 more cannot be counted, since their supply pins are on no supply net
+   OPEN  slack        29 of 36 items passed, 950 s
+           fail setup/func/SS: -0.14725 ns (at least 0), u_regfile.address[2]$_DFFE_PP_/QN to u_feeder.u_matlookup.stage_rdata[22]$_SDFF_PP0_/D; 3876 of 75291 endpoints miss, by 184.2 ns in all
+
+The H-tree's 41 buffers have their supply pins on no net in the database.
+The clock script makes them dont_touch, and ``global_connect`` leaves such
+instances alone, so this has been true since the H-tree was introduced
+(r19); the cells still sit on the rails, so the layout is connected, and
+LVS passes. The clock script now connects their supplies when it makes them
+(commit 68b43c3). To read the drop, a copy of r22's database with those 82
+pins connected (variant ``update_supply``; a throwaway odb edit, not part of
+the flow) was judged by ``grid`` and ``ir``: ``grid`` passes, and the drop
+at the sign-off's typical corner is 2.55% on VDD, over the 2.5% limit, at a
+leaf clock buffer of packet builder 3 beside the tile column, and 1.84% on
+VSS at tile 7. The grid changes after r17 (stacks kept to eight rows, the
+M5 pairs moved clear of the tiles' pins) and the H-tree's buffers are the
+candidates for the rise from r17's 2.03%; they were not separated.
+
+The setup misses at SS are the feeder-column paths of r21's record, now
+3,876 endpoints at -147.2 ps (r21: 3,801 at -153.1 ps in the flow's own
+timing session); hold has no repair after routing, because the ECO stage
+was not run on this database. The port skew now passes (42.2 ps), which the
+H-tree was built for.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` read both levels' final netlists and extractions
+(the tile's ECO variant and r22), one sta session a mode and corner, two at
+a time (11 min 27 s):
+
+==============================  ===================  ===================
+figure (SS unless named)        r22                  r17
+==============================  ===================  ===================
+setup, func                     -147.2 ps            -269.7 ps
+hold, func, SS / FF             -0.5 / -29.0 ps      -50.4 / -100.7 ps
+hold, shift, SS / FF            +20.3 / -6.3 ps      -13.0 / -42.0 ps
+clock insertion, latest         602.0 ps (595)       860.3 ps
+clock skew, both levels         97.7 ps (100)        264.5 ps
+top registers, mean / spread    527.2 / 83.7 ps
+tile registers, mean / spread   525.0 / 45.9 ps
+SRAM clock pins, mean           496.7 ps
+link figures over budget        21 of 57             21 of 57
+==============================  ===================  ===================
+
+The H-tree brings both levels' registers within 97.7 ps of each other and
+their latest arrival to 7 ps over the 595 ps of the requirements. The link
+figures over budget are ``op_ready`` on all eight tiles (446.9 to 542.1 ps
+against 400), ``res_out`` on all eight (629.9 to 702.9 ps against 400),
+``res_ready`` on three and ``op_in`` on two: the packet builders and
+result queues sit far from their tiles' pins, as in r19.

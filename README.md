@@ -52,12 +52,12 @@ and the benches' figures come from the commit of this README.
 | tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r15 |
 | tile electrical | Liberty slew 320 ps | 0 pins over (worst 304.9 ps at FF) after the ECO's full reroute | r15 |
 | tile power and IR drop | IR drop 0.5% in the tile | 33.0 mW in the workload, 0.27% static drop | r18 |
-| cluster size | 200,000 cells (twice the planned 100,000) | 107,944 cells in the synthesized top with the tiles and SRAMs as 20 of them; sign-off counts 97,630 without buffers and ties | r16, r17 |
+| cluster size | 200,000 cells (twice the planned 100,000) | 104,294 cells in the synthesized top of the revised feeder with the tiles and SRAMs as 20 of them (r24; 102,878 in r23, 107,944 before the revision); sign-off counts 97,630 without buffers and ties on the old feeder (r22) | r24, r23, r22 |
 | cluster outline | frozen, die area at most 237,600 um2 | die 268.002 by 886.410 um (237,557 um2; feeder 51.7 um, write-back 30.0 um), tile pitch 112.128 um | r16 |
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -18.3 ps, TNS -110.1 ps | r16 |
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | clock-tree database, placement parasitics: top registers 514.9 to 612.6 ps (mean 559.0), tile registers 547.6 to 551.2, SRAMs 495.7 to 544.5 at SS (span 116.9 ps, 16 flops beyond 50 ps of the mean); 336.6 to 419.8 ps at FF (span 83.2 ps). Flat timing of the routed r17 top: 860.3 ps insertion, 264.5 ps skew | r19, r17 |
-| cluster global route | no overflow | no overflow; setup -73.8 ps and hold -26.6 ps after repair (-167.4 ps before); r19: -116.5 ps before a repair that stalled; r17: overflow 7, -156.6 ps after repair | r20, r19, r17 |
-| cluster detailed route | no violation | 218 after 20 iterations (210 Rect Only, mostly on the H-tree's rule of illegal width; 1 M6 short at tile 4's east pins), 5 h 17 min on 10 threads, router peak 47,119 MB; r17: 25 (2 shorts to VDD at the tiles' west pins), 2 h 6 min on 12 threads | r21, r17 |
+| cluster global route | no overflow | no overflow; revised feeder: setup -38.3 ps and hold -25.9 ps after repair, 185 failing endpoints (-92.1 ps before repair); old feeder: -73.8 ps and -26.6 ps (r20), -156.6 ps with overflow 7 (r17) | r23, r20, r17 |
+| cluster detailed route | no violation | 0 after 6 iterations, 2 h 40 min on 12 threads, router peak 42,373 MB under jemalloc (old feeder); r21: 218 after 20 iterations (H-tree rule of illegal width); r17: 25 | r22, r21, r17 |
 | cluster sign-off | SIGNOFF PASS | run r17, before the revised limits and the new tree: fails setup -269.7 ps (SS), hold -93.1 ps (FF), port skew 166.2 ps (SS), 1,099 slew pins, 25 routing violations, 1 LVS short, 643 DRC markers in two grid rules; passes equiv, rtl, gatesim, power (370.6 mW), parasitics, grid, macros, sdc, constrained, exceptions, levels; under the revised limits its size, IR drop and goals pass | r17 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on the final database of r15; top: chains 16 to 20 pass on the final database of r17, chains 0 to 15 traced to the tiles | `make dft` |
