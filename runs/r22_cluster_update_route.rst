@@ -152,5 +152,6 @@ The H-tree brings both levels' registers within 97.7 ps of each other and
 their latest arrival to 7 ps over the 595 ps of the requirements. The link
 figures over budget are ``op_ready`` on all eight tiles (446.9 to 542.1 ps
 against 400), ``res_out`` on all eight (629.9 to 702.9 ps against 400),
-``res_ready`` on three and ``op_in`` on two: the packet builders and
-result queues sit far from their tiles' pins, as in r19.
+``res_ready`` on three and ``op_in`` on two, the same classes as r19's
+flat timing found with placement parasitics; their cause in r22 was not
+analysed.
