@@ -43,7 +43,7 @@ and the benches' figures come from the commit of this README.
 | bit-exact results, both passes | every beat equal to the model | tile bench 8 of 8 runs, cluster bench 12 of 12 runs pass | `signoff --only bench` |
 | throughput (`pass_cell_interval`) | 18.0 cycles per step, worst pass | 18.00 in both passes of the workload; the tile alone 18.00; a pencil of H = 2, W = 1 (no goal) reads 18.00 and 20.57 | cluster bench runs `workload` and `geometry` |
 | coverage | 90% of lines and branches | tile 99.0% and 98.9% (r04, and in the sign-off run of r15); cluster 99.37% and 99.14% | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 96.7% and 100% (the one survivor, a packer busy term, is equivalent in every run) | `signoff --only mutants` |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 96.7% and 100% on the revised feeder (the one survivor, a packer busy term, is equivalent in every run; a result-buffer mutant that survived the revision's first sample is caught by the stalls run's slow-reader segment) | `signoff --only mutants` |
 | tile size (LANES = 2) | 124,000 cells (twice the planned 62,000) | 62,216 cells after synthesis, 57,336 counted by sign-off; 9,902 flops | r03, r18 |
 | tile outline | frozen, die area at most 15,000 um2 | die 149.742 by 100.170 um (14,999.7 um2), core 148.662 by 99.090 um; 61.0% after routing | r18 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS under the revised limits, 28 checks passed; a whole run at commit 3a467cf passes with the same figures (23 minutes on 4 cores) | r18, r20 |
@@ -52,13 +52,13 @@ and the benches' figures come from the commit of this README.
 | tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r15 |
 | tile electrical | Liberty slew 320 ps | 0 pins over (worst 304.9 ps at FF) after the ECO's full reroute | r15 |
 | tile power and IR drop | IR drop 0.5% in the tile | 33.0 mW in the workload, 0.27% static drop | r18 |
-| cluster size | 200,000 cells (twice the planned 100,000) | 104,294 cells in the synthesized top of the revised feeder with the tiles and SRAMs as 20 of them (r24; 102,878 in r23, 107,944 before the revision); sign-off counts 97,630 without buffers and ties on the old feeder (r22) | r24, r23, r22 |
+| cluster size | 200,000 cells (twice the planned 100,000) | 104,294 cells in the synthesized top of the revised feeder with the tiles and SRAMs as 20 of them (r24; 102,878 in r23, 107,944 before the revision); sign-off counts 97,630 logic cells without buffers and ties on the old feeder (r22) | r24, r23, r22 |
 | cluster outline | frozen, die area at most 237,600 um2 | die 268.002 by 886.410 um (237,557 um2; feeder 51.7 um, write-back 30.0 um), tile pitch 112.128 um | r16 |
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -18.3 ps, TNS -110.1 ps | r16 |
-| cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | clock-tree database, placement parasitics: top registers 514.9 to 612.6 ps (mean 559.0), tile registers 547.6 to 551.2, SRAMs 495.7 to 544.5 at SS (span 116.9 ps, 16 flops beyond 50 ps of the mean); 336.6 to 419.8 ps at FF (span 83.2 ps). Flat timing of the routed r17 top: 860.3 ps insertion, 264.5 ps skew | r19, r17 |
+| cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | routed and extracted, flat over both levels: 602.0 ps latest insertion, 97.7 ps skew (top registers 527.2 ps mean, tile registers 525.0, SRAMs 496.7); port skew 42.2 ps at SS by sign-off; clock slew 63.1 ps at TT on 2 pins (limit 60). r17: 860.3 ps and 264.5 ps | r22 |
 | cluster global route | no overflow | no overflow; revised feeder: setup -38.3 ps and hold -25.9 ps after repair, 185 failing endpoints (-92.1 ps before repair); old feeder: -73.8 ps and -26.6 ps (r20), -156.6 ps with overflow 7 (r17) | r23, r20, r17 |
 | cluster detailed route | no violation | 0 after 6 iterations, 2 h 40 min on 12 threads, router peak 42,373 MB under jemalloc (old feeder); r21: 218 after 20 iterations (H-tree rule of illegal width); r17: 25 | r22, r21, r17 |
-| cluster sign-off | SIGNOFF PASS | run r17, before the revised limits and the new tree: fails setup -269.7 ps (SS), hold -93.1 ps (FF), port skew 166.2 ps (SS), 1,099 slew pins, 25 routing violations, 1 LVS short, 643 DRC markers in two grid rules; passes equiv, rtl, gatesim, power (370.6 mW), parasitics, grid, macros, sdc, constrained, exceptions, levels; under the revised limits its size, IR drop and goals pass | r17 |
+| cluster sign-off | SIGNOFF PASS | run r22 (the feeder before its revision), layout and timing checks: routing, LVS, placement, macros, power, size, equiv, structure, parasitics, corners, sdc, constrained, exceptions and levels pass; setup -147.2 ps at SS (3,876 endpoints; TT +38.8, FF +137.9), hold -29.0 ps at FF without an ECO, 1,314 slew pins at SS, clock slew 63.1 ps, grid (H-tree buffers' supplies unconnected in the database) and IR 2.55% on VDD fail; DRC and the function checks not run on it (see its record) | r22 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on the final database of r15; top: chains 16 to 20 pass on the final database of r17, chains 0 to 15 traced to the tiles | `make dft` |
 | four-state reset | no control output unknown after reset | tile passes on its final database of r15, the top on its final database of r17 | `make dft` |
@@ -67,8 +67,8 @@ and the benches' figures come from the commit of this README.
 | power, idle and two-row pencil | 12% and 40% of full load at most | 2.44% and 31.85% of the 312.1 mW of standard-cell power at full load (SRAMs 33.9 mW aside), final netlists with extracted parasitics | r17 |
 | operand isolation | velocity-pass toggle rate in the lanes under 20% of the stress pass's | 6.58% | r17 |
 | wake-up at gate level | 4 cycles | 1 cycle | r17 |
-| IR drop, tile plus top | 3% per rail (tile 0.5%, top 2.5%) | 2.30% (VDD) and 2.57% (VSS): tile 0.27%, top 2.03% and 2.30% | r15, r17 |
-| flat timing, both levels | setup and hold met, tile link budgets | setup -269.7 ps (SS), hold -100.7 ps (FF) in func and -42.0 ps in shift; 21 of 57 link figures over budget | r17 |
+| IR drop, tile plus top | 3% per rail (tile 0.5%, top 2.5%) | top 2.55% (VDD) and 1.84% (VSS) on r22 with the H-tree buffers' supplies connected in a copy of its database; tile 0.27%; r17: tile plus top 2.30% and 2.57% | r22, r15, r17 |
+| flat timing, both levels | setup and hold met, tile link budgets | setup -147.2 ps (SS), hold -29.0 ps (FF) in func and -6.3 ps (FF) in shift; 21 of 57 link figures over budget (op_ready and res_out on every tile) | r22 |
 
 ## What is closed and what is open
 
