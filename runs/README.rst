@@ -294,3 +294,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      -
      - r23_cluster_feeder_revision.rst
+   * - r24
+     - esc_cluster
+     - 97b44a7
+     - revised feeder with the field input register: synthesis, placement, clock tree, global route with repair (6 threads)
+     - -0.9 (tree), -36.2 (global route)
+     - -1,040.8 (global route, 111 endpoints)
+     - -36.8 (tree), -50.1 (global route)
+     - 0
+     -
+     -
+     - r24_cluster_port_register.rst
