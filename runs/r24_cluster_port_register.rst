@@ -24,7 +24,7 @@ SS, ``func``                              r20 (old)       r23             r24
 ========================================  ==============  ==============  ==============
 cells after synthesis                     107,944         102,878         104,294
 setup at placement, before repair         -196.1, 2,841   -257.0, 673     -96.4, 109
-setup at placement, after repair          -30.2 ps        -84.9 ps        -0.2 ps
+setup at placement, after repair          -30.2 ps        -52.2 ps        -0.2 ps
 setup after the clock tree and repair     -38.3 ps        -89.6 ps        -0.9 ps
 hold after the clock tree                 -33.9 ps        -4.4 ps         -36.8 ps
 hold buffers from the clock stage         8,673           14,207          14,124

@@ -29,9 +29,10 @@ grid's floating pads removed and the H-tree's rule at the default width:
 zero router violations after six iterations, 2 h 40 min on 12 threads,
 42,373 MB at the router's peak under jemalloc (r21: 218 left after 20
 iterations, 5 h 17 min, 47,119 MB), and its final report's connectivity
-check passes. Run r23 built the revised feeder to global route: -38.3 ps
-of setup and 185 failing endpoints after repair (r20: -73.8 ps, 684), the
-worst now from the input port `s_axis_tvalid`; it has not been routed. The
+check passes. Runs r23 and r24 built the revised feeder to global route:
+-38.3 ps of setup and 185 failing endpoints after repair, then, with a
+register behind the field input port, -36.2 ps and 111 (r20: -73.8 ps,
+684); neither has been routed. The
 top's last whole sign-off figures are still r17's; r22's layout and timing
 checks are listed below. Figures name their run; run records are in `runs/`,
 and the benches' figures come from the commit of this README.
@@ -56,7 +57,7 @@ and the benches' figures come from the commit of this README.
 | cluster outline | frozen, die area at most 237,600 um2 | die 268.002 by 886.410 um (237,557 um2; feeder 51.7 um, write-back 30.0 um), tile pitch 112.128 um | r16 |
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -18.3 ps, TNS -110.1 ps | r16 |
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | routed and extracted, flat over both levels: 602.0 ps latest insertion, 97.7 ps skew (top registers 527.2 ps mean, tile registers 525.0, SRAMs 496.7); port skew 42.2 ps at SS by sign-off; clock slew 63.1 ps at TT on 2 pins (limit 60). r17: 860.3 ps and 264.5 ps | r22 |
-| cluster global route | no overflow | no overflow; revised feeder: setup -38.3 ps and hold -25.9 ps after repair, 185 failing endpoints (-92.1 ps before repair); old feeder: -73.8 ps and -26.6 ps (r20), -156.6 ps with overflow 7 (r17) | r23, r20, r17 |
+| cluster global route | no overflow | no overflow; revised feeder with the input register: setup -36.2 ps and hold -50.1 ps after repair, 111 failing endpoints (r23 without it: -38.3 ps, 185); old feeder: -73.8 ps and -26.6 ps (r20), -156.6 ps with overflow 7 (r17) | r24, r23, r20, r17 |
 | cluster detailed route | no violation | 0 after 6 iterations, 2 h 40 min on 12 threads, router peak 42,373 MB under jemalloc (old feeder); r21: 218 after 20 iterations (H-tree rule of illegal width); r17: 25 | r22, r21, r17 |
 | cluster sign-off | SIGNOFF PASS | run r22 (the feeder before its revision), layout and timing checks: routing, LVS, placement, macros, power, size, equiv, structure, parasitics, corners, sdc, constrained, exceptions and levels pass; setup -147.2 ps at SS (3,876 endpoints; TT +38.8, FF +137.9), hold -29.0 ps at FF without an ECO, 1,314 slew pins at SS, clock slew 63.1 ps, grid (H-tree buffers' supplies unconnected in the database) and IR 2.55% on VDD fail; DRC and the function checks not run on it (see its record) | r22 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
@@ -103,9 +104,12 @@ judges it:
   and a register behind the field input port), and the revised top reached
   global route at -38.3 ps with 185 failing endpoints in r23 (r20: -73.8 ps,
   684), before the port register was added; a build of the top with the
-  port register (r24) ran to global route at the end of this work (see its
-  record). Neither revised top has been routed. In r21 the routed miss was
-  about twice the global route's.
+  port register (r24) reaches global route at -36.2 ps with 111 failing
+  endpoints (TNS -1.04 ns, against -7.31 ns in r20) and -0.9 ps after the
+  clock tree; its worst class is the material lookup's relay enable within a
+  half (46 endpoints), then the write-back's entry clock gates' enables from
+  the tile resets and the column bus's valid bits. Neither revised top has
+  been routed. In r21 the routed miss was about twice the global route's.
 - r22 (the old feeder, routed clean) was judged by sign-off's layout and
   timing checks only; the results are in its record and in
   `signoff/pending`. Its H-tree buffers had no supply connection in the
