@@ -172,9 +172,9 @@ This runs `make ci`: the model's unit tests, the FP unit bench, the schedule
 check and its selftest, the assertion and bench-fault demonstrations,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 tile's flow through global placement, `signoff run --early` at both levels
-and the floorplan check. The last clean-clone CI run whose length is known
-took 20 minutes (a local clean-clone run of commit 13751cb; 24 minutes on
-commit 9232942 with the machine busy), against the 20 that CI aims at; the cluster's mutants (15 to 20 minutes, with the monitor bench) and the
+and the floorplan check. A local clean-clone CI run of commit 9d070f3 took 18 minutes with the
+machine busy (r22's sign-off beside it), against the 20 that CI aims at;
+the cluster's mutants (about 14 minutes, with the monitor bench) and the
 tile's synthesis and global placement set the length.
 
 ## Make targets
