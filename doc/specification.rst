@@ -763,4 +763,6 @@ test, and is listed with that reason in the run record that follows it.
 The balanced tree did not make the routed top of run r21 fit the period (see
 `Feeder column timing`_), so the feeder's RTL was changed after the freeze:
 the ingress, row slices, packet builders, material lookup and register file
-(merge commits a078006 and 72bde31). The tile's RTL is unchanged.
+(merge commits a078006 and 72bde31), then the field input register and the
+wake-up detector's own register of the port's valid (04df8a4, for run r23's
+global route). The tile's RTL is unchanged.

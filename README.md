@@ -17,7 +17,7 @@ arithmetic, registers and resets).
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
 cluster 12 of 12). The tile's RTL is frozen at commit e843f80; the feeder's
-RTL was revised after the freeze (merge commits a078006 and 72bde31) because
+RTL was revised after the freeze (merge commits a078006, 72bde31 and 04df8a4) because
 the routed top of run r21 missed setup at SS by 153.1 ps on 3,801 endpoints,
 all on paths across the 886 um feeder column (record
 `runs/r21_cluster_routed_timing.rst`). The limits were revised after the
