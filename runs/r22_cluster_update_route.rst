@@ -155,3 +155,15 @@ against 400), ``res_out`` on all eight (629.9 to 702.9 ps against 400),
 ``res_ready`` on three and ``op_in`` on two, the same classes as r19's
 flat timing found with placement parasitics; their cause in r22 was not
 analysed.
+
+Not run or not finished
+-----------------------
+
+The kit's DRC deck ran over the GDS in 481 windows on 4 jobs and had
+finished about 150 of them after an hour, when the session's work had to
+stop; r22 has no DRC verdict, and the grid markers of r17 (M6.W.2 and
+V7.M7.EN.1) are not yet confirmed gone. The function checks (bench,
+coverage, mutants, gatesim, rtl, crossings) were not run on r22, whose RTL
+is the feeder before its revision; the ECO stage, scan shift, the
+four-state run, the target checks and the hand-off views were not run on
+it either.
