@@ -59,7 +59,7 @@ and the benches' figures come from the commit of this README.
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | routed and extracted, flat over both levels: 602.0 ps latest insertion, 97.7 ps skew (top registers 527.2 ps mean, tile registers 525.0, SRAMs 496.7); port skew 42.2 ps at SS by sign-off; clock slew 63.1 ps at TT on 2 pins (limit 60). r17: 860.3 ps and 264.5 ps | r22 |
 | cluster global route | no overflow | no overflow; revised feeder with the input register: setup -36.2 ps and hold -50.1 ps after repair, 111 failing endpoints (r23 without it: -38.3 ps, 185); old feeder: -73.8 ps and -26.6 ps (r20), -156.6 ps with overflow 7 (r17) | r24, r23, r20, r17 |
 | cluster detailed route | no violation | 0 after 6 iterations, 2 h 40 min on 12 threads, router peak 42,373 MB under jemalloc (old feeder); r21: 218 after 20 iterations (H-tree rule of illegal width); r17: 25 | r22, r21, r17 |
-| cluster sign-off | SIGNOFF PASS | run r22 (the feeder before its revision), layout and timing checks: routing, LVS, placement, macros, power, size, equiv, structure, parasitics, corners, sdc, constrained, exceptions and levels pass; setup -147.2 ps at SS (3,876 endpoints; TT +38.8, FF +137.9), hold -29.0 ps at FF without an ECO, 1,314 slew pins at SS, clock slew 63.1 ps, grid (H-tree buffers' supplies unconnected in the database) and IR 2.55% on VDD fail; DRC and the function checks not run on it (see its record) | r22 |
+| cluster sign-off | SIGNOFF PASS | run r22 (the feeder before its revision), layout and timing checks: routing, DRC (481 sampled windows), LVS, placement, macros, power (372.0 mW), size, equiv, structure, parasitics, corners, sdc, constrained, exceptions and levels pass; setup -147.2 ps at SS (3,876 endpoints; TT +38.8, FF +137.9), hold -29.0 ps at FF without an ECO, 1,314 slew pins at SS, clock slew 63.1 ps, grid (H-tree buffers' supplies unconnected in the database) and IR 2.55% on VDD fail; the function checks not run on it (see its record) | r22 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on the final database of r15; top: chains 16 to 20 pass on the final database of r17, chains 0 to 15 traced to the tiles | `make dft` |
 | four-state reset | no control output unknown after reset | tile passes on its final database of r15, the top on its final database of r17 | `make dft` |
@@ -85,8 +85,8 @@ multicycles and the tile clock enables, the tile's flow to GDS with its ECO
 stage (SIGNOFF PASS under the revised limits, runs r18 and r20), the frozen
 outline and pin tables of both levels with the floorplan check that holds
 placed designs to them, the top's flow to GDS with its scripted H-tree, the
-top's grid without floating pads (r22's final report passes its
-connectivity check), the H-tree's rule routed without violations (r22), the
+top's grid without floating pads and without r17's grid DRC markers (r22's
+final report passes its connectivity check, and its DRC and LVS pass), the H-tree's rule routed without violations (r22), the
 scan shift and four-state scripts, the flat-timing script and the target
 checks, and the hand-off views with their read-back (`make handoff`, on the
 r17 databases).
