@@ -271,6 +271,40 @@ $(CLUSTER_ECO)/6_final.gds: $(BUILD)/esc_cluster/eco_route.stamp | $(TILE_ECO)/6
 .PHONY: cluster-eco
 cluster-eco: $(CLUSTER_ECO)/6_final.gds
 
+# Delay and slew buffers, as the variant eco_buffer on top of the flavour
+# swaps: a session of its own reads the swapped database and its extracted
+# parasitics, repairs hold at SS, TT and FF and slew, takes up the wires of
+# the changed cells, and the route script routes those nets again.
+CLUSTER_ECO_BUFFER := $(BUILD)/esc_cluster/results/asap7/esc_cluster/eco_buffer
+ECO_HOLD_MARGIN ?= 8
+ECO_SLEW_MARGIN ?= 15
+ECO_BUFFER_SETTINGS := ECO_BUFFERS=1 ECO_SWAPS=0 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+
+$(BUILD)/esc_cluster/eco_buffer.stamp: $(CLUSTER_ECO)/6_final.gds FORCE
+	$(call stamp,$(CLUSTER_ECO)/6_1_fill.odb $(CLUSTER_ECO)/6_final.spef $(TILE_ECO_VIEWS) flow/esc_cluster/config.mk \
+		flow/esc_cluster/setup.tcl flow/esc_cluster/eco.tcl flow/esc_cluster/eco_wires.tcl flow/lib/route_layers.tcl \
+		constraints/esc_cluster.sdc constraints/esc_cluster.scan.sdc,$(ECO_BUFFER_SETTINGS))
+
+$(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb: private TILE_RESULTS := $(TILE_ECO)
+$(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb: $(BUILD)/esc_cluster/eco_buffer.stamp | $(TILE_ECO)/6_final.gds
+	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco_buffer \
+		BASE_RESULTS=$(CLUSTER_ECO) $(ECO_BUFFER_SETTINGS)
+
+$(BUILD)/esc_cluster/eco_buffer_route.stamp: $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb FORCE
+	$(call stamp,$< flow/esc_cluster/eco_route.tcl flow/esc_cluster/eco_wires.tcl flow/lib/route_layers.tcl,$(ECO_BUFFER_SETTINGS))
+
+$(CLUSTER_ECO_BUFFER)/6_final.gds: private TILE_RESULTS := $(TILE_ECO)
+$(CLUSTER_ECO_BUFFER)/6_final.gds: $(BUILD)/esc_cluster/eco_buffer_route.stamp | $(TILE_ECO)/6_final.gds
+	$(router_env) $(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route \
+		FLOW_VARIANT=eco_buffer $(ECO_BUFFER_SETTINGS)
+	cp $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.sdc $(CLUSTER_ECO_BUFFER)/6_1_fill.sdc
+	cp $(CLUSTER_ECO_BUFFER)/6_1_fill.sdc $(CLUSTER_ECO_BUFFER)/6_final.sdc
+	$(call orfs,esc_cluster) FLOW_VARIANT=eco_buffer do-6_report do-gds $(FINAL_SETTINGS_esc_cluster)
+
+.PHONY: cluster-eco-buffer cluster-eco-buffer-grt
+cluster-eco-buffer-grt: $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb
+cluster-eco-buffer: $(CLUSTER_ECO_BUFFER)/6_final.gds
+
 # A global-route database of the base variant, made before a change of the
 # grid's stack pads or the H-tree's rule, brought up to both by
 # grt_update.tcl and routed and finished as the flow variant "update",

@@ -50,14 +50,23 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 1
 
 # After the swaps this session's worst slack per scene reads wrong (r25:
 # -2,467 ps at SS where a fresh session of the written database and
-# sign-off read -37.9 ps), so the database is judged afresh by sign-off.
-source flow/esc_cluster/eco_vt.tcl
-report_figures swapped $func_scenes
+# sign-off read -37.9 ps), so the database is judged afresh by sign-off, and
+# buffers are added only in a session of their own that starts from the
+# swapped database (ECO_SWAPS=0, BASE_RESULTS naming the swapped variant).
+set swaps [expr {[info exists ::env(ECO_SWAPS)] ? $::env(ECO_SWAPS) : 1}]
+set buffers [expr {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS)}]
+if {$swaps && $buffers} {
+  utl::error FLW 981 "ECO: flavour swaps and buffers go in separate sessions (ECO_SWAPS=0 with ECO_BUFFERS=1)"
+}
+if {$swaps} {
+  source flow/esc_cluster/eco_vt.tcl
+  report_figures swapped $func_scenes
+}
 
-# New cells need a detailed route of their nets, which on this top has not
-# finished in any trial, so they are off unless ECO_BUFFERS is set. A
-# database with flavour swaps only keeps its wires and fill.
-if {!([info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS))} {
+# New cells need a detailed route of their nets, so they are off unless
+# ECO_BUFFERS is set. A database with flavour swaps only keeps its wires and
+# fill.
+if {!$buffers} {
   orfs_write_db $::env(RESULTS_DIR)/7_1_eco_grt.odb
   orfs_write_sdc $::env(RESULTS_DIR)/7_1_eco_grt.sdc
   exit
@@ -95,19 +104,22 @@ proc repair {args} {
   }
 }
 
-# Hold first, at every corner, with a margin for the new wires. The SRAMs'
-# hold checks come from their typical view with the SDC's 10% derate, as in
-# sign-off, so they are repaired against the same numbers.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-repair repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-
-# Slew, capacitance and fanout. Buffering a net builds its tree from the
-# global route, which lacks pins on hundreds of nets restored from old guides
-# (RSZ-0074 on 20 nets in turn in the second trial), so the slew repair
-# builds its trees from Steiner estimates.
+# Slew, capacitance and fanout first, because their buffers speed up the
+# paths through those nets (run r27's first trial, repaired in the other
+# order, lost 16 to 22 ps of hold after it). Buffering a net builds its tree
+# from the global route, which lacks pins on hundreds of nets restored from
+# old guides (RSZ-0074 on 20 nets in turn in the second trial), so the
+# repairs estimate the nets that they change from Steiner trees and keep the
+# extracted parasitics of the rest.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 5}]
 est::set_parasitics_src placement
 repair repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+
+# Hold at every corner, with a margin for the new wires. The SRAMs' hold
+# checks come from their typical view with the SDC's 10% derate, as in
+# sign-off, so they are repaired against the same numbers.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+repair repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 
 # Setup repair is off by default: even by sizing alone it stopped on the
 # same incomplete routes (GRT-0703 in the third trial), and the top's setup
