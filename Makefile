@@ -461,6 +461,8 @@ ci:
 	NOBUILD=1 tests/assert/run_row_one_hot.sh --selftest
 	tests/assert/run_packer_phase.sh
 	NOBUILD=1 tests/assert/run_packer_phase.sh --selftest
+	tests/assert/run_reset_mask.sh
+	NOBUILD=1 tests/assert/run_reset_mask.sh --selftest
 	tests/assert/run_bench_faults.sh
 	NOBUILD=1 tests/assert/run_bench_faults.sh --selftest
 	$(MAKE) -j 3 --output-sync=target ci-tile-bench ci-cluster-bench ci-layout
