@@ -49,6 +49,13 @@ set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
+# A tile masks its result valid with its reset pin. The tile's reset copy and
+# its write-back queue's copy are loaded from one register in the same cycle,
+# so the queue is in reset whenever a falling copy reaches the valid, and the
+# valid is low on both sides of a release (reset_mask testbench assertions).
+# In functional mode no path from the copy through the valid is ever taken.
+set_false_path -from [get_pins {u_ctrl.tile_rst_n*/CLK}] -through [get_pins {u_tile*/res_valid}]
+
 # the register port crosses between clk and reg_clk as level request and
 # acknowledge through two-stage synchronizers, with address, data and read
 # data held while the levels cross. The bound keeps each crossing wire short

@@ -438,6 +438,23 @@ placement the flow moves each tile's reset, clock-enable and busy registers
 beside the tile pin that they drive or sample, and each queue's reset copy
 to the centre of its loads.
 
+The tile masks ``res_valid`` with its own reset pin, so the tile's timing view
+has an arc from ``rst_n`` to ``res_valid``, and paths run from a tile's reset
+copy through the tile into its write-back queue. The top constrains them as a
+false path. A tile's copy and its queue's copy are loaded from
+``reset_root`` at the same edge, so a falling copy reaches the valid only in a
+cycle in which the queue takes its reset and both of its clock gates are
+forced open. On a release the valid is low in the cycle before and the cycle
+after, because the tile's result buffer was cleared during the reset. The
+testbench assertions ``reset_mask`` check both facts for every tile in the
+``midreset``, ``reset``, ``stagereset`` and ``regreset`` runs
+(``tests/assert/run_reset_mask.sh``, run in CI), and were seen to fire on a
+queue held out of one reset and on a result left valid at a release. The
+argument holds in functional operation only: after a scan load the two
+copies are separate scan cells that can differ, so a capture cycle at full
+speed would use these paths. Sign-off times only the functional and shift
+modes, and no at-speed capture is claimed for the macro.
+
 A tile's ``clk_en`` is high while its row has a pass in progress, from the
 cycle after the header until the row's last packet has been sent, and while
 the tile's ``busy`` is high. ``busy`` covers a cell from its first operand

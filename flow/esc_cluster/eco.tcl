@@ -104,6 +104,53 @@ proc repair {args} {
   }
 }
 
+# The reg_clk reset synchronizer's first stage sits beside the reg_rst_n
+# pin, 105 um from its clock leaf buffer, and its clock pin missed the clock
+# slew limit (r25: 112.6 ps at TT against 60). It goes beside that buffer,
+# because its data input is an asynchronous pin with a 1 ns bound.
+set first_stage [$block findInst {u_ctrl.u_reg_reset.stage1$_DFF_P_}]
+set leaf_driver NULL
+foreach term [[[$first_stage findITerm CLK] getNet] getITerms] {
+  if {[$term isOutputSignal]} {
+    set leaf_driver [$term getInst]
+  }
+}
+if {$leaf_driver eq "NULL"} {
+  utl::error FLW 982 "ECO: no clock driver for [$first_stage getName]"
+}
+lassign [$leaf_driver getLocation] leaf_x leaf_y
+$first_stage setLocation $leaf_x [expr {$leaf_y + 2 * [[$leaf_driver getMaster] getHeight]}]
+utl::info FLW 983 "ECO: [$first_stage getName] moved beside [$leaf_driver getName]"
+
+# The core reset's distribution register hangs at the end of a long leaf
+# wire and was the latest register on a port path (r25: 59.2 ps after the
+# mean at SS, limit 50). It moves beside the driver of its leaf buffer and
+# takes its clock from that net, one buffer earlier. Its data and loads run
+# across the die with over 600 ps of setup slack.
+set root_flop [$block findInst {u_ctrl.reset_root$_DFF_P_}]
+set root_clock [$root_flop findITerm CLK]
+set leaf_net [$root_clock getNet]
+set branch_driver NULL
+foreach term [$leaf_net getITerms] {
+  if {[$term isOutputSignal]} {
+    set branch_net [[[$term getInst] findITerm A] getNet]
+    foreach branch_term [$branch_net getITerms] {
+      if {[$branch_term isOutputSignal]} {
+        set branch_driver [$branch_term getInst]
+      }
+    }
+  }
+}
+if {$branch_driver eq "NULL"} {
+  utl::error FLW 984 "ECO: no branch driver above [$root_flop getName]"
+}
+$root_clock disconnect
+$root_clock connect $branch_net
+lassign [$branch_driver getLocation] branch_x branch_y
+$root_flop setLocation $branch_x [expr {$branch_y - 2 * [[$branch_driver getMaster] getHeight]}]
+set extra_nets [list $leaf_net]
+utl::info FLW 985 "ECO: [$root_flop getName] clocked from [$branch_net getName] beside [$branch_driver getName]"
+
 # Slew, capacitance and fanout first, because their buffers speed up the
 # paths through those nets (run r27's first trial, repaired in the other
 # order, lost 16 to 22 ps of hold after it). Buffering a net builds its tree
@@ -143,13 +190,13 @@ foreach net $untouched {
   unset_dont_touch [get_nets $net]
 }
 
-# new and resized cells are legalized around the cells that stay, with a
-# padding that keeps them off the pins of their neighbours
+# new, resized and moved cells are legalized around the cells that stay,
+# with a padding that keeps them off the pins of their neighbours
 set kept {}
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend kept $inst
@@ -183,6 +230,9 @@ set bodies [dict create]
 set pins [dict create]
 cell_areas $changed bodies pins
 set own_nets [dict create]
+foreach net $extra_nets {
+  dict set own_nets [$net getName] 1
+}
 foreach inst $changed {
   foreach term [$inst getITerms] {
     set net [$term getNet]
