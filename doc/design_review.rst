@@ -570,11 +570,34 @@ run r23 in the same way (F7 to F11).
        ``row_active`` rises, and every tile clock stops for one cycle four
        cycles after the header (4,435 ns in the first case). Without the
        monitors the run is bit-exact in all four cases.
-     - None yet. A wake restarted by the taken header would close the gap;
-       it is an RTL change of ``esc_ctrl`` and was not made.
-     - Open. The run fails with the monitors and is a step of ``make
-       signoff``; it is left out of the sign-off configuration's bench list,
-       where it would also void the coverage and mutation checks.
+     - A header taken while a wake runs should reload ``wake_count``, from
+       a register of its own at the port (``header_seen``, from
+       ``s_axis_tvalid``, ``s_axis_tready`` and ``s_axis_tuser``). This
+       change was written and run against the cluster testbench but is not
+       in this RTL, because the routed top of run r25 would need a new
+       synthesis. A restart on every taken header was rejected (F13).
+     - Open. With the change, ``midreset`` passes with the monitors bound
+       and every cluster run passes with and without them, with unchanged
+       figures; the tile clock enables differ from before only in the
+       ``reset`` and ``midreset`` runs. The run still fails on this RTL and
+       is a step of ``make signoff``; it is left out of the sign-off
+       configuration's bench list, where it would also void the coverage
+       and mutation checks.
+   * - F13
+     - medium
+     - (Found while trying fixes for F12.) A wake restarted by every taken
+       header adds clock edges to idle tiles in normal operation. Their slot
+       counters then move, and the ``geometry`` run hangs at 30,872 ns: the
+       ingress waits for ``old_release`` of rows 6 and 7 with its buffer
+       full, packers 6 and 7 wait for corners in a velocity pass, and
+       packers 3 and 4 wait for corners in a stress pass while their half's
+       material word is already on the bus. Correct operation therefore
+       depends on when an idle tile's clock runs, which the plan does not
+       state.
+     - None. Whether other source or output timing can reach the same state
+       with this RTL has not been shown or ruled out.
+     - Open. No run of this RTL hangs; the hang was seen only with the
+       rejected change.
 
 The review could not decide from the text whether ``pass_cell_interval``
 holds at W above 1 with the later corner release, or whether the moved bank

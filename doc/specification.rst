@@ -784,12 +784,33 @@ keeps every pin shape and wire, and the database needs no new route:
    under 10 ps is undone.
 
 Clock tree cells, clock gates, latches and dont_touch cells are never
-swapped. Paths whose cells are all SL, and hold paths with no slower flavour
-left within the setup guard, need sizing or buffers, which change the
-footprint and need a detailed route of the changed nets. That route has not
-finished on the top in any trial, because the router sweeps the whole die,
-so it runs only with ``ECO_BUFFERS=1``. The 35% SLVT limit is checked by the
-target checks after the ECO.
+swapped. Paths whose cells are all SL, hold paths with no slower flavour
+left within the setup guard, and nets over the slew limit need buffers,
+which change the footprint and need a detailed route of the changed nets.
+They are added by a second ECO session, the flow variant ``eco_buffer``
+(``make cluster-eco-buffer``), which starts from the swapped database,
+because the session that made the swaps reads wrong slack after them:
+
+1. Two clock pins move. The first stage of the ``reg_clk`` reset
+   synchronizer is placed beside its leaf buffer (it sat beside the
+   ``reg_rst_n`` pin, 105 um away, and broke the clock slew limit), and
+   ``reset_root`` takes its clock from the net above its leaf buffer, beside
+   that net's driver (it was the latest register on a port path).
+2. Slew and capacitance are repaired with 15 ps of margin, then hold at SS,
+   TT and FF with 8 ps of margin and setup held at zero. The repairs
+   estimate the nets that they change and keep the extracted parasitics of
+   the rest. Slew comes first, because its buffers speed up the paths
+   through those nets.
+3. New, resized and moved cells are legalized around locked neighbours.
+   The wires of their nets, and any wire on M1 over their bodies or on M2
+   over their pins, are taken up and the nets are routed globally.
+4. The detailed router sets up pin access and track assignment, routes the
+   nets without wires in one sweep over the die, and then works only on
+   clips with violations. A pin that the router finds without an access
+   point (DRT-1231, seen on untouched cells) has the wires over its cell and
+   on its nets taken up, and the router starts again.
+
+The 35% SLVT limit is checked by the target checks after the ECO.
 
 RTL freeze
 ----------
