@@ -327,3 +327,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      -
      - r26_cluster_relay_trial.rst
+   * - r27
+     - esc_cluster
+     - cfe76cb
+     - buffer ECO on r25's flavour-swapped top (variant eco_buffer): 696 slew and 512 hold buffers and two clock moves; the detailed route of the changed nets stopped in its second iteration; r25's eco variant timed with the false path through res_valid
+     - -14.1 (r25 eco, sign-off); -0.7 (ECO session, unrouted)
+     - -121.3 (r25 eco, sign-off)
+     - -33.7 (r25 eco, FF); +8.0 (ECO session, FF)
+     -
+     - 78,396 after the first sweep
+     -
+     - r27_cluster_buffer_eco.rst

@@ -30,9 +30,17 @@ flavours only, which keeps every wire: setup at SS went from -94.8 ps on 956
 endpoints to -37.9 ps on 34, and hold at FF misses by 33.7 ps on 307
 endpoints that need delay buffers, which the ECO does not add by default.
 Routing, DRC, LVS, grid, IR drop (2.13%) and the function and logic checks
-pass on r25; port skew, clock slew, slew, setup and hold do not. A trial that gave each
+pass on r25; port skew, clock slew, slew, setup and hold do not. A false
+path from the tile reset copies through the tiles' `res_valid` arc, checked
+by the `reset_mask` assertions, takes r25's setup miss to -14.1 ps on 26
+endpoints (run r27). Run r27 also added the hold and slew buffers and two
+clock moves by ECO, which its own session read as met, but the detailed
+route of the 2,500 changed cells on the routed top did not converge (78,396
+violations after its first sweep, more than a whole route's) and was
+stopped, so no routed database carries them. A trial that gave each
 half of the material relay two entries (r26) widened the column's bus and
-was not adopted. Figures name their run; run records are in `runs/`, and the
+was not adopted. The tile gives SIGNOFF PASS in a whole run at commit
+bc75e74. Figures name their run; run records are in `runs/`, and the
 benches' figures come from the commit of this README.
 
 ## Targets and results
@@ -45,7 +53,7 @@ benches' figures come from the commit of this README.
 | mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 96.7% and 100% on the revised feeder (the one survivor, a packer busy term, is equivalent in every run; a result-buffer mutant that survived the revision's first sample is caught by the stalls run's slow-reader segment) | `signoff --only mutants` |
 | tile size (LANES = 2) | 124,000 cells (twice the planned 62,000) | 62,216 cells after synthesis, 57,336 counted by sign-off; 9,902 flops | r03, r18 |
 | tile outline | frozen, die area at most 15,000 um2 | die 149.742 by 100.170 um (14,999.7 um2), core 148.662 by 99.090 um; 61.0% after routing | r18 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS under the revised limits, 28 checks passed; a whole run at commit 3a467cf passes with the same figures (23 minutes on 4 cores) | r18, r20 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS under the revised limits, 28 checks passed; whole runs with the same figures at commit 3a467cf (23 minutes on 4 cores) and at commit bc75e74 (20 min 55 s on 4 jobs, 34.0 GB at its peak) | r18, r20, r27 |
 | tile timing, routed | setup and hold met at SS, TT and FF | setup +27.6 ps (SS), +181.5 (TT), +263.8 (FF); hold +37.6, +22.7, +12.9 ps | r15 |
 | tile clock tree | latency within 595 ps over both levels, skew 100 ps | 264 ps mean latency at SS, 11.3 ps port skew | r15 |
 | tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r15 |
@@ -57,7 +65,7 @@ benches' figures come from the commit of this README.
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | routed and extracted, flat over both levels: 619.1 ps latest insertion, 140.5 ps skew (top registers 522.4 ps mean and 101.3 ps spread, tile registers 519.4 ps and 52.2 ps, SRAMs 489.0 ps and 79.1 ps); port skew 59.2 ps at SS on 5 of 24,029 port registers by sign-off; clock slew 112.6 ps at TT on 3 reg_clk pins (limit 60). r22: 602.0 ps and 97.7 ps | r25 |
 | cluster global route | no overflow | no overflow; revised feeder with the input register: setup -36.2 ps and hold -50.1 ps after repair, 111 failing endpoints (r23 without it: -38.3 ps, 185); old feeder: -73.8 ps and -26.6 ps (r20), -156.6 ps with overflow 7 (r17) | r24, r23, r20, r17 |
 | cluster detailed route | no violation | revised feeder: 0 after 6 iterations (54,213 in the first), 2 h 14 min on 12 threads, router peak 41,230 MB under jemalloc; old feeder 2 h 40 min and 42,373 MB (r22); r21: 218 after 20 iterations | r25, r22, r21 |
-| cluster sign-off | SIGNOFF PASS | not passed. Run r25 (revised feeder, routed, flavour-swap ECO): setup -37.9 ps at SS on 34 endpoints (TT, FF pass), hold -19.1 ps (TT) and -33.7 ps (FF) on 42 and 307 endpoints, 1,173 slew pins at SS, port skew 59.2 ps and clock slew 112.6 ps fail. On its routed database before the ECO, DRC (481 sampled windows), LVS, grid, IR (2.13% VDD, 1.84% VSS), placement, macros, power (373.1 mW), size, equiv, rtl, structure, crossings, gatesim, bench, parasitics, corners, sdc, constrained, exceptions, levels and goals pass, and routing passes in a run of its own | r25 |
+| cluster sign-off | SIGNOFF PASS | not passed. Run r25 (revised feeder, routed, flavour-swap ECO), timed with this commit's constraints (r27): setup -14.1 ps at SS on 26 endpoints (TT, FF pass), hold -19.1 ps (TT) and -33.7 ps (FF) on 42 and 307 endpoints, 1,173 slew pins at SS, port skew 59.2 ps and clock slew 112.6 ps fail. On its routed database before the ECO, DRC (481 sampled windows), LVS, grid, IR (2.13% VDD, 1.84% VSS), placement, macros, power (373.1 mW), size, equiv, rtl, structure, crossings, gatesim, bench, parasitics, corners, sdc, constrained, exceptions, levels and goals pass, and routing passes in a run of its own | r25, r27 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on its final database; top: chains 16 to 20 (6,007 to 6,008 registers, and 88 on reg_clk) pass on r25's final database, chains 0 to 15 traced to the tiles | `make dft`, r25 |
 | four-state reset | no control output unknown after reset | tile and top pass on their final databases (r25 for the top) | `make dft`, r25 |
@@ -73,13 +81,14 @@ benches' figures come from the commit of this README.
 
 Closed: the interface specification and the block specification, the design
 review table (R1 to R21, the clock tree review C1 to C10 and the feeder
-revision's F1 to F12), each finding with its test or its open state, the
+revision's F1 to F13), each finding with its test or its open state, the
 bit-exact reference model, the RTL of every unit at full size, both
 testbenches with their coverage and mutation scores, `pass_cell_interval` at
 18.00 in the workload, a directed run that sets `STATUS.REG_ABORT`, the
 register-port reset cases around the taking edge, a run with data beats after
-a mid-pass core reset (`midreset`) and a bound assertion on the packet
-builder's beat phase, the tile's schedule check, the SDC of both levels and
+a mid-pass core reset (`midreset`), a bound assertion on the packet
+builder's beat phase, the assertions behind the false path from the tile
+reset copies (`reset_mask`), the tile's schedule check, the SDC of both levels and
 modes with a proof and assertions for the scan multicycles and the tile clock
 enables, the tile's flow to GDS with its ECO stage (SIGNOFF PASS under the
 revised limits, runs r18 and r20), the frozen outline and pin tables of both
@@ -94,19 +103,19 @@ views with their read-back (`make handoff`, rebuilt on r25).
 Open, each with its figure in `signoff/pending` where the sign-off command
 judges it:
 
-- Top timing after r25's ECO. Setup misses by 37.9 ps at SS on 34
-  endpoints: the write-back entry clock gates' enables from the tile reset
-  copies (the gate sits early in its tree, so its check is tighter) and the
-  material relay's enable within a half (`south_data` from `south_row`).
-  Before the ECO every failing class crossed the feeder column between taps
-  whose clock paths meet only at the H-tree root, with the capture clock 70
-  to 110 ps ahead of the launch (record of r25). Hold misses by 33.7 ps at
+- Top timing after r25's ECO, with this commit's constraints (r27). Setup
+  misses by 14.1 ps at SS on 26 endpoints, the material relay's enable
+  within a half (`south_data` from `south_row`). Hold misses by 33.7 ps at
   FF on 307 endpoints, mostly the field input port into its input register
-  and the SRAMs' write data; slew is over 320 ps on 1,173 pins at SS. Both
-  need buffers, and with them a detailed route of the changed nets, which
-  the ECO stage runs only with `ECO_BUFFERS=1` and which has not finished on
-  the top in any trial (it sweeps the whole die at 22 to 30 GB on 4
-  threads).
+  and the SRAMs' write data; slew is over 320 ps on 1,173 pins at SS. The
+  ECO variant `eco_buffer` (`make cluster-eco-buffer`) adds 696 slew and
+  512 hold buffers and two clock moves, and its session reads setup -0.7 ps
+  and hold +8.0 ps at FF, but the detailed route of its changed nets on the
+  routed top reached 78,396 violations after the first sweep, more than the
+  whole top's first iteration, and was stopped (record of r27). The next
+  step is a whole reroute of the ECO's placement or the same repairs before
+  the flow's detailed route; a hold repair at global route on r25's tree
+  database was tried (record of r27).
 - Clocks: port skew 59.2 ps at SS on five reset registers of `u_ctrl`
   (limit 50), clock slew 112.6 ps at TT on three pins of `reg_clk`'s tree,
   and, by flat timing, 619.1 ps of insertion and 140.5 ps of skew over both
@@ -120,15 +129,22 @@ judges it:
   and the wake detector after a mid-pass reset (review F12: with
   sign-off's monitors bound, the `midreset` run fails on a one-cycle tile
   clock stop four cycles after the header; it is a step of `make signoff`
-  and is left out of the sign-off bench list). The farthest material SRAM
-  still feeds the other half's relay in one cycle (review F4).
+  and is left out of the sign-off bench list). A wake restarted by a header
+  taken during a wake passes that run with every cluster figure unchanged,
+  but is not in this RTL, because the routed top would need a new
+  synthesis; a restart on every header hung the `geometry` run, which shows
+  that correct operation depends on when an idle tile's clock runs (review
+  F13, open). The farthest material SRAM still feeds the other half's relay
+  in one cycle (review F4). The false path through `res_valid` holds in
+  functional operation only, not in an at-speed scan capture, which is not
+  claimed.
 - r25's whole sign-off run on the routed database before the ECO: the
   routing check was stopped by the kernel's out-of-memory killer (the run
   shared the machine with the ECO and flat timing) and passes when run
   alone (1 h 5 min, 24.5 GB), and its coverage and
   mutation checks failed on the `midreset` run then in the bench list,
   since removed; the clean-clone CI run of the function groups passes at
-  commits b4ad60b and 39e8d05.
+  commits b4ad60b, 39e8d05 and cfe76cb (19 min 53 s).
 - The clock tree review's C5 to C7 stay open: the SRAMs are clocked while
   idle, paths that meet only at the H-tree root lose more to derates, and
   the link hold at FF.
