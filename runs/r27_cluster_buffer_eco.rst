@@ -88,7 +88,7 @@ figure                          r25 eco, this commit          r25 eco, r25's con
 ==============================  ============================  ============================
 setup, SS func                  -14.1 ps, 26 endpoints,       -37.9 ps, 34 endpoints,
                                 -0.12 ns                      -0.26 ns
-hold, TT and FF                 -19.1 ps (42), -33.7 ps (307) the same
+hold, TT and FF                 -19.1 ps (42), -33.7 (307)    the same
 slew over 320 ps, SS/TT/FF      1,173 / 918 / 1,400 pins      the same
 ==============================  ============================  ============================
 
@@ -110,3 +110,29 @@ it (the ``reset_mask`` assertions do)::
 
 The run took 33 min 25 s and 3.9 GB. The clock figures are those of r25,
 because the two clock moves exist only in the unrouted ECO database.
+
+Hold repair at global route, a trial
+------------------------------------
+
+The flow's global-route stage has a hold repair that is off
+(``GRT_REPAIR_HOLD=0``), because in r17's trial 5,712 endpoints missed the
+15 ps margin and the repair inserted about 100 buffers a minute. It was run
+again on r25's clock-tree database with the balanced H-tree, as a trial
+variant with the flow's other settings (4 threads): global route 387 s,
+slew repair 315 s (192 violations), setup repair 77 s, and then::
+
+   [INFO RSZ-0046] Found 5498 endpoints with hold violations.
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+         100 |       0 |     440 |            0 |    +0.0% | -22.200 | -3246.931 | u_feeder.u_ingress.input_data[138]$_DFFE_PP_/D
+         200 |       0 |     736 |            0 |    +0.0% | -13.632 | -1506.443 | u_feeder.u_ingress.input_data[177]$_DFFE_PP_/D
+         500 |       0 |     502 |            0 |    +0.1% |  -1.072 |  -41.609 | u_writeback.gen_queue[4].u_queue.gen_entry[0].data[70]$_DFF_P_/D
+         990 |       0 |    1336 |            0 |    +0.1% |  -1.072 |  -1.072 | u_writeback.gen_queue[4].u_queue.gen_entry[0].data[70]$_DFF_P_/D
+
+The figures are against the 15 ps margin. Within about 15 minutes every
+endpoint but one held 13.9 ps or more at the global route's estimate; the
+repair then kept working on that one endpoint for another 15 minutes
+without gain and was stopped, so the trial wrote no database and its setup
+and slew after the repair were not read. Bounding the repair's iterations
+(as the setup repair already is) makes this step usable in the flow, and
+with it the hold misses of the routed top would be mostly repaired before
+the detailed route instead of by ECO.
