@@ -136,3 +136,25 @@ and slew after the repair were not read. Bounding the repair's iterations
 (as the setup repair already is) makes this step usable in the flow, and
 with it the hold misses of the routed top would be mostly repaired before
 the detailed route instead of by ECO.
+
+The whole sign-off run of r25's ECO variant
+-------------------------------------------
+
+A whole ``signoff run`` of the variant ``eco`` (r25's routed top with the
+flavour swaps) with this commit's constraints, 4 jobs, alone on the machine,
+started at 23:45. Every check but ``drc`` had ended after 1 h 35 min:
+
+- pass: lock, size, design, structure, equiv, crossings, bench, coverage,
+  grid, placement, gatesim, rtl, lvs, macros, parasitics, power, corners,
+  exceptions, constrained, sdc, ir, routing (5,554 s) and mutants (90.0% in
+  all and in control, by the design's own bench; the survivor is the packer's
+  busy term, as before);
+- open on their pending rows: slack (setup -14.1 ps at SS), clocks and
+  electrical, with r25's figures.
+
+This is the first whole run of the swapped database, so LVS, routing and
+the function checks now pass on the flavours that the ECO chose as well.
+``drc`` had written 351 of its 481 sampled windows after 2 h 7 min and had
+not given its result when this record was written, so the run has no
+verdict; its peak memory was not recorded. r25's whole run on the database
+before the ECO passed ``drc``.

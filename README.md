@@ -39,7 +39,9 @@ route of the 2,500 changed cells on the routed top did not converge (78,396
 violations after its first sweep, more than a whole route's) and was
 stopped, so no routed database carries them. A trial that gave each
 half of the material relay two entries (r26) widened the column's bus and
-was not adopted. The tile gives SIGNOFF PASS in a whole run at commit
+was not adopted. A whole sign-off run of r25's ECO variant with these
+constraints passed every check but the open timing rows before its DRC
+ended (r27). The tile gives SIGNOFF PASS in a whole run at commit
 bc75e74. Figures name their run; run records are in `runs/`, and the
 benches' figures come from the commit of this README.
 
