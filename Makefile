@@ -290,20 +290,52 @@ $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb: $(BUILD)/esc_cluster/eco_buffer.stamp | $
 	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco_buffer \
 		BASE_RESULTS=$(CLUSTER_ECO) $(ECO_BUFFER_SETTINGS)
 
+# The buffer ECO changes too many nets for an incremental route (run r27:
+# 78,396 violations after the first sweep, stopped), so its placement is
+# routed again in full: eco_reroute.tcl takes up every wire and routes the
+# top globally with the global route step's settings, and the flow's own
+# detailed-route, fill and finish steps follow, as in the base variant.
 $(BUILD)/esc_cluster/eco_buffer_route.stamp: $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb FORCE
-	$(call stamp,$< flow/esc_cluster/eco_route.tcl flow/esc_cluster/eco_wires.tcl flow/lib/route_layers.tcl,$(ECO_BUFFER_SETTINGS))
+	$(call stamp,$< flow/esc_cluster/eco_reroute.tcl flow/lib/route_layers.tcl flow/esc_cluster/config.mk,$(ECO_BUFFER_SETTINGS) \
+		$(ROUTE_SETTINGS_esc_cluster))
 
 $(CLUSTER_ECO_BUFFER)/6_final.gds: private TILE_RESULTS := $(TILE_ECO)
 $(CLUSTER_ECO_BUFFER)/6_final.gds: $(BUILD)/esc_cluster/eco_buffer_route.stamp | $(TILE_ECO)/6_final.gds
-	$(router_env) $(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route \
-		FLOW_VARIANT=eco_buffer $(ECO_BUFFER_SETTINGS)
-	cp $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.sdc $(CLUSTER_ECO_BUFFER)/6_1_fill.sdc
-	cp $(CLUSTER_ECO_BUFFER)/6_1_fill.sdc $(CLUSTER_ECO_BUFFER)/6_final.sdc
-	$(call orfs,esc_cluster) FLOW_VARIANT=eco_buffer do-6_report do-gds $(FINAL_SETTINGS_esc_cluster)
+	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco_reroute.tcl RUN_LOG_NAME_STEM=7_eco_reroute \
+		FLOW_VARIANT=eco_buffer $(ECO_BUFFER_SETTINGS) $(GRT_SETTINGS_esc_cluster)
+	cp $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.sdc $(CLUSTER_ECO_BUFFER)/5_1_grt.sdc
+	cp $(CLUSTER)/clock_period.txt $(CLUSTER_ECO_BUFFER)/
+	$(router_env) $(call orfs,esc_cluster) FLOW_VARIANT=eco_buffer do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		$(ROUTE_SETTINGS_esc_cluster)
+	$(call orfs,esc_cluster) FLOW_VARIANT=eco_buffer do-finish do-gds $(FINAL_SETTINGS_esc_cluster)
 
 .PHONY: cluster-eco-buffer cluster-eco-buffer-grt
 cluster-eco-buffer-grt: $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb
 cluster-eco-buffer: $(CLUSTER_ECO_BUFFER)/6_final.gds
+
+# Flavour swaps on the rerouted buffer ECO, as the variant eco_final: the
+# same swap session as the variant eco, read from eco_buffer's routed
+# database and its extracted SPEF. Swaps keep every wire, so the database
+# needs only the finish stage.
+CLUSTER_ECO_FINAL := $(BUILD)/esc_cluster/results/asap7/esc_cluster/eco_final
+
+$(BUILD)/esc_cluster/eco_final.stamp: $(CLUSTER_ECO_BUFFER)/6_final.gds FORCE
+	$(call stamp,$(CLUSTER_ECO_BUFFER)/6_1_fill.odb $(CLUSTER_ECO_BUFFER)/6_final.spef $(TILE_ECO_VIEWS) \
+		flow/esc_cluster/config.mk flow/esc_cluster/setup.tcl flow/esc_cluster/eco.tcl flow/esc_cluster/eco_vt.tcl \
+		flow/esc_cluster/eco_route.tcl constraints/esc_cluster.sdc constraints/esc_cluster.scan.sdc,ECO_BUFFERS=0)
+
+$(CLUSTER_ECO_FINAL)/6_final.gds: private TILE_RESULTS := $(TILE_ECO)
+$(CLUSTER_ECO_FINAL)/6_final.gds: $(BUILD)/esc_cluster/eco_final.stamp | $(TILE_ECO)/6_final.gds
+	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco_final \
+		BASE_RESULTS=$(CLUSTER_ECO_BUFFER) ECO_BUFFERS=0
+	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route \
+		FLOW_VARIANT=eco_final ECO_BUFFERS=0
+	cp $(CLUSTER_ECO_FINAL)/7_1_eco_grt.sdc $(CLUSTER_ECO_FINAL)/6_1_fill.sdc
+	cp $(CLUSTER_ECO_FINAL)/6_1_fill.sdc $(CLUSTER_ECO_FINAL)/6_final.sdc
+	$(call orfs,esc_cluster) FLOW_VARIANT=eco_final do-6_report do-gds $(FINAL_SETTINGS_esc_cluster)
+
+.PHONY: cluster-eco-final
+cluster-eco-final: $(CLUSTER_ECO_FINAL)/6_final.gds
 
 # A global-route database of the base variant, made before a change of the
 # grid's stack pads or the H-tree's rule, brought up to both by

@@ -804,11 +804,21 @@ because the session that made the swaps reads wrong slack after them:
 3. New, resized and moved cells are legalized around locked neighbours.
    The wires of their nets, and any wire on M1 over their bodies or on M2
    over their pins, are taken up and the nets are routed globally.
-4. The detailed router sets up pin access and track assignment, routes the
-   nets without wires in one sweep over the die, and then works only on
-   clips with violations. A pin that the router finds without an access
-   point (DRT-1231, seen on untouched cells) has the wires over its cell and
-   on its nets taken up, and the router starts again.
+4. The ECO changes about 2,500 cells, too many for an incremental detailed
+   route: one that routed only the nets without wires in a sweep over the
+   die, and then the clips with violations, had 78,396 violations after its
+   first sweep (run r27, against 54,213 after the first iteration of the
+   top's full route) and was stopped. So every signal and clock wire and
+   every guide is taken up, the whole top is routed globally with the
+   settings of its global route step (the constraints loaded, so that the
+   clock nets keep to their layers), and the flow's own detailed route,
+   fill and finish steps follow (``flow/esc_cluster/eco_reroute.tcl``).
+
+The incremental route (``flow/esc_cluster/eco_route.tcl``) stays in use for
+the swaps-only variant ``eco``, where it only writes the database, and it
+handles a pin that the router finds without an access point (DRT-1231, seen
+on untouched cells) by taking up the wires over its cell and on its nets and
+starting the router again.
 
 The 35% SLVT limit is checked by the target checks after the ECO.
 
