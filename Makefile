@@ -313,23 +313,31 @@ $(CLUSTER_ECO_BUFFER)/6_final.gds: $(BUILD)/esc_cluster/eco_buffer_route.stamp |
 cluster-eco-buffer-grt: $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb
 cluster-eco-buffer: $(CLUSTER_ECO_BUFFER)/6_final.gds
 
-# Flavour swaps on the rerouted buffer ECO, as the variant eco_final: the
-# same swap session as the variant eco, read from eco_buffer's routed
-# database and its extracted SPEF. Swaps keep every wire, so the database
-# needs only the finish stage.
+# A last buffer round on the rerouted buffer ECO, as the variant eco_final:
+# the same ECO session, read from eco_buffer's routed database and its
+# extracted SPEF, without the clock moves that eco_buffer made, and with the
+# corner that binds the remaining slew first (the session's figures are
+# exact only at its first corner). The nets that eco_buffer's detailed
+# route left with violations are taken up as well. The few changed nets are
+# routed among the kept wires by the router's own schedule.
 CLUSTER_ECO_FINAL := $(BUILD)/esc_cluster/results/asap7/esc_cluster/eco_final
+CLUSTER_ECO_BUFFER_DRC := $(BUILD)/esc_cluster/reports/asap7/esc_cluster/eco_buffer/5_route_drc.rpt
+ECO_FINAL_ORDER ?= ff ss tt
+ECO_FINAL_SETTINGS := ECO_BUFFERS=1 ECO_SWAPS=0 ECO_CLOCK_MOVES=0 ECO_CORNER_ORDER='$(ECO_FINAL_ORDER)' \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 
 $(BUILD)/esc_cluster/eco_final.stamp: $(CLUSTER_ECO_BUFFER)/6_final.gds FORCE
-	$(call stamp,$(CLUSTER_ECO_BUFFER)/6_1_fill.odb $(CLUSTER_ECO_BUFFER)/6_final.spef $(TILE_ECO_VIEWS) \
-		flow/esc_cluster/config.mk flow/esc_cluster/setup.tcl flow/esc_cluster/eco.tcl flow/esc_cluster/eco_vt.tcl \
-		flow/esc_cluster/eco_route.tcl constraints/esc_cluster.sdc constraints/esc_cluster.scan.sdc,ECO_BUFFERS=0)
+	$(call stamp,$(CLUSTER_ECO_BUFFER)/6_1_fill.odb $(CLUSTER_ECO_BUFFER)/6_final.spef $(CLUSTER_ECO_BUFFER_DRC) $(TILE_ECO_VIEWS) \
+		flow/esc_cluster/config.mk flow/esc_cluster/setup.tcl flow/esc_cluster/eco.tcl flow/esc_cluster/eco_wires.tcl \
+		flow/esc_cluster/eco_route.tcl flow/lib/route_layers.tcl constraints/esc_cluster.sdc constraints/esc_cluster.scan.sdc,\
+		ECO_FINAL_ORDER=$(ECO_FINAL_ORDER) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
 
 $(CLUSTER_ECO_FINAL)/6_final.gds: private TILE_RESULTS := $(TILE_ECO)
 $(CLUSTER_ECO_FINAL)/6_final.gds: $(BUILD)/esc_cluster/eco_final.stamp | $(TILE_ECO)/6_final.gds
 	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco_final \
-		BASE_RESULTS=$(CLUSTER_ECO_BUFFER) ECO_BUFFERS=0
-	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route \
-		FLOW_VARIANT=eco_final ECO_BUFFERS=0
+		BASE_RESULTS=$(CLUSTER_ECO_BUFFER) $(ECO_FINAL_SETTINGS) ECO_ROUTER_DRC=$(CLUSTER_ECO_BUFFER_DRC)
+	$(router_env) $(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route \
+		FLOW_VARIANT=eco_final $(ECO_FINAL_SETTINGS) ECO_ROUTE_STOCK=1
 	cp $(CLUSTER_ECO_FINAL)/7_1_eco_grt.sdc $(CLUSTER_ECO_FINAL)/6_1_fill.sdc
 	cp $(CLUSTER_ECO_FINAL)/6_1_fill.sdc $(CLUSTER_ECO_FINAL)/6_final.sdc
 	$(call orfs,esc_cluster) FLOW_VARIANT=eco_final do-6_report do-gds $(FINAL_SETTINGS_esc_cluster)

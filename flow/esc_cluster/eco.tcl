@@ -6,7 +6,21 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # (FF hold of u_ctrl.busy_seen[1] -89.5 ps here, -93.1 ps alone). SS comes
 # first because setup and slew are repaired at SS; the hold margin covers
 # the difference at FF.
+# The slew figures of the other corners are further off: on r25's ECO
+# variant this session counted 365 pins over the slew limit at FF, and a
+# session of FF alone and sign-off 1,400. ECO_CORNER_ORDER puts another
+# corner first, for a round whose repair must be exact there.
 set corners {ss SLOW_LIB_FILES tt TYP_LIB_FILES ff FAST_LIB_FILES}
+if {[info exists ::env(ECO_CORNER_ORDER)]} {
+  set ordered [dict create]
+  foreach corner $::env(ECO_CORNER_ORDER) {
+    dict set ordered $corner [dict get $corners $corner]
+  }
+  if {[dict size $ordered] != 3} {
+    utl::error FLW 986 "ECO_CORNER_ORDER names [dict size $ordered] of the three corners ss, tt and ff"
+  }
+  set corners $ordered
+}
 define_corners {*}[dict keys $corners]
 dict for {corner key} $corners {
   foreach file $::env($key) {
@@ -104,52 +118,58 @@ proc repair {args} {
   }
 }
 
-# The reg_clk reset synchronizer's first stage sits beside the reg_rst_n
-# pin, 105 um from its clock leaf buffer, and its clock pin missed the clock
-# slew limit (r25: 112.6 ps at TT against 60). It goes beside that buffer,
-# because its data input is an asynchronous pin with a 1 ns bound.
-set first_stage [$block findInst {u_ctrl.u_reg_reset.stage1$_DFF_P_}]
-set leaf_driver NULL
-foreach term [[[$first_stage findITerm CLK] getNet] getITerms] {
-  if {[$term isOutputSignal]} {
-    set leaf_driver [$term getInst]
+# Two clock moves, made once: a later buffer round on a database that has
+# them already sets ECO_CLOCK_MOVES=0 (reset_root would otherwise climb one
+# more level of its tree).
+set extra_nets {}
+if {![info exists ::env(ECO_CLOCK_MOVES)] || $::env(ECO_CLOCK_MOVES)} {
+  # The reg_clk reset synchronizer's first stage sits beside the reg_rst_n
+  # pin, 105 um from its clock leaf buffer, and its clock pin missed the clock
+  # slew limit (r25: 112.6 ps at TT against 60). It goes beside that buffer,
+  # because its data input is an asynchronous pin with a 1 ns bound.
+  set first_stage [$block findInst {u_ctrl.u_reg_reset.stage1$_DFF_P_}]
+  set leaf_driver NULL
+  foreach term [[[$first_stage findITerm CLK] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set leaf_driver [$term getInst]
+    }
   }
-}
-if {$leaf_driver eq "NULL"} {
-  utl::error FLW 982 "ECO: no clock driver for [$first_stage getName]"
-}
-lassign [$leaf_driver getLocation] leaf_x leaf_y
-$first_stage setLocation $leaf_x [expr {$leaf_y + 2 * [[$leaf_driver getMaster] getHeight]}]
-utl::info FLW 983 "ECO: [$first_stage getName] moved beside [$leaf_driver getName]"
+  if {$leaf_driver eq "NULL"} {
+    utl::error FLW 982 "ECO: no clock driver for [$first_stage getName]"
+  }
+  lassign [$leaf_driver getLocation] leaf_x leaf_y
+  $first_stage setLocation $leaf_x [expr {$leaf_y + 2 * [[$leaf_driver getMaster] getHeight]}]
+  utl::info FLW 983 "ECO: [$first_stage getName] moved beside [$leaf_driver getName]"
 
-# The core reset's distribution register hangs at the end of a long leaf
-# wire and was the latest register on a port path (r25: 59.2 ps after the
-# mean at SS, limit 50). It moves beside the driver of its leaf buffer and
-# takes its clock from that net, one buffer earlier. Its data and loads run
-# across the die with over 600 ps of setup slack.
-set root_flop [$block findInst {u_ctrl.reset_root$_DFF_P_}]
-set root_clock [$root_flop findITerm CLK]
-set leaf_net [$root_clock getNet]
-set branch_driver NULL
-foreach term [$leaf_net getITerms] {
-  if {[$term isOutputSignal]} {
-    set branch_net [[[$term getInst] findITerm A] getNet]
-    foreach branch_term [$branch_net getITerms] {
-      if {[$branch_term isOutputSignal]} {
-        set branch_driver [$branch_term getInst]
+  # The core reset's distribution register hangs at the end of a long leaf
+  # wire and was the latest register on a port path (r25: 59.2 ps after the
+  # mean at SS, limit 50). It moves beside the driver of its leaf buffer and
+  # takes its clock from that net, one buffer earlier. Its data and loads run
+  # across the die with over 600 ps of setup slack.
+  set root_flop [$block findInst {u_ctrl.reset_root$_DFF_P_}]
+  set root_clock [$root_flop findITerm CLK]
+  set leaf_net [$root_clock getNet]
+  set branch_driver NULL
+  foreach term [$leaf_net getITerms] {
+    if {[$term isOutputSignal]} {
+      set branch_net [[[$term getInst] findITerm A] getNet]
+      foreach branch_term [$branch_net getITerms] {
+        if {[$branch_term isOutputSignal]} {
+          set branch_driver [$branch_term getInst]
+        }
       }
     }
   }
+  if {$branch_driver eq "NULL"} {
+    utl::error FLW 984 "ECO: no branch driver above [$root_flop getName]"
+  }
+  $root_clock disconnect
+  $root_clock connect $branch_net
+  lassign [$branch_driver getLocation] branch_x branch_y
+  $root_flop setLocation $branch_x [expr {$branch_y - 2 * [[$branch_driver getMaster] getHeight]}]
+  lappend extra_nets $leaf_net
+  utl::info FLW 985 "ECO: [$root_flop getName] clocked from [$branch_net getName] beside [$branch_driver getName]"
 }
-if {$branch_driver eq "NULL"} {
-  utl::error FLW 984 "ECO: no branch driver above [$root_flop getName]"
-}
-$root_clock disconnect
-$root_clock connect $branch_net
-lassign [$branch_driver getLocation] branch_x branch_y
-$root_flop setLocation $branch_x [expr {$branch_y - 2 * [[$branch_driver getMaster] getHeight]}]
-set extra_nets [list $leaf_net]
-utl::info FLW 985 "ECO: [$root_flop getName] clocked from [$branch_net getName] beside [$branch_driver getName]"
 
 # Slew, capacitance and fanout first, because their buffers speed up the
 # paths through those nets (run r27's first trial, repaired in the other
@@ -232,6 +252,29 @@ cell_areas $changed bodies pins
 set own_nets [dict create]
 foreach net $extra_nets {
   dict set own_nets [$net getName] 1
+}
+# The nets that the base's detailed route left with violations (run r28:
+# two M6 shorts beside u_tile5's res_data[960] pin, unchanged over its last
+# fifteen iterations) are taken up too and routed again.
+if {[info exists ::env(ECO_ROUTER_DRC)] && $::env(ECO_ROUTER_DRC) ne ""} {
+  set channel [open $::env(ECO_ROUTER_DRC)]
+  set report [read $channel]
+  close $channel
+  set named 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 987 "ECO: the router's report names $name, which is not a net"
+    }
+    if {![dict exists $own_nets [$net getName]]} {
+      dict set own_nets [$net getName] 1
+      incr named
+    }
+  }
+  utl::info FLW 988 "ECO: $named nets with router violations in [file tail $::env(ECO_ROUTER_DRC)] taken up"
 }
 foreach inst $changed {
   foreach term [$inst getITerms] {

@@ -95,11 +95,22 @@ proc route_changed_nets {route_args} {
   drt::step_end
 }
 
+# ECO_ROUTE_STOCK=1 runs the router's own schedule instead, which keeps
+# the wires that are there and routes the guided nets among them; it is
+# meant for a round of few changed cells on a whole route.
+proc route_stock {route_args} {
+  set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 20}]
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter $iterations -verbose 1 {*}$route_args
+}
+set route_proc [expr {[info exists ::env(ECO_ROUTE_STOCK)] && $::env(ECO_ROUTE_STOCK) ? "route_stock" : "route_changed_nets"}]
+
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {route_changed_nets $route_args} message]} {
+  if {![catch {$route_proc $route_args} message]} {
     break
   }
-  catch {drt::step_end}
+  if {$route_proc eq "route_changed_nets"} {
+    catch {drt::step_end}
+  }
   if {$attempt == 5 || [take_up_blocked] == 0} {
     utl::error FLW 973 "ECO detailed routing: $message"
   }
