@@ -814,6 +814,31 @@ because the session that made the swaps reads wrong slack after them:
    clock nets keep to their layers), and the flow's own detailed route,
    fill and finish steps follow (``flow/esc_cluster/eco_reroute.tcl``).
 
+A full route of a placement that was repaired against the old routes
+changes the long nets that the repairs relied on (run r28: setup at SS went
+from -14.1 to -94.3 ps on the material relay's select nets, while hold and
+slew misses halved). A last buffer round, the variant ``eco_final``
+(``make cluster-eco-final``), therefore repairs the rerouted database
+again, with three differences from ``eco_buffer``:
+
+- the clock moves are not made again (``ECO_CLOCK_MOVES=0``);
+- the corner that binds what is left comes first in the session
+  (``ECO_CORNER_ORDER``, FF by default), because the session's figures are
+  exact only at the corner that links the design: on r25's swap variant an
+  SS-first session counted 365 pins over the slew limit at FF, where a
+  session of FF alone and sign-off counted 1,400;
+- the nets that the rerouted database's detailed route left with
+  violations are taken up with the changed ones (``ECO_ROUTER_DRC``), and
+  the few changed nets are routed among the kept wires by the router's own
+  schedule (``ECO_ROUTE_STOCK=1``).
+
+The session's slew repair judges a net by a Steiner tree of its placement,
+so a net whose route is much longer than that tree (a detour along the
+feeder column) is not buffered, although the session's count, which reads
+the extracted wires, still shows it (r28's round: 80 buffers and 13
+resized cells for 497 nets, 764 of 796 FF pins left). Such nets need a
+buffer placed by hand or a repair on the routed parasitics.
+
 The incremental route (``flow/esc_cluster/eco_route.tcl``) stays in use for
 the swaps-only variant ``eco``, where it only writes the database, and it
 handles a pin that the router finds without an access point (DRT-1231, seen

@@ -338,3 +338,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 78,396 after the first sweep
      -
      - r27_cluster_buffer_eco.rst
+   * - r28
+     - esc_cluster
+     - 7c96bf2
+     - r27's buffer ECO placement routed in full (variant eco_buffer: every wire taken up, new global and detailed route); sign-off timing; a last buffer round with FF first (variant eco_final, 97a2bdb)
+     - -94.3 (sign-off)
+     - -7,087 (sign-off)
+     - -15.0 (sign-off, FF)
+     - 0
+     - 2 after 20 iterations
+     -
+     - r28_cluster_buffer_reroute.rst

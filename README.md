@@ -37,7 +37,13 @@ endpoints (run r27). Run r27 also added the hold and slew buffers and two
 clock moves by ECO, which its own session read as met, but the detailed
 route of the 2,500 changed cells on the routed top did not converge (78,396
 violations after its first sweep, more than a whole route's) and was
-stopped, so no routed database carries them. A trial that gave each
+stopped. Run r28 routed that ECO's placement again in full (variant
+`eco_buffer`): 2 router violations after 20 iterations (two M6 shorts at
+`u_tile5`'s `res_data[960]` pin), 1 h 56 min on 12 threads, 41,509 MB at
+the router's peak. By sign-off it halves the slew misses and leaves hold
+only at FF (-15.0 ps), but the new routes of the material relay's select
+nets take setup at SS to -94.3 ps, so r25's ECO variant stays the final
+database. A trial that gave each
 half of the material relay two entries (r26) widened the column's bus and
 was not adopted. A whole sign-off run of r25's ECO variant with these
 constraints passed every check but the open timing rows before its DRC
@@ -66,8 +72,8 @@ benches' figures come from the commit of this README.
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -18.3 ps, TNS -110.1 ps | r16 |
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | routed and extracted, flat over both levels: 619.1 ps latest insertion, 140.5 ps skew (top registers 522.4 ps mean and 101.3 ps spread, tile registers 519.4 ps and 52.2 ps, SRAMs 489.0 ps and 79.1 ps); port skew 59.2 ps at SS on 5 of 24,029 port registers by sign-off; clock slew 112.6 ps at TT on 3 reg_clk pins (limit 60). r22: 602.0 ps and 97.7 ps | r25 |
 | cluster global route | no overflow | no overflow; revised feeder with the input register: setup -36.2 ps and hold -50.1 ps after repair, 111 failing endpoints (r23 without it: -38.3 ps, 185); old feeder: -73.8 ps and -26.6 ps (r20), -156.6 ps with overflow 7 (r17) | r24, r23, r20, r17 |
-| cluster detailed route | no violation | revised feeder: 0 after 6 iterations (54,213 in the first), 2 h 14 min on 12 threads, router peak 41,230 MB under jemalloc; old feeder 2 h 40 min and 42,373 MB (r22); r21: 218 after 20 iterations | r25, r22, r21 |
-| cluster sign-off | SIGNOFF PASS | not passed. Run r25 (revised feeder, routed, flavour-swap ECO), timed with this commit's constraints (r27): setup -14.1 ps at SS on 26 endpoints (TT, FF pass), hold -19.1 ps (TT) and -33.7 ps (FF) on 42 and 307 endpoints, 1,173 slew pins at SS, port skew 59.2 ps and clock slew 112.6 ps fail. On its routed database before the ECO, DRC (481 sampled windows), LVS, grid, IR (2.13% VDD, 1.84% VSS), placement, macros, power (373.1 mW), size, equiv, rtl, structure, crossings, gatesim, bench, parasitics, corners, sdc, constrained, exceptions, levels and goals pass, and routing passes in a run of its own | r25, r27 |
+| cluster detailed route | no violation | revised feeder: 0 after 6 iterations (54,213 in the first), 2 h 14 min on 12 threads, router peak 41,230 MB under jemalloc; the buffer ECO's placement routed in full: 2 after 20 iterations (53,034 in the first), 1 h 56 min, 41,509 MB (r28); old feeder 2 h 40 min and 42,373 MB (r22); r21: 218 after 20 iterations | r25, r28, r22, r21 |
+| cluster sign-off | SIGNOFF PASS | not passed. Run r25 (revised feeder, routed, flavour-swap ECO), timed with this commit's constraints (r27): setup -14.1 ps at SS on 26 endpoints (TT, FF pass), hold -19.1 ps (TT) and -33.7 ps (FF) on 42 and 307 endpoints, 1,173 slew pins at SS, port skew 59.2 ps and clock slew 112.6 ps fail. On its routed database before the ECO, DRC (481 sampled windows), LVS, grid, IR (2.13% VDD, 1.84% VSS), placement, macros, power (373.1 mW), size, equiv, rtl, structure, crossings, gatesim, bench, parasitics, corners, sdc, constrained, exceptions, levels and goals pass, and routing passes in a run of its own. The buffer ECO routed in full (r28): setup -94.3 ps at SS on 229 endpoints, hold -15.0 ps at FF on 50, 562 / 496 / 796 slew pins, port skew 57.5 ps, clock slew 94.3 ps | r25, r27, r28 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on its final database; top: chains 16 to 20 (6,007 to 6,008 registers, and 88 on reg_clk) pass on r25's final database, chains 0 to 15 traced to the tiles | `make dft`, r25 |
 | four-state reset | no control output unknown after reset | tile and top pass on their final databases (r25 for the top) | `make dft`, r25 |
@@ -110,19 +116,28 @@ judges it:
   within a half (`south_data` from `south_row`). Hold misses by 33.7 ps at
   FF on 307 endpoints, mostly the field input port into its input register
   and the SRAMs' write data; slew is over 320 ps on 1,173 pins at SS. The
-  ECO variant `eco_buffer` (`make cluster-eco-buffer`) adds 696 slew and
-  512 hold buffers and two clock moves, and its session reads setup -0.7 ps
-  and hold +8.0 ps at FF, but the detailed route of its changed nets on the
-  routed top reached 78,396 violations after the first sweep, more than the
-  whole top's first iteration, and was stopped (record of r27). The next
-  step is a whole reroute of the ECO's placement or the same repairs before
-  the flow's detailed route; a hold repair at global route on r25's tree
-  database was tried (record of r27).
+  ECO variant `eco_buffer` adds 696 slew and 512 hold buffers and two clock
+  moves (r27); routed in full (r28) it misses setup by 94.3 ps at SS, on the
+  relay's select nets, which fan out to about 90 loads each and whose new
+  routes are longer, and hold by 15.0 ps at FF, with 796 slew pins at FF.
+  Two causes were found in the ECO session (record of r28): its slew repair
+  judges a net by its placement's Steiner tree and so leaves nets whose
+  routes detour, and its figures are exact only at the corner that links
+  the design (365 FF slew pins counted where sign-off counts 1,400). A last
+  buffer round with FF first (variant `eco_final`) was run on r28: its
+  session reads hold +8.0 ps at FF but fixes few slew pins (764 of 796
+  left), and the route of its 304 changed cells among the kept wires was
+  killed for memory in its first iteration (37.8 GB on 8 threads, beside
+  another job) and restarted alone; no routed figures of it are recorded.
+  The structural cause, the relay's select fan-out across the column, is an
+  RTL matter (below); a hold repair at global route in the flow itself was
+  tried on r25's tree database (record of r27).
 - Clocks: port skew 59.2 ps at SS on five reset registers of `u_ctrl`
-  (limit 50), clock slew 112.6 ps at TT on three pins of `reg_clk`'s tree,
-  and, by flat timing, 619.1 ps of insertion and 140.5 ps of skew over both
-  levels (limits 595 and 100). The late leaf of the reset registers was not
-  analysed.
+  (limit 50) and clock slew 112.6 ps at TT on three pins of `reg_clk`'s
+  tree (r25); after r28's clock moves and full route, 57.5 ps on four
+  activity-counter registers and 94.3 ps on two of their clock pins, on leaf
+  wires routed anew. By flat timing of r25, 619.1 ps of insertion and
+  140.5 ps of skew over both levels (limits 595 and 100).
 - Tile links: 18 of 57 link figures over budget by flat timing
   (`op_ready` and `res_out` on every tile).
 - RTL weaknesses that reports or runs have shown: the material relay's
