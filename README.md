@@ -141,9 +141,12 @@ judges it:
 - Tile links: 18 of 57 link figures over budget by flat timing
   (`op_ready` and `res_out` on every tile).
 - RTL weaknesses that reports or runs have shown: the material relay's
-  enable within a half (r24, r25; the two-entry form of r26 widened the
-  bus and failed global route), the write-back entry gates' reset term,
-  and the wake detector after a mid-pass reset (review F12: with
+  enable within a half (r24, r25, r28; the two-entry form of r26 widened
+  the bus and failed global route): the relay's slot selects its packers'
+  ready flags from along the column, and the result, `advance`, enables
+  all 704 bits of the relay register in the same cycle, through a buffer
+  tree of about 90 loads a net (record of r28); the write-back entry
+  gates' reset term; and the wake detector after a mid-pass reset (review F12: with
   sign-off's monitors bound, the `midreset` run fails on a one-cycle tile
   clock stop four cycles after the header; it is a step of `make signoff`
   and is left out of the sign-off bench list). A wake restarted by a header
@@ -168,8 +171,9 @@ judges it:
 - Hand-off: `make handoff` rebuilt every view from r25's ECO variant; its
   read-back fails on one figure, the cluster Liberty view's late arrival of
   `reg_rdata[0]`, 20.3 ps (SS) and 21.7 ps (FF) earlier than flat timing
-  against 15 allowed. Release 1.0 is not made, because the top does not
-  pass.
+  against 15 allowed. The path ends in 38.5 ps of wire from its last
+  buffer to the port, of which the view keeps about half (record of r28).
+  Release 1.0 is not made, because the top does not pass.
 
 ## Release 1.0
 
