@@ -830,7 +830,10 @@ again, with three differences from ``eco_buffer``:
 - the nets that the rerouted database's detailed route left with
   violations are taken up with the changed ones (``ECO_ROUTER_DRC``), and
   the few changed nets are routed among the kept wires by the router's own
-  schedule (``ECO_ROUTE_STOCK=1``).
+  schedule (``ECO_ROUTE_STOCK=1``). On this top that costs about as much as
+  the whole route (r28: 304 changed cells, two iterations of 46 min each on
+  8 threads, 38.8 GB), and a restart after DRT-1231 begins again at the
+  first iteration, so cells are better added before the detailed route.
 
 The session's slew repair judges a net by a Steiner tree of its placement,
 so a net whose route is much longer than that tree (a detour along the

@@ -341,7 +341,7 @@ Overflow is the global router's, and DRC the detailed router's count.
    * - r28
      - esc_cluster
      - 7c96bf2
-     - r27's buffer ECO placement routed in full (variant eco_buffer: every wire taken up, new global and detailed route); sign-off timing; a last buffer round with FF first (variant eco_final, 97a2bdb)
+     - r27's buffer ECO placement routed in full (variant eco_buffer: every wire taken up, new global and detailed route); sign-off timing; a last buffer round with FF first (variant eco_final, 97a2bdb), whose route among the kept wires was stopped at the session's end
      - -94.3 (sign-off)
      - -7,087 (sign-off)
      - -15.0 (sign-off, FF)

@@ -176,7 +176,35 @@ sign-off timing run, and the kernel's out-of-memory killer stopped it at
 37.8 GB (``Out of memory: Killed process ... openroad.bin ...
 anon-rss:37836040kB``). So a route among the kept wires of this top needs
 about as much memory as the whole route, on fewer threads. It was started
-again alone; its result is not part of this record.
+again alone, with the same 8 threads, and repeated the first attempt's
+counts exactly:
+
+==================================  ==========================================
+step                                route of the round's nets among kept wires
+==================================  ==========================================
+pin access and track assignment     about 5 min
+iteration 0                         16,941 violations, 46 min 6 s
+iteration 1                         2,622 violations, 46 min 2 s
+router peak                         38,806 MB on 8 threads
+iteration 2                         stopped at its start: DRT-1231 on
+                                    ``u_feeder.gen_slice[1].u_slice.echo[136]``
+                                    (SE) and ``halo[61]`` (SI), cells that
+                                    the round did not change
+==================================  ==========================================
+
+::
+
+   [ERROR DRT-1231] Pin u_feeder.gen_slice\[1\].u_slice.echo\[136\]$_DFF_P_/SE does not have access point
+   [INFO FLW-0975] ECO: u_feeder.gen_slice\[1\].u_slice.echo\[136\]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L at 40824 133380)
+     has no access; wires taken up: _000194_ _059877_ net41164 clknet_4_13_0_u_feeder.gen_slice\[1\].u_echo_gate.gated_clk ...
+
+The route script took up the wires over both cells and on their nets and
+started the router again, which began again at iteration 0 (5,390
+violations at 10%); that attempt was stopped when the session ended, so
+``eco_final`` has no routed database. On this top, routing even 304
+changed cells among the kept wires thus takes about as long and as much
+memory as routing the whole top, and a DRT-1231 restart loses every
+iteration done. Repairs that add cells belong before the detailed route.
 
 The hand-off view of ``reg_rdata``
 ----------------------------------

@@ -126,9 +126,11 @@ judges it:
   the design (365 FF slew pins counted where sign-off counts 1,400). A last
   buffer round with FF first (variant `eco_final`) was run on r28: its
   session reads hold +8.0 ps at FF but fixes few slew pins (764 of 796
-  left), and the route of its 304 changed cells among the kept wires was
-  killed for memory in its first iteration (37.8 GB on 8 threads, beside
-  another job) and restarted alone; no routed figures of it are recorded.
+  left), and the route of its 304 changed cells among the kept wires took
+  as long and as much memory as a whole route (16,941 and 2,622 violations
+  after two iterations of 46 min each, 38.8 GB on 8 threads), then met
+  DRT-1231 on two unchanged cells and started over, and was stopped at the
+  session's end: `eco_final` has no routed database.
   The structural cause, the relay's select fan-out across the column, is an
   RTL matter (below); a hold repair at global route in the flow itself was
   tried on r25's tree database (record of r27).
