@@ -326,13 +326,15 @@ module esc_rowslice
         prev_upper_pending <= output_upper;
       end
 
-      // only a column that was read has packets waiting for its new corner
+      // Only a column that was read has packets waiting for its new corner, and
+      // it loads the echo register. A column that was not read (the first plane
+      // of a pass) leaves a corner still waiting there to be shown.
       if (do_write) begin
         write_due <= 1'b0;
         column_busy <= 1'b0;
         corner_complete <= 1'b0;
         group_done <= 1'b0;
-        echo_full <= echo_due;
+        echo_full <= echo_full || echo_due;
         echo_due <= 1'b0;
       end
       if (show_new) begin
