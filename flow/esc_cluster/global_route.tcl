@@ -161,10 +161,54 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 963 "$led nets led through channels, $multi crossing nets with several loads left"
-if {$led > 0} {
-  detailed_placement
-  check_placement -verbose
+
+# The reg_clk reset synchronizer's first stage is placed beside the reg_rst_n
+# pin, about 100 um from its clock leaf buffer, and its clock pin missed the
+# clock slew limit (r25: 112.6 ps at TT against 60). It goes beside that
+# buffer, since its data input is an asynchronous pin with a 1 ns bound.
+set first_stage [$block findInst {u_ctrl.u_reg_reset.stage1$_DFF_P_}]
+set leaf_driver NULL
+foreach term [[[$first_stage findITerm CLK] getNet] getITerms] {
+  if {[$term isOutputSignal]} {
+    set leaf_driver [$term getInst]
+  }
 }
+if {$leaf_driver eq "NULL"} {
+  utl::error FLW 982 "no clock driver for [$first_stage getName]"
+}
+lassign [$leaf_driver getLocation] leaf_x leaf_y
+$first_stage setLocation $leaf_x [expr {$leaf_y + 2 * [[$leaf_driver getMaster] getHeight]}]
+utl::info FLW 983 "[$first_stage getName] moved beside [$leaf_driver getName]"
+
+# The core reset's distribution register hangs at the end of a long leaf
+# wire and was the latest register on a port path (r25: 59.2 ps after the
+# mean at SS, limit 50). It takes its clock one buffer earlier, from the
+# branch net above its leaf buffer, and moves beside that net's driver. Its
+# loads run across the die with over 600 ps of setup slack.
+set root_flop [$block findInst {u_ctrl.reset_root$_DFF_P_}]
+set root_clock [$root_flop findITerm CLK]
+set branch_driver NULL
+foreach term [[$root_clock getNet] getITerms] {
+  if {[$term isOutputSignal]} {
+    set branch_net [[[$term getInst] findITerm A] getNet]
+    foreach branch_term [$branch_net getITerms] {
+      if {[$branch_term isOutputSignal]} {
+        set branch_driver [$branch_term getInst]
+      }
+    }
+  }
+}
+if {$branch_driver eq "NULL"} {
+  utl::error FLW 984 "no branch driver above [$root_flop getName]"
+}
+$root_clock disconnect
+$root_clock connect $branch_net
+lassign [$branch_driver getLocation] branch_x branch_y
+$root_flop setLocation $branch_x [expr {$branch_y - 2 * [[$branch_driver getMaster] getHeight]}]
+utl::info FLW 985 "[$root_flop getName] clocked from [$branch_net getName] beside [$branch_driver getName]"
+
+detailed_placement
+check_placement -verbose
 
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
@@ -194,11 +238,13 @@ if {$::env(GRT_REPAIR)} {
   # the step ends in a known time.
   repair_timing_helper -setup -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $::env(GRT_REPAIR_PASSES) \
     -max_iterations $::env(GRT_REPAIR_ITERATIONS)
-  # Hold is left to the routed database: at this point 5,712 endpoints
-  # missed hold by the flow's 15 ps margin and the repair inserted about 100
-  # buffers a minute (run r17's trial).
+  # Hold is repaired here with a bounded count of iterations: in run r27's
+  # trial on r25's tree, every endpoint but one held 13.9 ps or more of the
+  # 15 ps margin after about 500 iterations (15 minutes), and the repair then
+  # worked on that one endpoint without gain. Repaired after the detailed
+  # route instead, the buffers could not be routed among the kept wires.
   if {$::env(GRT_REPAIR_HOLD)} {
-    repair_timing_helper -hold
+    repair_timing_helper -hold -max_iterations $::env(GRT_REPAIR_HOLD_ITERATIONS)
   }
   log_cmd detailed_placement
   log_cmd global_route -end_incremental -allow_congestion \
