@@ -57,11 +57,11 @@ others         zero, ignored
 
 Headers outside these ranges are not supported, and the result of one is
 undefined. ``s_axis_tlast`` is not used for framing. The ingress counts the
-pass's length from its header and ignores ``s_axis_tlast`` and any
-``s_axis_tuser`` on a data beat. Where a header is due, a beat with
-``s_axis_tuser`` low is taken and dropped, so after a core reset in mid-pass
-the ingress discards beats until the next header. A source sets
-``s_axis_tlast`` on the last beat of each pass.
+pass's length from its header and ignores ``s_axis_tlast``, and
+``s_axis_tuser`` on the data beats of a pass whose header it has taken. Where
+a header is due, a beat with ``s_axis_tuser`` low is taken and dropped, so
+after a core reset in mid-pass the ingress discards beats until the next
+header. A source sets ``s_axis_tlast`` on the last beat of each pass.
 
 Data beats
 ~~~~~~~~~~
@@ -106,7 +106,8 @@ Material indices
 
 The material index of a cell selects one of the 64 rows of the material table.
 An index from 64 to 255 selects a row of zeros (all 21 coefficients and the
-buoyancy are +0.0) and sets ``STATUS.INDEX_ERROR``. Only the indices of
+buoyancy are +0.0) and sets ``STATUS.INDEX_ERROR`` between the input beat that
+carries the index and the output beat of the cell. Only the indices of
 updated cells (layers 0 to P-2, x < W, y < H) are looked up and checked.
 
 Field output stream
@@ -122,7 +123,9 @@ each pass, so a pass gives (P-1) W H beats.
 ``m_axis_tvalid`` stays high until the beat is taken, and ``m_axis_tdata`` and
 ``m_axis_tlast`` are stable meanwhile. ``m_axis_tready`` may be low for any
 number of cycles. No beat is lost or repeated, and the input stream stalls
-(``s_axis_tready`` low) when the cluster's buffers are full.
+(``s_axis_tready`` low) when the cluster's buffers are full. The results of a
+step's cells (those whose old values it carries) do not wait for input that
+follows the step.
 
 Passes follow each other on one stream with no gap required. Each pass is
 complete in itself: the cluster keeps no field data from one pass to the next.
@@ -281,8 +284,8 @@ offset  name          access  content
 0x100   STAGE0        RW      staging row, word 0 (c0)
 ...     ...           RW      staging row, words 1 to 20
 0x154   STAGE21       RW      staging row, word 21 (b)
-0x180   COMMIT        WO      bits 5:0 name a material row; a write commits the staging
-                              row to it. Reads give zero.
+0x180   COMMIT        WO      bits 5:0 name a material row and bits 31:6 are ignored.
+                              A write commits the staging row to it. Reads give zero.
 ======  ============  ======  =========================================================
 
 STATUS:
@@ -292,7 +295,7 @@ bit  name              access  meaning
 ===  ================  ======  ==================================================================
 0    BUSY              RO      a pass is in progress: from its header beat until its last result
 1    INDEX_ERROR       W1C     a material index of 64 or more was looked up
-2    COMMIT_PENDING    RO      a committed row waits for the running pass to end
+2    COMMIT_PENDING    RO      1 from the commit's acknowledge until the row is written
 3    REG_ABORT         W1C     the register-port reset reached the core while it was performing a
                                transfer or waiting for a commit's SRAM write
 4    CORE_ABORT        W1C     a transfer was ended by a core reset and was acknowledged unserved
@@ -305,23 +308,24 @@ same cycle as the write that clears it, the bit stays set. Bits 31:6 read zero.
 CORE_ABORT is held in the register-port domain and is cleared by its reset
 only. The other bits are cleared by the core reset.
 
-CELL_COUNT and PASS_COUNT may be read while they change. A read returns a value
-that the counter held at some cycle of the transfer.
+A read of CELL_COUNT, PASS_COUNT or STATUS returns for each counter and each
+STATUS bit a value that it held at some cycle of the transfer.
 
 Material writes
 ~~~~~~~~~~~~~~~
 
 A row is written to the table in two steps: the host writes the 22 words of
 the staging row, then writes the row number to COMMIT. The commit writes the
-whole row at once, since the table has no partial write.
+whole row at once, since the table has no partial write. A commit leaves the
+staging row unchanged.
 
 - With no pass in progress, the row is written before ``reg_ack`` rises.
 - During a pass, the commit is acknowledged at once and held
-  (``STATUS.COMMIT_PENDING`` is 1). The row is written after the running pass's
-  last material read and before the first material read of the next pass. The
-  running pass therefore uses the old row throughout, and every pass sees one
-  table. A pass whose header arrives after ``STATUS.COMMIT_PENDING`` has been
-  read as 0 uses the new row.
+  (``STATUS.COMMIT_PENDING`` is 1). The row is written after the last material
+  read of every pass whose header was taken before the commit, and before the
+  first material read of any pass whose header follows it. Every pass therefore
+  sees one table throughout. A pass whose header arrives after
+  ``STATUS.COMMIT_PENDING`` has been read as 0 uses the new row.
 - While a commit is pending, the staging row holds the pending row. A write
   to a STAGE register or to COMMIT is then acknowledged at once, has no
   effect and sets ``STATUS.WRITE_DROPPED``. Reads are served as usual. A host
@@ -379,7 +383,9 @@ until it comes (see "Header beat").
 A register transfer in progress is not performed, or, if the core had already
 performed it, is not performed again. The register-port domain waits until the
 core has left reset, then acknowledges the transfer with ``reg_rdata`` zero and
-sets ``STATUS.CORE_ABORT``. Transfers started later are served normally once
+sets ``STATUS.CORE_ABORT``. A transfer whose ``reg_req`` is first sampled at
+the first or second rising edge of ``reg_clk`` after the core domain enters
+reset may end the same way. Transfers started later are served normally once
 the core has left reset.
 
 The register port learns of the core reset through its own synchronizer.
@@ -398,7 +404,8 @@ unchanged. In the core, an access that has been performed stays performed, and
 an access not yet started is never performed. If the core was performing a
 transfer, or waiting for a commit's SRAM write, when the reset reached it,
 ``STATUS.REG_ABORT`` is set. A read that waits for its data is ended without
-it, because a read changes nothing.
+it, because a read changes nothing. A ``reg_req`` that is still high when the
+reset ends starts a new transfer.
 
 The core performs a transfer in the second ``clk`` cycle after it sees the
 request, and a reset that falls after the request is taken reaches it at
