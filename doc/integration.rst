@@ -177,7 +177,8 @@ reset          domain       minimum low
 Both resets are active low and asynchronous at the pin, and each is
 released through a two-stage synchronizer in its own domain. They may be
 asserted at any time and need no order between them. Both clocks must run
-while either reset is low. The minimum lengths cover the synchronizer, the
+while either reset is low. ``reg_clk`` may stop between register transfers
+while both resets are high. The minimum lengths cover the synchronizer, the
 reset distribution to the tiles, the opening of every clock gate, one
 clearing edge and the synchronization of each reset into the other domain. After ``rst_n`` is released,
 ``s_axis_tready`` rises within 8 cycles, and the first beat must be a
