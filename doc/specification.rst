@@ -709,11 +709,14 @@ the project's own script. Every flip-flop is rising-edge. SDFH has only an
 inverted output, so a chain of odd length inverts the data that it shifts.
 
 The functional constraints of both levels give the paths from ``scan_en``,
-``test_mode`` and ``scan_in`` and to ``scan_out`` ten cycles, with the hold
-check at the launch edge. ``scan_en`` and ``test_mode`` change at least ten
-cycles apart, which the assertion ``test_pins_settle`` in ``esc_cluster``
-checks in every cluster testbench run, and the tile's pins are driven from the
-cluster's through buffers only. ``scan_in`` reaches only the scan inputs of
+``test_mode`` and ``scan_in`` and to ``scan_out`` ten ``clk`` cycles (10 ns),
+one shift period, at every register, ``reg_clk`` ones included, with the hold
+check at the launch edge. At the cluster's ``reg_clk`` registers (chain 20 and
+the register port's clock gates) the period is two ``reg_clk`` cycles.
+``scan_en`` and ``test_mode`` change at least ten ``clk`` cycles apart, which
+the assertion ``test_pins_settle`` in ``esc_cluster`` checks in every cluster
+testbench run, and the tile's pins are driven from the cluster's through
+buffers only. ``scan_in`` reaches only the scan inputs of
 flip-flops, which capture only while ``scan_en`` is high, and then every clock
 runs at the shift rate. ``scan_out`` is undefined in functional operation.
 The assertion was seen to fire on a bench that changes ``scan_en`` nine
