@@ -76,16 +76,16 @@ plane group is a priming column followed by W steps. The format is fixed: it
 always carries nine corner rows and eight cell rows, whatever H is. Rows at or
 above H (corner rows above H) carry don't-care words, which are ignored.
 
-=================  ===============================================  ===========  ===========
-group              content, in order                                stress       velocity
-=================  ===============================================  ===========  ===========
-priming column     corners (0, y, p) for y = 0 to 8;                29 words     56 words
+=================  ================================================  ===========  ===========
+group              content, in order                                 stress       velocity
+=================  ================================================  ===========  ===========
+priming column     corners (0, y, p) for y = 0 to 8;                 29 words     56 words
                    material indices of cells (0, y, p), y = 0 to 7
-step x (1 to W)    corners (x, y, p) for y = 0 to 8;                77 words     80 words
+step x (1 to W)    corners (x, y, p) for y = 0 to 8;                 77 words     80 words
                    material indices of cells (x, y, p), y = 0 to 7;
                    old updated-field values of cells (x-1, y, p-1),
                    y = 0 to 7
-=================  ===============================================  ===========  ===========
+=================  ================================================  ===========  ===========
 
 A corner takes 3 words in the stress pass and 6 in the velocity pass. The eight
 material indices take two words: the index of row y is byte y mod 4 of the
