@@ -234,15 +234,11 @@ tile-eco-views: $(TILE_ECO_VIEWS)
 # the tile views that sign-off reads, those of the tile's ECO variant.
 CLUSTER_ECO := $(BUILD)/esc_cluster/results/asap7/esc_cluster/eco
 
-# ECO_FROM names the routed variant that the ECO starts from: base, or update
-# after 'make cluster-update' (which has no stamp, so its database is taken
-# as it is).
-ECO_FROM ?= base
-
-# flavour swaps only, unless ECO_BUFFERS=1 adds hold and slew buffers
-ECO_BUFFERS ?= 0
-ECO_SETTINGS := ECO_BUFFERS=$(ECO_BUFFERS)
-ECO_BASE := $(BUILD)/esc_cluster/results/asap7/esc_cluster/$(ECO_FROM)
+# Flavour swaps only, on the routed base variant. The buffer rounds and the
+# grid update of runs r22 to r28 served earlier layouts and are not part of
+# this flow.
+ECO_SETTINGS := ECO_BUFFERS=0
+ECO_BASE := $(CLUSTER)
 
 $(BUILD)/esc_cluster/eco.stamp: $(ECO_BASE)/6_final.gds $(TILE_ECO_VIEWS) FORCE
 	$(call stamp,$(ECO_BASE)/6_1_fill.odb $(ECO_BASE)/6_final.spef $(TILE_ECO_VIEWS) flow/esc_cluster/config.mk \
@@ -271,97 +267,6 @@ $(CLUSTER_ECO)/6_final.gds: $(BUILD)/esc_cluster/eco_route.stamp | $(TILE_ECO)/6
 
 .PHONY: cluster-eco
 cluster-eco: $(CLUSTER_ECO)/6_final.gds
-
-# Delay and slew buffers, as the variant eco_buffer on top of the flavour
-# swaps: a session of its own reads the swapped database and its extracted
-# parasitics, repairs hold at SS, TT and FF and slew, takes up the wires of
-# the changed cells, and the route script routes those nets again.
-CLUSTER_ECO_BUFFER := $(BUILD)/esc_cluster/results/asap7/esc_cluster/eco_buffer
-ECO_HOLD_MARGIN ?= 8
-ECO_SLEW_MARGIN ?= 15
-ECO_BUFFER_SETTINGS := ECO_BUFFERS=1 ECO_SWAPS=0 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
-
-$(BUILD)/esc_cluster/eco_buffer.stamp: $(CLUSTER_ECO)/6_final.gds FORCE
-	$(call stamp,$(CLUSTER_ECO)/6_1_fill.odb $(CLUSTER_ECO)/6_final.spef $(TILE_ECO_VIEWS) flow/esc_cluster/config.mk \
-		flow/esc_cluster/setup.tcl flow/esc_cluster/eco.tcl flow/esc_cluster/eco_wires.tcl flow/lib/route_layers.tcl \
-		constraints/esc_cluster.sdc constraints/esc_cluster.scan.sdc,$(ECO_BUFFER_SETTINGS))
-
-$(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb: private TILE_RESULTS := $(TILE_ECO)
-$(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb: $(BUILD)/esc_cluster/eco_buffer.stamp | $(TILE_ECO)/6_final.gds
-	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco_buffer \
-		BASE_RESULTS=$(CLUSTER_ECO) $(ECO_BUFFER_SETTINGS)
-
-# The buffer ECO changes too many nets for an incremental route (run r27:
-# 78,396 violations after the first sweep, stopped), so its placement is
-# routed again in full: eco_reroute.tcl takes up every wire and routes the
-# top globally with the global route step's settings, and the flow's own
-# detailed-route, fill and finish steps follow, as in the base variant.
-$(BUILD)/esc_cluster/eco_buffer_route.stamp: $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb FORCE
-	$(call stamp,$< flow/esc_cluster/eco_reroute.tcl flow/lib/route_layers.tcl flow/esc_cluster/config.mk,$(ECO_BUFFER_SETTINGS) \
-		$(ROUTE_SETTINGS_esc_cluster))
-
-$(CLUSTER_ECO_BUFFER)/6_final.gds: private TILE_RESULTS := $(TILE_ECO)
-$(CLUSTER_ECO_BUFFER)/6_final.gds: $(BUILD)/esc_cluster/eco_buffer_route.stamp | $(TILE_ECO)/6_final.gds
-	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco_reroute.tcl RUN_LOG_NAME_STEM=7_eco_reroute \
-		FLOW_VARIANT=eco_buffer $(ECO_BUFFER_SETTINGS) $(GRT_SETTINGS_esc_cluster)
-	cp $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.sdc $(CLUSTER_ECO_BUFFER)/5_1_grt.sdc
-	cp $(CLUSTER)/clock_period.txt $(CLUSTER_ECO_BUFFER)/
-	$(router_env) $(call orfs,esc_cluster) FLOW_VARIANT=eco_buffer do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-		$(ROUTE_SETTINGS_esc_cluster)
-	$(call orfs,esc_cluster) FLOW_VARIANT=eco_buffer do-finish do-gds $(FINAL_SETTINGS_esc_cluster)
-
-.PHONY: cluster-eco-buffer cluster-eco-buffer-grt
-cluster-eco-buffer-grt: $(CLUSTER_ECO_BUFFER)/7_1_eco_grt.odb
-cluster-eco-buffer: $(CLUSTER_ECO_BUFFER)/6_final.gds
-
-# A last buffer round on the rerouted buffer ECO, as the variant eco_final:
-# the same ECO session, read from eco_buffer's routed database and its
-# extracted SPEF, without the clock moves that eco_buffer made, and with the
-# corner that binds the remaining slew first (the session's figures are
-# exact only at its first corner). The nets that eco_buffer's detailed
-# route left with violations are taken up as well. The few changed nets are
-# routed among the kept wires by the router's own schedule.
-CLUSTER_ECO_FINAL := $(BUILD)/esc_cluster/results/asap7/esc_cluster/eco_final
-CLUSTER_ECO_BUFFER_DRC := $(BUILD)/esc_cluster/reports/asap7/esc_cluster/eco_buffer/5_route_drc.rpt
-ECO_FINAL_ORDER ?= ff ss tt
-ECO_FINAL_SETTINGS := ECO_BUFFERS=1 ECO_SWAPS=0 ECO_CLOCK_MOVES=0 ECO_CORNER_ORDER='$(ECO_FINAL_ORDER)' \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
-
-$(BUILD)/esc_cluster/eco_final.stamp: $(CLUSTER_ECO_BUFFER)/6_final.gds FORCE
-	$(call stamp,$(CLUSTER_ECO_BUFFER)/6_1_fill.odb $(CLUSTER_ECO_BUFFER)/6_final.spef $(CLUSTER_ECO_BUFFER_DRC) $(TILE_ECO_VIEWS) \
-		flow/esc_cluster/config.mk flow/esc_cluster/setup.tcl flow/esc_cluster/eco.tcl flow/esc_cluster/eco_wires.tcl \
-		flow/esc_cluster/eco_route.tcl flow/lib/route_layers.tcl constraints/esc_cluster.sdc constraints/esc_cluster.scan.sdc,\
-		ECO_FINAL_ORDER=$(ECO_FINAL_ORDER) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN))
-
-$(CLUSTER_ECO_FINAL)/6_final.gds: private TILE_RESULTS := $(TILE_ECO)
-$(CLUSTER_ECO_FINAL)/6_final.gds: $(BUILD)/esc_cluster/eco_final.stamp | $(TILE_ECO)/6_final.gds
-	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco_final \
-		BASE_RESULTS=$(CLUSTER_ECO_BUFFER) $(ECO_FINAL_SETTINGS) ECO_ROUTER_DRC=$(CLUSTER_ECO_BUFFER_DRC)
-	$(router_env) $(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route \
-		FLOW_VARIANT=eco_final $(ECO_FINAL_SETTINGS) ECO_ROUTE_STOCK=1
-	cp $(CLUSTER_ECO_FINAL)/7_1_eco_grt.sdc $(CLUSTER_ECO_FINAL)/6_1_fill.sdc
-	cp $(CLUSTER_ECO_FINAL)/6_1_fill.sdc $(CLUSTER_ECO_FINAL)/6_final.sdc
-	$(call orfs,esc_cluster) FLOW_VARIANT=eco_final do-6_report do-gds $(FINAL_SETTINGS_esc_cluster)
-
-.PHONY: cluster-eco-final
-cluster-eco-final: $(CLUSTER_ECO_FINAL)/6_final.gds
-
-# A global-route database of the base variant, made before a change of the
-# grid's stack pads or the H-tree's rule, brought up to both by
-# grt_update.tcl and routed and finished as the flow variant "update",
-# without placing the top again (run r22 routes r20's). The base flow itself
-# reruns from the floorplan on those changes; this target has no stamp and
-# always runs in full.
-CLUSTER_UPDATE := $(BUILD)/esc_cluster/results/asap7/esc_cluster/update
-
-.PHONY: cluster-update
-cluster-update:
-	$(call orfs,esc_cluster) run RUN_SCRIPT=flow/esc_cluster/grt_update.tcl RUN_LOG_NAME_STEM=5_0_update \
-		FLOW_VARIANT=update BASE_RESULTS=$(CLUSTER)
-	cp $(CLUSTER)/5_1_grt.sdc $(CLUSTER)/clock_period.txt $(CLUSTER_UPDATE)/
-	$(router_env) $(call orfs,esc_cluster) FLOW_VARIANT=update do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-		$(ROUTE_SETTINGS_esc_cluster)
-	$(call orfs,esc_cluster) FLOW_VARIANT=update do-finish do-gds $(FINAL_SETTINGS_esc_cluster)
 
 .PHONY: tile-cts tile-grt tile-route tile-final cluster-cts cluster-grt cluster-route cluster-final
 tile-cts: $(TILE)/4_cts.odb
