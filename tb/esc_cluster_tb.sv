@@ -1666,6 +1666,112 @@ module esc_cluster_tb;
     midreset_case("valid", 0, (stream_first[1] - stream_first[0] - 1) / 2, 1'b1);
   endtask
 
+  // one-cell-wide velocity passes with another pass streaming in behind them
+
+  // A run that stops moving is judged here, well before PROGRESS_LIMIT, so that
+  // the message can say where each stream stopped.
+  localparam int HANG_LIMIT = 2000;
+
+  function automatic string stream_place(input int first, input int count);
+    int    beat = stream_first[first];
+    int    result = expect_first[first];
+    string input_text = "every input beat taken";
+    string output_text = "every result sent";
+    for (int pass = 0; beat < stream_first[first + count]; pass++) begin
+      logic [255:0] header = stream_mem[beat][255:0];
+      int  words = header[0] ? 56 + 80 * int'(header[14:8]) : 29 + 77 * int'(header[14:8]);
+      int  beats = 1 + (int'(header[47:32]) * words + 7) / 8;
+      int  results = (int'(header[47:32]) - 1) * int'(header[14:8]) * int'(header[19:16]);
+      if (drive_next >= beat && drive_next < beat + beats)
+        input_text = $sformatf("%0d of %0d beats of pass %0d (%s) taken", drive_next - beat, beats, pass, pass_text(beat));
+      if (check_next >= result && check_next < result + results)
+        output_text = $sformatf("%0d of %0d results of pass %0d (%s) sent", check_next - result, results, pass, pass_text(beat));
+      beat += beats;
+      result += results;
+    end
+    return {output_text, ", ", input_text};
+  endfunction
+
+  task automatic wait_drained(input int first, input int count, input string what, input longint offered);
+    longint      moved = cycle;
+    int          sent = check_next;
+    int          taken = drive_next;
+    logic [31:0] status;
+    while (check_next < check_stop) begin
+      @(negedge clk);
+      if (check_next != sent || drive_next != taken) begin
+        sent = check_next;
+        taken = drive_next;
+        moved = cycle;
+      end
+      else if (cycle - moved >= HANG_LIMIT) begin
+        reg_read(ADDR_STATUS, status);
+        fail($sformatf("hang in %s: no transfer on either stream since cycle %0d (%0d cycles after the first header was offered); %s; s_axis_tready %b, m_axis_tvalid %b, STATUS 0x%08h",
+                       what, moved, moved - offered, stream_place(first, count), s_axis_tready, m_axis_tvalid, status));
+      end
+    end
+  endtask
+
+  task automatic expect_idle(input string what);
+    repeat (16) begin
+      @(negedge clk);
+      if (s_axis_tready !== 1'b1) fail($sformatf("s_axis_tready low at idle %s", what));
+      if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid high at idle %s", what));
+    end
+    expect_read(ADDR_STATUS, 0, $sformatf("STATUS %s", what));
+  endtask
+
+  // offers segments from the next rising edge on, with their results due
+  task automatic offer_now(input int first, input int count);
+    capture = 1'b0;
+    check_next = expect_first[first];
+    check_stop = expect_first[first + count];
+    last_progress = cycle;
+    drive_next = stream_first[first];
+    drive_stop = stream_first[first + count];
+  endtask
+
+  task automatic test_narrow();
+    longint offered;
+    load_group(0);
+    @(negedge clk);
+    offer_now(0, segment_count);
+    offered = cycle + 1;
+    wait_drained(0, segment_count, "the passes", offered);
+    $display("narrow: %0d passes, %0d results from cycle %0d to %0d", passes_in(0, segment_count),
+             results_in(0, segment_count), offered, result_cycle[check_stop - 1]);
+    expect_idle("after the passes");
+    expect_counters(results_in(0, segment_count), passes_in(0, segment_count));
+  endtask
+
+  // The offsets are idle gaps. Try k offers the pair SWEEP_SETTLE + k cycles
+  // after the last result of the try before (after the material load for try
+  // 0), and each try is drained and idle before the next. Note that the tile
+  // clocks are gated while idle, so a gap does not move the tiles' slot counters.
+  localparam int SWEEP_TRIES = 36;
+  localparam int SWEEP_SETTLE = 400;
+
+  task automatic test_narrowpair();
+    longint reference;
+    longint offered;
+    longint longest = 0;
+    load_group(0);
+    reference = cycle + SWEEP_SETTLE;
+    for (int offset = 0; offset < SWEEP_TRIES; offset++) begin
+      @(negedge clk);
+      if (cycle >= reference + offset) fail("the drained gap is shorter than the settling time");
+      while (cycle < reference + offset - 1) @(negedge clk);
+      offer_now(0, 1);
+      offered = cycle + 1;
+      wait_drained(0, 1, $sformatf("try %0d (idle gap %0d cycles)", offset, SWEEP_SETTLE + offset), offered);
+      if (result_cycle[check_stop - 1] - offered > longest) longest = result_cycle[check_stop - 1] - offered;
+      expect_idle($sformatf("after try %0d", offset));
+      expect_counters((offset + 1) * results_in(0, 1), 2 * (offset + 1));
+      reference = result_cycle[check_stop - 1] + SWEEP_SETTLE;
+    end
+    $display("narrowpair: %0d tries, each drained within %0d cycles of its header", SWEEP_TRIES, longest);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       $display("BENCH FAIL no +test given");
@@ -1702,6 +1808,8 @@ module esc_cluster_tb;
       "stagereset": test_stagereset();
       "tworow": test_tworow();
       "midreset": test_midreset();
+      "narrow": test_narrow();
+      "narrowpair": test_narrowpair();
       default: fail({"unknown test ", test});
     endcase
 

@@ -862,6 +862,26 @@ def cluster_tworow():
     return case
 
 
+def cluster_narrow():
+    case = ClusterCase("narrow", 113)
+    field = case.field
+    rows = [44, 45]
+    case.load({row: field.row() for row in rows})
+    pick = random_indices(case.rng, rows)
+    case.segment([field_pass(VELOCITY, 1, height, 4, field, pick) for height in (1, 2, 3, 4)])
+    return case
+
+
+def cluster_narrowpair():
+    case = ClusterCase("narrowpair", 114)
+    field = case.field
+    rows = [46, 47]
+    case.load({row: field.row() for row in rows})
+    pick = random_indices(case.rng, rows)
+    case.segment([field_pass(VELOCITY, 1, 8, 5, field, pick), field_pass(STRESS, 8, 8, 2, field, pick)])
+    return case
+
+
 def cluster_special():
     case = ClusterCase("special", 109)
     rng = case.rng
@@ -1080,7 +1100,8 @@ def tile_cases():
 def main():
     clusters = [cluster_workload(), cluster_material(), cluster_geometry(), cluster_variation(),
                 cluster_stalls(), cluster_reset(), cluster_regreset(), cluster_regpause(),
-                cluster_pause(), cluster_stagereset(), cluster_tworow(), cluster_special()]
+                cluster_pause(), cluster_stagereset(), cluster_tworow(), cluster_special(),
+                cluster_narrow(), cluster_narrowpair()]
     for case in clusters:
         case.write()
     for case in tile_cases():

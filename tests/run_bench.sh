@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-cluster_runs="workload material geometry variation stalls reset midreset regreset regpause pause stagereset tworow special"
+cluster_runs="workload material geometry variation stalls reset midreset regreset regpause pause stagereset tworow special narrow narrowpair"
 tile_runs="stress velocity narrow gaps stalls reset clkgate special"
 
 benches=${1:-"tile cluster"}
