@@ -92,7 +92,7 @@ reason = "held while the acknowledge is high, and loaded by the register port on
 [[extra_bench]]
 top = "esc_cluster_tb"
 files = ["tb/esc_cluster_tb.sv", "models/ICGx1_ASAP7_75t_R.sv", "tb/esc_cluster_monitors.sv"]
-plusargs = ["+test=workload", "+test=material", "+test=geometry", "+test=variation", "+test=stalls", "+test=reset", "+test=regreset", "+test=regpause", "+test=pause", "+test=stagereset", "+test=tworow", "+test=special"]
+plusargs = ["+test=workload", "+test=material", "+test=geometry", "+test=variation", "+test=stalls", "+test=reset", "+test=regreset", "+test=regpause", "+test=pause", "+test=stagereset", "+test=tworow", "+test=special", "+test=narrow", "+test=narrowpair"]
 
 # ports that the interface leaves unused or constant
 [[allow]]

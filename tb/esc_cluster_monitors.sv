@@ -1,6 +1,6 @@
 package esc_monitor_pkg;
 
-  localparam int MAX_PASSES = 64;
+  localparam int MAX_PASSES = 128;
 
   // The core reset reaches the gate enables through two distribution
   // registers after its synchronizer, so the gates are judged from the
