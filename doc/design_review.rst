@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the customer's requirements before design work
 started, and read again against them while the layout was under way (R12 to
-R15); R16 and R17 came from runs of the layout, and R18 to R21 from the
-figures of the first full pass (runs r15 and r17). The designed clock tree
+R15); R16 and R17 came from runs of the layout, R18 to R21 from the
+figures of the first full pass (runs r15 and r17), and R22 from a reading
+of the scan constraints' cycle counts. The designed clock tree
 that resolves R18 was then reviewed on its own (C1 to C10, below). Each finding below was shown with a concrete failing case, and the
 plan was changed as stated. No requirement was relaxed. The last column names
 the test or run that covers the finding, and its state at the commit that the
@@ -308,6 +309,20 @@ README names.
        estimates, since the SRAM view is typical only.
      - Clock tree stage report (run r19); sign-off hold at FF and SS on the
        SRAM pins waits for a routed top.
+   * - R22
+     - medium
+     - The functional constraints gave the scan ports ten cycles of the
+       capturing clock, so the 88 ``reg_clk`` flip-flops of chain 20, whose
+       scan enable pins take ``scan_en``, and the register port's clock
+       gates had ten 5 ns periods (50 ns) from ``scan_en`` and
+       ``test_mode``, where one shift period is 10 ns. The shift mode holds
+       both by case analysis, so no mode bounded them.
+     - Two ``reg_clk`` cycles (10 ns) from ``scan_en``, ``test_mode`` and
+       ``scan_in[20]`` into the ``reg_clk`` registers, and from them to
+       ``scan_out[20]``. The ``clk`` registers keep their ten cycles
+       (Specification, "Scan").
+     - Sign-off checks ``sdc``, ``exceptions`` and ``slack`` of the top in
+       the functional mode, on the first layout with these constraints.
 
 A smaller point was also fixed: the velocity pass needs exactly 54 additions
 only if each stress component uses its own pairing of diagonals, which the
@@ -433,7 +448,7 @@ column (Specification, "Feeder column timing"), and the feeder's RTL was
 changed for it. The revised sections of the specification and the register
 port's interface were reviewed against the requirements alone, by hand, from
 the plan's own figures (F1 to F6), and the field input register added after
-run r23 in the same way (F7 to F11).
+run r23 in the same way (F7 to F11). F12 to F14 came from testbench runs.
 
 .. list-table::
    :header-rows: 1
@@ -598,6 +613,27 @@ run r23 in the same way (F7 to F11).
        with this RTL has not been shown or ruled out.
      - Open. No run of this RTL hangs; the hang was seen only with the
        rejected change.
+   * - F14
+     - high
+     - (Found with back-to-back passes of W = 1 and in random traffic.)
+       Four velocity passes of W = 1, P = 4 and H = 1 to 4 back to back, or
+       a velocity pass of W = 1 with a stress pass streaming in behind it. A
+       row slice writes a pass's last column and keeps its new corner in the
+       echo register until the row's packet builder has taken the previous
+       corner. The next pass's first column is not read, and its write
+       cleared ``echo_full`` although the echo had not been shown, so the
+       packet builder waited for ``new_upper_pending`` for ever, the
+       ingress's buffer filled and both streams stopped with STATUS BUSY.
+     - A column write leaves ``echo_full`` set unless it loads the echo
+       (``echo_full <= echo_full || echo_due``). The other flags that a
+       column write or read reloads belong to that column, or are reloaded
+       only by a read, which waits until a waiting echo has been shown.
+     - Cluster testbench runs ``narrow`` (the four passes) and
+       ``narrowpair`` (the pair at 36 idle gaps, drained between tries),
+       which hung on the RTL before the change (8 of 9 results of pass 2,
+       and 30 of 32 results of the velocity pass) and pass on this RTL. They
+       run in ``tests/run_bench.sh`` and in sign-off's extra bench
+       (coverage and mutants), since the design's bench list is full.
 
 The review could not decide from the text whether ``pass_cell_interval``
 holds at W above 1 with the later corner release, or whether the moved bank
