@@ -606,13 +606,21 @@ run r23 in the same way (F7 to F11). F12 to F14 came from testbench runs.
        ingress waits for ``old_release`` of rows 6 and 7 with its buffer
        full, packers 6 and 7 wait for corners in a velocity pass, and
        packers 3 and 4 wait for corners in a stress pass while their half's
-       material word is already on the bus. Correct operation therefore
-       depends on when an idle tile's clock runs, which the plan does not
+       material word is already on the bus. Correct operation seemed to
+       depend on when an idle tile's clock runs, which the plan does not
        state.
-     - None. Whether other source or output timing can reach the same state
-       with this RTL has not been shown or ruled out.
-     - Open. No run of this RTL hangs; the hang was seen only with the
-       rejected change.
+     - None beyond F14. The hang was F14's fault: a probe of the change
+       (a taken header reloads ``wake_count``) on the row slice before
+       F14's fix hung ``geometry`` at 30,872.5 ns with the same waiting
+       units, just after column writes in slices 7 and 8 had dropped a
+       waiting corner. With F14's fix, that change and a wake that also
+       opens the gates on every taken header pass every cluster run, with
+       and without sign-off's monitors.
+     - Closed by F14's runs and the probe above, whose RTL change was not
+       kept. In the probe no run's results depended on when an idle tile's
+       clock runs, but the ``geometry`` figures do: with a wake opened on
+       every taken header, ``w1_step_interval`` reads 19.80 and
+       ``pass_cell_interval_h2w1`` 19.29 (18.00 and 20.57 on this RTL).
    * - F14
      - high
      - (Found with back-to-back passes of W = 1 and in random traffic.)
