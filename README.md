@@ -218,14 +218,18 @@ and the tile's synthesis and global placement set the length.
 | `flat-timing`, `flat-timing-selftest` | flat timing of both levels in sta, every mode and corner, with the clock and tile link figures |
 | `targets`, `targets-selftest` | SLVT share, gated flops, IR drop over both levels, and the gate-level cluster run for power, operand isolation and wake-up; the selftests feed each check a bad input |
 | `check-floorplan`, `check-floorplan-cluster`, `check-floorplan-selftest` | the placed design against the frozen outline, the pin tables and the scan plan |
-| `cluster-eco` | the top's ECO stage on its routed database: threshold-voltage swaps for setup and hold that keep every wire, then reports and GDS (run r25); `ECO_BUFFERS=1` adds hold and slew buffers and a detailed route of the changed nets, which has not finished on the top in any trial; `ECO_FROM=update` starts it from the `update` variant |
+| `cluster-eco` | the top's ECO stage on its routed database: threshold-voltage swaps for setup and hold that keep every wire, then reports and GDS |
 | `check-htree`, `check-htree-selftest` | the routed H-tree against the clock stage's database (buffers, places, rule, loads, supplies) |
-| `cluster-update` | the base variant's global-route database brought up to the grid's pad removal and the H-tree rule (`grt_update.tcl`), then routed, finished and written as the variant `update` without placing the top again (run r22); no stamp, so it always runs in full |
 | `signoff` | every level to GDS with its ECO, `signoff run` at both levels, `make dft`, the H-tree check, the cluster bench with sign-off's monitors bound (`MONITORS=1 tests/run_bench.sh cluster`), `make flat-timing`, `make targets` and `make handoff`; every step runs and the target fails if any failed. `CLUSTER_VARIANT=base` judges the top's routed database before its ECO (sign-off reads it as `-D variant=base`), `SIGNOFF_JOBS` sets `signoff run -j` |
 | `handoff`, `handoff-selftest`, `handoff-pins` | hand-off views of both levels with their read-back, and the committed pin table |
 
 Every stage keeps its database under `build/`, and reruns only when the
-content of its inputs changes.
+content of its inputs changes. The buffer ECO rounds and the grid update of
+runs r22 to r28 (`flow/esc_cluster/eco_reroute.tcl`, `grt_update.tcl`, the
+buffer branches of `eco.tcl` and `eco_route.tcl`) served earlier layouts and
+are not part of the build or CI; they run with the Makefile of commit
+c5cf95f (targets `cluster-eco-buffer`, `cluster-eco-final` and
+`cluster-update`).
 
 ## Layout of the repository
 
