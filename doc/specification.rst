@@ -768,15 +768,32 @@ be timed.
 A run that reads an unrouted top with parasitics estimated from placement
 (``--placed``) is a development run, and its verdict is always FAIL.
 
-Closure ECO
------------
+Closure repairs
+---------------
 
-The routed top is closed by an ECO stage of its own (``make cluster-eco``),
-which reads the routed database and its extracted SPEF with the SS, TT and FF
-libraries in one session and writes the flow variant ``eco``. By default it
-only changes the threshold voltage of existing cells. The R, L and SL
-flavours of an ASAP7 cell differ only in their implant layers, so a swap
-keeps every pin shape and wire, and the database needs no new route:
+Hold, slew and capacitance are repaired in the top's global route step, on
+the global route's parasitics, before the detailed route:
+
+1. Two clock pins move before the route. The first stage of the ``reg_clk``
+   reset synchronizer is placed beside its leaf buffer (placed beside the
+   ``reg_rst_n`` pin it broke the clock slew limit), and ``reset_root``
+   takes its clock from the net above its leaf buffer, beside that net's
+   driver (it was the latest register on a port path).
+2. Slew and capacitance are repaired with a 20% margin, which covers the
+   detailed route's detours along the columns.
+3. The worst fifth of the setup endpoints is repaired in at most 200
+   iterations, without removing buffers.
+4. Hold is repaired with a 15 ps margin in at most 600 iterations.
+
+Buffers added after the detailed route need a full route of the top again,
+because an incremental route of about 2,500 changed cells among the kept
+wires costs as much as the whole route and does not converge (runs r27 and
+r28). The routed top is therefore closed by an ECO stage (``make
+cluster-eco``) that only changes the threshold voltage of existing cells.
+It reads the routed database and its extracted SPEF with the SS, TT and FF
+libraries in one session and writes the flow variant ``eco``. The R, L and
+SL flavours of an ASAP7 cell differ only in their implant layers, so a swap
+keeps every pin shape and wire:
 
 1. Every combinational cell and launching register on a path that fails
    setup is swapped to SL, in up to four rounds. A swap that opens a hold
@@ -787,71 +804,9 @@ keeps every pin shape and wire, and the database needs no new route:
    under 10 ps is undone.
 
 Clock tree cells, clock gates, latches and dont_touch cells are never
-swapped. Paths whose cells are all SL, hold paths with no slower flavour
-left within the setup guard, and nets over the slew limit need buffers,
-which change the footprint and need a detailed route of the changed nets.
-They are added by a second ECO session, the flow variant ``eco_buffer``
-(``make cluster-eco-buffer``), which starts from the swapped database,
-because the session that made the swaps reads wrong slack after them:
-
-1. Two clock pins move. The first stage of the ``reg_clk`` reset
-   synchronizer is placed beside its leaf buffer (it sat beside the
-   ``reg_rst_n`` pin, 105 um away, and broke the clock slew limit), and
-   ``reset_root`` takes its clock from the net above its leaf buffer, beside
-   that net's driver (it was the latest register on a port path).
-2. Slew and capacitance are repaired with 15 ps of margin, then hold at SS,
-   TT and FF with 8 ps of margin and setup held at zero. The repairs
-   estimate the nets that they change and keep the extracted parasitics of
-   the rest. Slew comes first, because its buffers speed up the paths
-   through those nets.
-3. New, resized and moved cells are legalized around locked neighbours.
-   The wires of their nets, and any wire on M1 over their bodies or on M2
-   over their pins, are taken up and the nets are routed globally.
-4. The ECO changes about 2,500 cells, too many for an incremental detailed
-   route: one that routed only the nets without wires in a sweep over the
-   die, and then the clips with violations, had 78,396 violations after its
-   first sweep (run r27, against 54,213 after the first iteration of the
-   top's full route) and was stopped. So every signal and clock wire and
-   every guide is taken up, the whole top is routed globally with the
-   settings of its global route step (the constraints loaded, so that the
-   clock nets keep to their layers), and the flow's own detailed route,
-   fill and finish steps follow (``flow/esc_cluster/eco_reroute.tcl``).
-
-A full route of a placement that was repaired against the old routes
-changes the long nets that the repairs relied on (run r28: setup at SS went
-from -14.1 to -94.3 ps on the material relay's select nets, while hold and
-slew misses halved). A last buffer round, the variant ``eco_final``
-(``make cluster-eco-final``), therefore repairs the rerouted database
-again, with three differences from ``eco_buffer``:
-
-- the clock moves are not made again (``ECO_CLOCK_MOVES=0``);
-- the corner that binds what is left comes first in the session
-  (``ECO_CORNER_ORDER``, FF by default), because the session's figures are
-  exact only at the corner that links the design: on r25's swap variant an
-  SS-first session counted 365 pins over the slew limit at FF, where a
-  session of FF alone and sign-off counted 1,400;
-- the nets that the rerouted database's detailed route left with
-  violations are taken up with the changed ones (``ECO_ROUTER_DRC``), and
-  the few changed nets are routed among the kept wires by the router's own
-  schedule (``ECO_ROUTE_STOCK=1``). On this top that costs about as much as
-  the whole route (r28: 304 changed cells, two iterations of 46 min each on
-  8 threads, 38.8 GB), and a restart after DRT-1231 begins again at the
-  first iteration, so cells are better added before the detailed route.
-
-The session's slew repair judges a net by a Steiner tree of its placement,
-so a net whose route is much longer than that tree (a detour along the
-feeder column) is not buffered, although the session's count, which reads
-the extracted wires, still shows it (r28's round: 80 buffers and 13
-resized cells for 497 nets, 764 of 796 FF pins left). Such nets need a
-buffer placed by hand or a repair on the routed parasitics.
-
-The incremental route (``flow/esc_cluster/eco_route.tcl``) stays in use for
-the swaps-only variant ``eco``, where it only writes the database, and it
-handles a pin that the router finds without an access point (DRT-1231, seen
-on untouched cells) by taking up the wires over its cell and on its nets and
-starting the router again.
-
-The 35% SLVT limit is checked by the target checks after the ECO.
+swapped. The session's figures are exact only at the corner that links the
+design (SS), so the swapped database is judged by sign-off. The 35% SLVT
+limit is checked by the target checks after the ECO.
 
 RTL freeze
 ----------
@@ -870,4 +825,6 @@ The balanced tree did not make the routed top of run r21 fit the period (see
 the ingress, row slices, packet builders, material lookup and register file
 (merge commits a078006 and 72bde31), then the field input register and the
 wake-up detector's own register of the port's valid (04df8a4, for run r23's
-global route). The tile's RTL is unchanged.
+global route). The row slice was changed again (commit d1e6630) for the
+hang of design review F14, found with the cluster testbench. The tile's RTL
+is unchanged.

@@ -7,7 +7,7 @@ reran because the clock script now connects the H-tree buffers' supplies
 when it makes them (commit 68b43c3), and then the global route, the
 detailed route and the final stage ran with ``make cluster-final
 NUM_CORES=12``. The ECO stage then ran as its new default, threshold-voltage
-swaps only (Specification, "Closure ECO"), as the flow variant ``eco``.
+swaps only (Specification, "Closure repairs"), as the flow variant ``eco``.
 
 Flow
 ----
