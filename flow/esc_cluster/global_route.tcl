@@ -38,9 +38,12 @@ if {[llength $tiles] != 8} {
 # A tile blocks M1 to M6, and the top routes on M2 to M7, so a net cannot
 # cross a tile from west to east: the router takes the straight way over the
 # tile at no capacity (the four u_ctrl.busy_seen inputs, 263 overflow each, in
-# run r14). Each two-pin net whose driver and load lie on opposite sides of a
-# tile, within its height, gets two buffers in the nearer channel, one at each
-# end, so that the wire runs along the columns and through the channel.
+# run r14). The loads of a net that lie on the far side of a tile from its
+# driver, within the tile's height, get two buffers in the nearer channel,
+# one at each end, so that their wire runs along the columns and through the
+# channel. Loads on the driver's side stay on the net. Leading only nets with
+# one load left two nets of two loads each over tiles 5 and 6 at 263
+# overflow apiece in run r29's first global route.
 proc centre_of {term} {
   set box [[$term getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -62,11 +65,14 @@ proc inserted_input {load} {
   }
   utl::error FLW 965 "no buffer drives [[$load getInst] getName]/[[$load getMTerm] getName]"
 }
+proc pin_of {term} {
+  return [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+}
 set half_channel [expr {round(0.5 * $::env(TILE_CHANNEL) * $scale)}]
 set side [expr {round(3.0 * $scale)}]
 set die [$block getDieArea]
 set led 0
-set multi 0
+set shared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
     continue
@@ -84,8 +90,12 @@ foreach net [$block getNets] {
     continue
   }
   lassign [centre_of $driver] dx dy
+
+  # the loads beyond each tile, and whether they lie across it or over it
+  set groups [dict create]
   foreach load $loads {
     lassign [centre_of $load] lx ly
+    set index 0
     foreach box $tiles {
       set west [expr {min($dx, $lx)}]
       set east [expr {max($dx, $lx)}]
@@ -95,72 +105,88 @@ foreach net [$block getNets] {
         && $dy >= [$box yMin] && $dy <= [$box yMax] && $ly >= [$box yMin] && $ly <= [$box yMax]}]
       set over [expr {$south < [$box yMin] && $north > [$box yMax]
         && $dx >= [$box xMin] && $dx <= [$box xMax] && $lx >= [$box xMin] && $lx <= [$box xMax]}]
-      if {!$across && !$over} {
-        continue
-      }
-      if {[llength $loads] > 1} {
-        incr multi
-        utl::warn FLW 961 "[$net getName] crosses a tile and has [llength $loads] loads; left to the router"
-        continue
-      }
-      set name [$net getName]
-      set buffer channel_buffer_${led}
-      set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-      if {$over} {
-        # driver and load in the channels on either side of the tile (two
-        # repair buffers of a long wire in run r16, routed over tile 2 at 356
-        # overflow): lead the wire down the nearer column beside the tiles
-        set middle [expr {($dx + $lx) / 2}]
-        if {$middle - [$box xMin] < [$box xMax] - $middle} {
-          set column [expr {[$box xMin] - $side}]
-        } else {
-          set column [expr {[$box xMax] + $side}]
-        }
-        insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] -load_pins $load_pin \
-          -location [list [expr {double($column) / $scale}] [expr {double($ly) / $scale}]] \
-          -buffer_name ${buffer}_1 -net_name ${buffer}_1
-        insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) \
-          -load_pins [inserted_input $load] \
-          -location [list [expr {double($column) / $scale}] [expr {double($dy) / $scale}]] \
-          -buffer_name ${buffer}_0 -net_name ${buffer}_0
-        utl::info FLW 964 "$name: led beside the tile at [format %.1f [expr {double($column) / $scale}]] um"
-        incr led
+      if {$across} {
+        dict lappend groups "$index across" $load
         break
       }
-      # the nearer channel, or the other one at the column's ends
-      set middle [expr {($dy + $ly) / 2}]
-      set above [expr {[$box yMax] + $half_channel}]
-      set below [expr {[$box yMin] - $half_channel}]
-      if {$above > [$die yMax] - $half_channel} {
-        set channel $below
-      } elseif {$below < [$die yMin] + $half_channel} {
-        set channel $above
-      } elseif {$above - $middle < $middle - $below} {
-        set channel $above
-      } else {
-        set channel $below
+      if {$over} {
+        dict lappend groups "$index over" $load
+        break
       }
-      if {$lx < $dx} {
-        set near_load [expr {[$box xMin] - $side}]
-        set near_driver [expr {[$box xMax] + $side}]
-      } else {
-        set near_load [expr {[$box xMax] + $side}]
-        set near_driver [expr {[$box xMin] - $side}]
-      }
-      insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] -load_pins $load_pin \
-        -location [list [expr {double($near_load) / $scale}] [expr {double($channel) / $scale}]] \
-        -buffer_name ${buffer}_1 -net_name ${buffer}_1
-      insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) \
-        -load_pins [inserted_input $load] \
-        -location [list [expr {double($near_driver) / $scale}] [expr {double($channel) / $scale}]] \
-        -buffer_name ${buffer}_0 -net_name ${buffer}_0
-      utl::info FLW 962 "$name: led through the channel at [format %.1f [expr {double($channel) / $scale}]] um"
-      incr led
-      break
+      incr index
     }
   }
+
+  set name [$net getName]
+  dict for {key group} $groups {
+    lassign $key index kind
+    set box [lindex $tiles $index]
+    set buffer channel_buffer_${led}
+    set load_pins [lmap load $group {pin_of $load}]
+    set lx 0
+    set ly 0
+    foreach load $group {
+      lassign [centre_of $load] x y
+      set lx [expr {$lx + $x / [llength $group]}]
+      set ly [expr {$ly + $y / [llength $group]}]
+    }
+    if {[llength $group] < [llength $loads]} {
+      incr shared
+    }
+    if {$kind eq "over"} {
+      # driver and loads in the channels on either side of the tile (two
+      # repair buffers of a long wire in run r16, routed over tile 2 at 356
+      # overflow): lead the wire down the nearer column beside the tiles
+      set middle [expr {($dx + $lx) / 2}]
+      if {$middle - [$box xMin] < [$box xMax] - $middle} {
+        set column [expr {[$box xMin] - $side}]
+      } else {
+        set column [expr {[$box xMax] + $side}]
+      }
+      insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] -load_pins $load_pins \
+        -location [list [expr {double($column) / $scale}] [expr {double($ly) / $scale}]] \
+        -buffer_name ${buffer}_1 -net_name ${buffer}_1
+      insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) \
+        -load_pins [inserted_input [lindex $group 0]] \
+        -location [list [expr {double($column) / $scale}] [expr {double($dy) / $scale}]] \
+        -buffer_name ${buffer}_0 -net_name ${buffer}_0
+      utl::info FLW 964 "$name: [llength $group] of [llength $loads] loads led beside the tile at [format %.1f [expr {double($column) / $scale}]] um"
+      incr led
+      continue
+    }
+
+    # the nearer channel, or the other one at the column's ends
+    set middle [expr {($dy + $ly) / 2}]
+    set above [expr {[$box yMax] + $half_channel}]
+    set below [expr {[$box yMin] - $half_channel}]
+    if {$above > [$die yMax] - $half_channel} {
+      set channel $below
+    } elseif {$below < [$die yMin] + $half_channel} {
+      set channel $above
+    } elseif {$above - $middle < $middle - $below} {
+      set channel $above
+    } else {
+      set channel $below
+    }
+    if {$lx < $dx} {
+      set near_load [expr {[$box xMin] - $side}]
+      set near_driver [expr {[$box xMax] + $side}]
+    } else {
+      set near_load [expr {[$box xMax] + $side}]
+      set near_driver [expr {[$box xMin] - $side}]
+    }
+    insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) -net [get_nets $name] -load_pins $load_pins \
+      -location [list [expr {double($near_load) / $scale}] [expr {double($channel) / $scale}]] \
+      -buffer_name ${buffer}_1 -net_name ${buffer}_1
+    insert_buffer -buffer_cell $::env(CHANNEL_BUFFER) \
+      -load_pins [inserted_input [lindex $group 0]] \
+      -location [list [expr {double($near_driver) / $scale}] [expr {double($channel) / $scale}]] \
+      -buffer_name ${buffer}_0 -net_name ${buffer}_0
+    utl::info FLW 962 "$name: [llength $group] of [llength $loads] loads led through the channel at [format %.1f [expr {double($channel) / $scale}]] um"
+    incr led
+  }
 }
-utl::info FLW 963 "$led nets led through channels, $multi crossing nets with several loads left"
+utl::info FLW 963 "$led load groups led through channels, $shared of them from nets with loads on both sides"
 
 # The reg_clk reset synchronizer's first stage is placed beside the reg_rst_n
 # pin, about 100 um from its clock leaf buffer, and its clock pin missed the
