@@ -138,8 +138,8 @@ CTS_SETTINGS_esc_cluster := PRE_CTS_TCL=flow/esc_cluster/clock_sinks.tcl CLOCK_T
 # (make cluster-grt). After routing, the step repairs slew and capacitance
 # with a 20% margin (the detailed route's detours left 1,173 pins over the
 # slew limit at SS in run r25, repaired without a margin), the worst fifth of
-# the setup endpoints, and hold in a bounded number of iterations, all on the
-# global route's parasitics. The repair removes no buffer there: in runs r19
+# the setup endpoints, and hold with at most 0.7% of the cells in buffers,
+# all on the global route's parasitics. The repair removes no buffer there: in runs r19
 # and r20 each removal took a long wire's repeaters out and the worst slack
 # from -70.8 to -133.0 ps and from -175.4 to -1,037.4 ps.
 # The metric reports of the routing stages take minutes at this size and are
@@ -148,7 +148,7 @@ CTS_SETTINGS_esc_cluster := PRE_CTS_TCL=flow/esc_cluster/clock_sinks.tcl CLOCK_T
 GRT_SETTINGS_esc_cluster := CHANNEL_BUFFER=BUFx4_ASAP7_75t_L \
 	GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion' \
 	GRT_REPAIR=1 GRT_REPAIR_TNS=20 GRT_REPAIR_PASSES=5 GRT_REPAIR_ITERATIONS=200 GRT_REPAIR_HOLD=1 \
-	GRT_REPAIR_HOLD_ITERATIONS=600 SLEW_MARGIN=20 CAP_MARGIN=20 SKIP_BUFFER_REMOVAL=1
+	GRT_REPAIR_HOLD_BUFFERS=0.7 SLEW_MARGIN=20 CAP_MARGIN=20 SKIP_BUFFER_REMOVAL=1
 ROUTE_SETTINGS_esc_cluster := SKIP_REPORT_METRICS=1 DETAILED_ROUTE_END_ITERATION=20
 
 # the top's GDS takes in the tiles' layout; the SRAM model has none

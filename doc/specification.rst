@@ -783,7 +783,8 @@ the global route's parasitics, before the detailed route:
    detailed route's detours along the columns.
 3. The worst fifth of the setup endpoints is repaired in at most 200
    iterations, without removing buffers.
-4. Hold is repaired with a 15 ps margin in at most 600 iterations.
+4. Hold is repaired with a 15 ps margin and at most 0.7% of the cells in
+   buffers, because the repair ends stuck on single endpoints.
 
 Buffers added after the detailed route need a full route of the top again,
 because an incremental route of about 2,500 changed cells among the kept

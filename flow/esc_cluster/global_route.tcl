@@ -264,13 +264,15 @@ if {$::env(GRT_REPAIR)} {
   # the step ends in a known time.
   repair_timing_helper -setup -repair_tns $::env(GRT_REPAIR_TNS) -max_passes $::env(GRT_REPAIR_PASSES) \
     -max_iterations $::env(GRT_REPAIR_ITERATIONS)
-  # Hold is repaired here with a bounded count of iterations: in run r27's
-  # trial on r25's tree, every endpoint but one held 13.9 ps or more of the
-  # 15 ps margin after about 500 iterations (15 minutes), and the repair then
-  # worked on that one endpoint without gain. Repaired after the detailed
-  # route instead, the buffers could not be routed among the kept wires.
+  # Hold is repaired here with a bounded count of buffers. The repair ends
+  # stuck on one endpoint of a tile's result queue, where each further
+  # buffer gains nothing, and the iteration bound does not stop it (run
+  # r29's first trial: 5,188 endpoints, 951 buffers by iteration 580, then
+  # 2 buffers an iteration at -12.6 ps against the 15 ps margin past the
+  # bound of 600). Repaired after the detailed route instead, the buffers
+  # could not be routed among the kept wires (runs r27 and r28).
   if {$::env(GRT_REPAIR_HOLD)} {
-    repair_timing_helper -hold -max_iterations $::env(GRT_REPAIR_HOLD_ITERATIONS)
+    repair_timing_helper -hold -max_buffer_percent $::env(GRT_REPAIR_HOLD_BUFFERS)
   }
   log_cmd detailed_placement
   log_cmd global_route -end_incremental -allow_congestion \
