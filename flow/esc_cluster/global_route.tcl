@@ -269,10 +269,17 @@ if {$::env(GRT_REPAIR)} {
   # buffer gains nothing, and the iteration bound does not stop it (run
   # r29's first trial: 5,188 endpoints, 951 buffers by iteration 580, then
   # 2 buffers an iteration at -12.6 ps against the 15 ps margin past the
-  # bound of 600). Repaired after the detailed route instead, the buffers
-  # could not be routed among the kept wires (runs r27 and r28).
+  # bound of 600). Reaching the buffer bound is an error (RSZ-0060) that
+  # keeps the buffers already inserted, so the step goes on after it.
+  # Repaired after the detailed route instead, the buffers could not be
+  # routed among the kept wires (runs r27 and r28).
   if {$::env(GRT_REPAIR_HOLD)} {
-    repair_timing_helper -hold -max_buffer_percent $::env(GRT_REPAIR_HOLD_BUFFERS)
+    if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(GRT_REPAIR_HOLD_BUFFERS)} message]} {
+      if {![string match "*RSZ-0060*" $message]} {
+        error $message
+      }
+      utl::warn FLW 966 "hold repair stopped at its buffer bound: $message"
+    }
   }
   log_cmd detailed_placement
   log_cmd global_route -end_incremental -allow_congestion \
