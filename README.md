@@ -16,52 +16,41 @@ arithmetic, registers and resets).
 
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
-cluster 13 of 13). The tile's RTL is frozen at commit e843f80; the feeder's
-RTL was revised after the freeze (merge commits a078006, 72bde31 and 04df8a4)
-because the routed top of run r21 missed setup at SS by 153.1 ps on 3,801
-endpoints, all on paths across the 886 um feeder column. The limits were
-revised after the first full pass, and both outlines and every pin are fixed
-values in the floorplan scripts. The tile gives SIGNOFF PASS under the revised
-limits (runs r18 and r20). The top has a scripted H-tree balanced to the tile
-registers. Run r25 routed the revised feeder (r24's placement, RTL of
-97b44a7): zero router violations after six iterations, 2 h 14 min on 12
-threads, 41,230 MB at the router's peak. Its ECO stage swaps threshold-voltage
-flavours only, which keeps every wire: setup at SS went from -94.8 ps on 956
-endpoints to -37.9 ps on 34, and hold at FF misses by 33.7 ps on 307
-endpoints that need delay buffers, which the ECO does not add by default.
-Routing, DRC, LVS, grid, IR drop (2.13%) and the function and logic checks
-pass on r25; port skew, clock slew, slew, setup and hold do not. A false
-path from the tile reset copies through the tiles' `res_valid` arc, checked
-by the `reset_mask` assertions, takes r25's setup miss to -14.1 ps on 26
-endpoints (run r27). Run r27 also added the hold and slew buffers and two
-clock moves by ECO, which its own session read as met, but the detailed
-route of the 2,500 changed cells on the routed top did not converge (78,396
-violations after its first sweep, more than a whole route's) and was
-stopped. Run r28 routed that ECO's placement again in full (variant
-`eco_buffer`): 2 router violations after 20 iterations (two M6 shorts at
-`u_tile5`'s `res_data[960]` pin), 1 h 56 min on 12 threads, 41,509 MB at
-the router's peak. By sign-off it halves the slew misses and leaves hold
-only at FF (-15.0 ps), but the new routes of the material relay's select
-nets take setup at SS to -94.3 ps, so r25's ECO variant stays the final
-database. A trial that gave each
-half of the material relay two entries (r26) widened the column's bus and
-was not adopted. A whole sign-off run of r25's ECO variant with these
-constraints passed every check but the open timing rows before its DRC
-ended (r27). The tile gives SIGNOFF PASS in a whole run at commit
-bc75e74. Figures name their run; run records are in `runs/`, and the
-benches' figures come from the commit of this README.
+cluster 15 of 15). The tile's RTL is frozen at commit e843f80. The feeder's
+RTL was revised after the freeze (merge commits a078006, 72bde31 and
+04df8a4) for setup across the 886 um feeder column, and its row slice was
+changed again at commit d1e6630: a column write that loaded no echo cleared
+a corner still waiting in the echo register, and the cluster hung after a
+velocity pass one cell wide with another pass streaming in behind it
+(review F14, runs `narrow` and `narrowpair`, which fail on the RTL before
+the change). The same fault caused the hang of review F13. The functional
+scan constraints now bound the scan ports into the `reg_clk` registers by
+one shift period (review R22).
+
+The tile gives SIGNOFF PASS under the revised limits (runs r18 and r20, and
+a whole run at commit bc75e74); rebuilt at this commit from an empty build
+folder it came out as in r15, and every check passes, the `rtl` check in a
+run of its own (r29). The top of this RTL has not been routed: run r29
+built it to global route with the new repairs there (hold, slew with a 20%
+margin, two clock moves) and a channel lead for every load beyond a tile.
+Every top layout figure below that names r25 to r28 comes from the RTL
+before the row slice's change; r25's routed top had zero router
+violations, and with its flavour-swap ECO and the constraints of r27 it
+missed setup by 14.1 ps at SS, hold at TT and FF, slew, port skew and clock
+slew. Figures name their run; run records are in `runs/`, and the benches'
+figures come from the commit of this README.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bit-exact results, both passes | every beat equal to the model | tile bench 8 of 8 runs, cluster bench 13 of 13 runs pass; with sign-off's monitors bound, the cluster's `midreset` run fails on a one-cycle tile clock stop after a mid-pass reset (review F12) | `signoff --only bench`, `tests/run_bench.sh` |
+| bit-exact results, both passes | every beat equal to the model | tile bench 8 of 8 runs, cluster bench 15 of 15 runs pass; with sign-off's monitors bound, the cluster's `midreset` run fails on a one-cycle tile clock stop after a mid-pass reset (review F12) | `signoff --only bench`, `tests/run_bench.sh` |
 | throughput (`pass_cell_interval`) | 18.0 cycles per step, worst pass | 18.00 in both passes of the workload; the tile alone 18.00; a pencil of H = 2, W = 1 (no goal) reads 18.00 and 20.57 | cluster bench runs `workload` and `geometry` |
-| coverage | 90% of lines and branches | tile 99.0% and 98.9% (r04, and in the sign-off run of r15); cluster 99.37% and 99.14% | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 96.7% and 100% on the revised feeder (the one survivor, a packer busy term, is equivalent in every run; a result-buffer mutant that survived the revision's first sample is caught by the stalls run's slow-reader segment) | `signoff --only mutants` |
+| coverage | 90% of lines and branches | tile 99.0% and 98.9% (r04, and in the sign-off run of r15); cluster 99.70% and 99.50% (clean-clone CI run of commit fbeb465) | `signoff --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 96.7% and 100% (clean-clone CI run of commit fbeb465, with the runs `narrow` and `narrowpair`) (the one survivor, a packer busy term, is equivalent in every run; a result-buffer mutant that survived the revision's first sample is caught by the stalls run's slow-reader segment) | `signoff --only mutants` |
 | tile size (LANES = 2) | 124,000 cells (twice the planned 62,000) | 62,216 cells after synthesis, 57,336 counted by sign-off; 9,902 flops | r03, r18 |
 | tile outline | frozen, die area at most 15,000 um2 | die 149.742 by 100.170 um (14,999.7 um2), core 148.662 by 99.090 um; 61.0% after routing | r18 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS under the revised limits, 28 checks passed; whole runs with the same figures at commit 3a467cf (23 minutes on 4 cores) and at commit bc75e74 (20 min 55 s on 4 jobs, 34.0 GB at its peak) | r18, r20, r27 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS under the revised limits, 28 checks passed; whole runs with the same figures at commit 3a467cf (23 minutes on 4 cores) and at commit bc75e74 (20 min 55 s on 4 jobs, 34.0 GB at its peak); rebuilt at commit fc969fc, 27 checks pass in a whole run whose `rtl` check was ended by the out-of-memory killer, and `rtl` passes alone (26 min, 34.0 GB) | r18, r20, r27, r29 |
 | tile timing, routed | setup and hold met at SS, TT and FF | setup +27.6 ps (SS), +181.5 (TT), +263.8 (FF); hold +37.6, +22.7, +12.9 ps | r15 |
 | tile clock tree | latency within 595 ps over both levels, skew 100 ps | 264 ps mean latency at SS, 11.3 ps port skew | r15 |
 | tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r15 |
@@ -69,11 +58,11 @@ benches' figures come from the commit of this README.
 | tile power and IR drop | IR drop 0.5% in the tile | 33.0 mW in the workload, 0.27% static drop | r18 |
 | cluster size | 200,000 cells (twice the planned 100,000) | 104,294 cells in the synthesized top of the revised feeder with the tiles and SRAMs as 20 of them (r24); sign-off counts 104,274 synthesized and 93,892 logic cells without buffers and ties, and 134,079 placed cells after routing, at 67.2% utilization (r25) | r24, r25 |
 | cluster outline | frozen, die area at most 237,600 um2 | die 268.002 by 886.410 um (237,557 um2; feeder 51.7 um, write-back 30.0 um), tile pitch 112.128 um | r16 |
-| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -18.3 ps, TNS -110.1 ps | r16 |
+| cluster timing at placement | worst setup slack no worse than -50 ps at SS | -1.6 ps after the placement's repair (this RTL); r16: -18.3 ps, TNS -110.1 ps | r29, r16 |
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | routed and extracted, flat over both levels: 619.1 ps latest insertion, 140.5 ps skew (top registers 522.4 ps mean and 101.3 ps spread, tile registers 519.4 ps and 52.2 ps, SRAMs 489.0 ps and 79.1 ps); port skew 59.2 ps at SS on 5 of 24,029 port registers by sign-off; clock slew 112.6 ps at TT on 3 reg_clk pins (limit 60). r22: 602.0 ps and 97.7 ps | r25 |
 | cluster global route | no overflow | no overflow; revised feeder with the input register: setup -36.2 ps and hold -50.1 ps after repair, 111 failing endpoints (r23 without it: -38.3 ps, 185); old feeder: -73.8 ps and -26.6 ps (r20), -156.6 ps with overflow 7 (r17) | r24, r23, r20, r17 |
 | cluster detailed route | no violation | revised feeder: 0 after 6 iterations (54,213 in the first), 2 h 14 min on 12 threads, router peak 41,230 MB under jemalloc; the buffer ECO's placement routed in full: 2 after 20 iterations (53,034 in the first), 1 h 56 min, 41,509 MB (r28); old feeder 2 h 40 min and 42,373 MB (r22); r21: 218 after 20 iterations | r25, r28, r22, r21 |
-| cluster sign-off | SIGNOFF PASS | not passed. Run r25 (revised feeder, routed, flavour-swap ECO), timed with this commit's constraints (r27): setup -14.1 ps at SS on 26 endpoints (TT, FF pass), hold -19.1 ps (TT) and -33.7 ps (FF) on 42 and 307 endpoints, 1,173 slew pins at SS, port skew 59.2 ps and clock slew 112.6 ps fail. On its routed database before the ECO, DRC (481 sampled windows), LVS, grid, IR (2.13% VDD, 1.84% VSS), placement, macros, power (373.1 mW), size, equiv, rtl, structure, crossings, gatesim, bench, parasitics, corners, sdc, constrained, exceptions, levels and goals pass, and routing passes in a run of its own. The buffer ECO routed in full (r28): setup -94.3 ps at SS on 229 endpoints, hold -15.0 ps at FF on 50, 562 / 496 / 796 slew pins, port skew 57.5 ps, clock slew 94.3 ps | r25, r27, r28 |
+| cluster sign-off | SIGNOFF PASS | not passed; the top of this RTL is not routed (r29 reached global route). Run r25, with the RTL before the row slice's change (revised feeder, routed, flavour-swap ECO), timed with this commit's constraints (r27): setup -14.1 ps at SS on 26 endpoints (TT, FF pass), hold -19.1 ps (TT) and -33.7 ps (FF) on 42 and 307 endpoints, 1,173 slew pins at SS, port skew 59.2 ps and clock slew 112.6 ps fail. On its routed database before the ECO, DRC (481 sampled windows), LVS, grid, IR (2.13% VDD, 1.84% VSS), placement, macros, power (373.1 mW), size, equiv, rtl, structure, crossings, gatesim, bench, parasitics, corners, sdc, constrained, exceptions, levels and goals pass, and routing passes in a run of its own. The buffer ECO routed in full (r28): setup -94.3 ps at SS on 229 endpoints, hold -15.0 ps at FF on 50, 562 / 496 / 796 slew pins, port skew 57.5 ps, clock slew 94.3 ps | r25, r27, r28 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on its final database; top: chains 16 to 20 (6,007 to 6,008 registers, and 88 on reg_clk) pass on r25's final database, chains 0 to 15 traced to the tiles | `make dft`, r25 |
 | four-state reset | no control output unknown after reset | tile and top pass on their final databases (r25 for the top) | `make dft`, r25 |
@@ -88,11 +77,12 @@ benches' figures come from the commit of this README.
 ## What is closed and what is open
 
 Closed: the interface specification and the block specification, the design
-review table (R1 to R21, the clock tree review C1 to C10 and the feeder
-revision's F1 to F13), each finding with its test or its open state, the
+review table (R1 to R22, the clock tree review C1 to C10 and the feeder
+revision's F1 to F14), each finding with its test or its open state, the
 bit-exact reference model, the RTL of every unit at full size, both
 testbenches with their coverage and mutation scores, `pass_cell_interval` at
-18.00 in the workload, a directed run that sets `STATUS.REG_ABORT`, the
+18.00 in the workload, the runs `narrow` and `narrowpair` for the hang of
+F14, a directed run that sets `STATUS.REG_ABORT`, the
 register-port reset cases around the taking edge, a run with data beats after
 a mid-pass core reset (`midreset`), a bound assertion on the packet
 builder's beat phase, the assertions behind the false path from the tile
@@ -100,47 +90,36 @@ reset copies (`reset_mask`), the tile's schedule check, the SDC of both levels a
 modes with a proof and assertions for the scan multicycles and the tile clock
 enables, the tile's flow to GDS with its ECO stage (SIGNOFF PASS under the
 revised limits, runs r18 and r20), the frozen outline and pin tables of both
-levels with the floorplan check, the top's flow to GDS with its scripted
-H-tree and a check that the routed tree is unchanged (`make check-htree`,
-passing on r25), the top's grid (grid and IR checks pass on r25), the
-revised feeder routed without violations (r25), the ECO stage's flavour
-swaps, the scan shift and four-state scripts (passing on r25), the
-flat-timing script and the target checks (passing on r25), and the hand-off
-views with their read-back (`make handoff`, rebuilt on r25).
+levels with the floorplan check, the top's flow to global route with its
+scripted H-tree, channel leads and repairs (r29), the ECO stage's flavour
+swaps, the H-tree check, scan shift, four-state reset and target checks
+(passing on r25), and the flat-timing and hand-off scripts (run on r25,
+with the figures below).
 
 Open, each with its figure in `signoff/pending` where the sign-off command
 judges it:
 
-- Top timing after r25's ECO, with this commit's constraints (r27). Setup
-  misses by 14.1 ps at SS on 26 endpoints, the material relay's enable
-  within a half (`south_data` from `south_row`). Hold misses by 33.7 ps at
-  FF on 307 endpoints, mostly the field input port into its input register
-  and the SRAMs' write data; slew is over 320 ps on 1,173 pins at SS. The
-  ECO variant `eco_buffer` adds 696 slew and 512 hold buffers and two clock
-  moves (r27); routed in full (r28) it misses setup by 94.3 ps at SS, on the
-  relay's select nets, which fan out to about 90 loads each and whose new
-  routes are longer, and hold by 15.0 ps at FF, with 796 slew pins at FF.
-  Two causes were found in the ECO session (record of r28): its slew repair
-  judges a net by its placement's Steiner tree and so leaves nets whose
-  routes detour, and its figures are exact only at the corner that links
-  the design (365 FF slew pins counted where sign-off counts 1,400). A last
-  buffer round with FF first (variant `eco_final`) was run on r28: its
-  session reads hold +8.0 ps at FF but fixes few slew pins (764 of 796
-  left), and the route of its 304 changed cells among the kept wires took
-  as long and as much memory as a whole route (16,941 and 2,622 violations
-  after two iterations of 46 min each, 38.8 GB on 8 threads), then met
-  DRT-1231 on two unchanged cells and started over, and was stopped at the
-  session's end: `eco_final` has no routed database.
-  The structural cause, the relay's select fan-out across the column, is an
-  RTL matter (below); a hold repair at global route in the flow itself was
-  tried on r25's tree database (record of r27).
-- Clocks: port skew 59.2 ps at SS on five reset registers of `u_ctrl`
+- The top of this RTL: detailed route, final stage, flavour-swap ECO and
+  every sign-off check, then flat timing, `make dft`, `make targets` and
+  `make handoff` on it. Run r29 stopped at global route (record of r29).
+  The last routed top, r25 (RTL before the row slice's change), is judged
+  below; those figures are not this RTL's.
+- Top timing, r25 after its ECO with the constraints of r27: setup misses by
+  14.1 ps at SS on 26 endpoints, the material relay's enable within a half
+  (`south_data` from `south_row`); hold misses by 33.7 ps at FF on 307
+  endpoints, mostly the field input port into its input register and the
+  SRAMs' write data; slew is over 320 ps on 1,173 pins at SS. Buffers added
+  by ECO after the detailed route could not be routed among the kept wires
+  and changed the long nets when the top was routed again (r27, r28), so
+  the flow now repairs hold and slew at global route, before the detailed
+  route (Specification, "Closure repairs"). Whether that closes hold and
+  slew after the route is not known until r29 is routed.
+- Clocks, r25: port skew 59.2 ps at SS on five reset registers of `u_ctrl`
   (limit 50) and clock slew 112.6 ps at TT on three pins of `reg_clk`'s
-  tree (r25); after r28's clock moves and full route, 57.5 ps on four
-  activity-counter registers and 94.3 ps on two of their clock pins, on leaf
-  wires routed anew. By flat timing of r25, 619.1 ps of insertion and
-  140.5 ps of skew over both levels (limits 595 and 100).
-- Tile links: 18 of 57 link figures over budget by flat timing
+  tree; the two registers concerned now move at global route. By flat
+  timing of r25, 619.1 ps of insertion and 140.5 ps of skew over both
+  levels (limits 595 and 100).
+- Tile links: 18 of 57 link figures over budget by flat timing of r25
   (`op_ready` and `res_out` on every tile).
 - RTL weaknesses that reports or runs have shown: the material relay's
   enable within a half (r24, r25, r28; the two-entry form of r26 widened
@@ -148,34 +127,40 @@ judges it:
   ready flags from along the column, and the result, `advance`, enables
   all 704 bits of the relay register in the same cycle, through a buffer
   tree of about 90 loads a net (record of r28); the write-back entry
-  gates' reset term; and the wake detector after a mid-pass reset (review F12: with
-  sign-off's monitors bound, the `midreset` run fails on a one-cycle tile
-  clock stop four cycles after the header; it is a step of `make signoff`
-  and is left out of the sign-off bench list). A wake restarted by a header
-  taken during a wake passes that run with every cluster figure unchanged,
-  but is not in this RTL, because the routed top would need a new
-  synthesis; a restart on every header hung the `geometry` run, which shows
-  that correct operation depends on when an idle tile's clock runs (review
-  F13, open). The farthest material SRAM still feeds the other half's relay
-  in one cycle (review F4). The false path through `res_valid` holds in
-  functional operation only, not in an at-speed scan capture, which is not
-  claimed.
-- r25's whole sign-off run on the routed database before the ECO: the
-  routing check was stopped by the kernel's out-of-memory killer (the run
-  shared the machine with the ECO and flat timing) and passes when run
-  alone (1 h 5 min, 24.5 GB), and its coverage and
-  mutation checks failed on the `midreset` run then in the bench list,
-  since removed; the clean-clone CI run of the function groups passes at
-  commits b4ad60b, 39e8d05 and cfe76cb (19 min 53 s).
+  gates' reset term; and the wake detector after a mid-pass reset (review
+  F12: with sign-off's monitors bound, the `midreset` run fails on a
+  one-cycle tile clock stop four cycles after the header; it is a step of
+  `make signoff` and is left out of the sign-off bench list). A wake
+  restarted by a header taken during a wake passes that run, but is not in
+  this RTL. When an idle tile's clock runs changes the `geometry` figures
+  (review F13). The farthest material SRAM still feeds the other half's
+  relay in one cycle (review F4). The false path through `res_valid` holds
+  in functional operation only, not in an at-speed scan capture, which is
+  not claimed.
+- The runs `narrow` and `narrowpair` are not in the design's bench list,
+  which sign-off limits to 12 runs and which is full, so sign-off's `bench`
+  and `gatesim` checks do not run them; they run in `tests/run_bench.sh`
+  and in sign-off's extra bench, which its coverage and mutation checks
+  use. In `narrowpair` the 36 idle gaps do not move the tiles' slot
+  counters, which stop while the tiles' clocks are gated, so every try
+  after the first meets the same tile phase.
+- The assertion `column_overrun` in the row slice fires at 1 ns in every
+  cluster run when Verilator starts every register at ones; the mutation
+  check, which drops assertions, passes from that start.
+- The tile's sign-off at this commit passed every check, but `rtl` only
+  in a run of its own (r29), since the whole run shared the machine with
+  the top's global route.
 - The clock tree review's C5 to C7 stay open: the SRAMs are clocked while
   idle, paths that meet only at the H-tree root lose more to derates, and
   the link hold at FF.
-- Hand-off: `make handoff` rebuilt every view from r25's ECO variant; its
-  read-back fails on one figure, the cluster Liberty view's late arrival of
-  `reg_rdata[0]`, 20.3 ps (SS) and 21.7 ps (FF) earlier than flat timing
-  against 15 allowed. The path ends in 38.5 ps of wire from its last
-  buffer to the port, of which the view keeps about half (record of r28).
-  Release 1.0 is not made, because the top does not pass.
+- Hand-off: `make handoff` on r25 failed its read-back on one figure, the
+  cluster Liberty view's late arrival of `reg_rdata[0]`, 20.3 ps (SS) and
+  21.7 ps (FF) earlier than flat timing against 15 allowed (38.5 ps of wire
+  from its last buffer to the port, of which the view keeps about half).
+  The integration notes' port budgets and the pin table still give the
+  `reg_clk` scan ports' ten cycles of r25's hand-off; they change when the
+  views are written again. Release 1.0 is not made, because the top does
+  not pass.
 
 ## Release 1.0
 
