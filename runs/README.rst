@@ -349,3 +349,14 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 2 after 20 iterations
      -
      - r28_cluster_buffer_reroute.rst
+   * - r29
+     - esc_tile, esc_cluster
+     - fc969fc to 028f136
+     - both levels rebuilt from an empty build folder; the tile as in r15, with sign-off; the top with the row slice's echo fix to global route, with the repairs moved there (channel leads for every load beyond a tile, hold with a buffer bound, slew with a 20% margin, two clock moves)
+     - GRT_SETUP
+     - GRT_TNS
+     - GRT_HOLD
+     - 0
+     - not routed
+     -
+     - r29_cluster_echo_fix.rst

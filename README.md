@@ -187,10 +187,11 @@ This runs `make ci`: the model's unit tests, the FP unit bench, the schedule
 check and its selftest, the assertion and bench-fault demonstrations,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 tile's flow through global placement, `signoff run --early` at both levels
-and the floorplan check. A local clean-clone CI run of commit 39e8d05 took
-18 minutes (1,050 s), with the machine busy (r25's routing check and
-hand-off beside it), against the 20 that CI aims at; the cluster's mutants
-and the tile's synthesis and global placement set the length.
+and the floorplan check. A local clean-clone CI run of commit 028f136 (an
+empty HOME and a new build folder) passed in 25 minutes (1,495 s), with the
+top's global route beside it on the machine, against the 20 that CI aims
+at; the cluster's mutants (940 s) and the tile's synthesis and global
+placement set the length.
 
 ## Make targets
 
