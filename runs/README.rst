@@ -353,9 +353,9 @@ Overflow is the global router's, and DRC the detailed router's count.
      - esc_tile, esc_cluster
      - fc969fc to 028f136
      - both levels rebuilt from an empty build folder; the tile as in r15, with sign-off; the top with the row slice's echo fix to global route, with the repairs moved there (channel leads for every load beyond a tile, hold with a buffer bound, slew with a 20% margin, two clock moves)
-     - GRT_SETUP
-     - GRT_TNS
-     - GRT_HOLD
+     - -8.8 (global route)
+     -
+     - -12.6 (global route, both corners)
      - 0
      - not routed
      -
