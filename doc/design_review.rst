@@ -321,8 +321,11 @@ README names.
        ``scan_in[20]`` into the ``reg_clk`` registers, and from them to
        ``scan_out[20]``. The ``clk`` registers keep their ten cycles
        (Specification, "Scan").
-     - Sign-off checks ``sdc``, ``exceptions`` and ``slack`` of the top in
-       the functional mode, on the first layout with these constraints.
+     - ``signoff run --early`` on run r29's clock-tree database: ``sdc``,
+       ``constrained`` and ``exceptions`` pass, and each new multicycle
+       matches a path. At r29's global route the paths from ``scan_en`` to
+       the ``reg_clk`` registers meet the 10 ns by 592 ps at SS. Sign-off's
+       ``slack`` waits for a routed top of this RTL.
 
 A smaller point was also fixed: the velocity pass needs exactly 54 additions
 only if each stress component uses its own pairing of diagonals, which the
