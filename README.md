@@ -49,7 +49,7 @@ figures come from the commit of this README.
 | bit-exact results, both passes | every beat equal to the model | tile bench 8 of 8 runs, cluster bench 15 of 15 runs pass; with sign-off's monitors bound, the cluster's `midreset` run fails on a one-cycle tile clock stop after a mid-pass reset (review F12) | `signoff --only bench`, `tests/run_bench.sh` |
 | throughput (`pass_cell_interval`) | 18.0 cycles per step, worst pass | 18.00 in both passes of the workload; the tile alone 18.00; a pencil of H = 2, W = 1 (no goal) reads 18.00 and 20.57 | cluster bench runs `workload` and `geometry` |
 | coverage | 90% of lines and branches | tile 99.0% and 98.9% (r04, and in the sign-off run of r15); cluster 99.70% and 99.50% (clean-clone CI runs of commits fbeb465 and 028f136) | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 96.7% and 100% (clean-clone CI runs of commits fbeb465 and 028f136, with the runs `narrow` and `narrowpair`) (the one survivor, a packer busy term, is equivalent in every run; a result-buffer mutant that survived the revision's first sample is caught by the stalls run's slow-reader segment) | `signoff --only mutants` |
+| mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 96.7% and 100% with the runs `narrow` and `narrowpair`, in the clean-clone CI runs of commits fbeb465 and 028f136. The one survivor, a packer busy term, is equivalent in every run, and a result-buffer mutant that survived the revision's first sample is caught by the stalls run's slow-reader segment | `signoff --only mutants` |
 | tile size (LANES = 2) | 124,000 cells (twice the planned 62,000) | 62,216 cells after synthesis, 57,336 counted by sign-off; 9,902 flops | r03, r18 |
 | tile outline | frozen, die area at most 15,000 um2 | die 149.742 by 100.170 um (14,999.7 um2), core 148.662 by 99.090 um; 61.0% after routing | r18 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS under the revised limits, 28 checks passed; whole runs with the same figures at commit 3a467cf (23 minutes on 4 cores) and at commit bc75e74 (20 min 55 s on 4 jobs, 34.0 GB at its peak); rebuilt at commit fc969fc, 27 checks pass in a whole run whose `rtl` check was ended by the out-of-memory killer, and `rtl` passes alone (26 min, 34.0 GB) | r18, r20, r27, r29 |
