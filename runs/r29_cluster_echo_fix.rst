@@ -17,15 +17,15 @@ The tile
 The tile's RTL, constraints and flow are those of commit bc75e74, and it
 came out as in run r15, to the count: 3 slew buffers in its ECO, 63,826
 nets rerouted, 20,270 and 2,142 router violations after the first two
-iterations and none at the end. A whole ``signoff run`` of it (4 jobs,
-commit fc969fc) ran beside the top's global route, and 27 checks passed.
-The ``rtl`` check's Yosys was ended by the kernel's out-of-memory killer
-(exit -9); run alone, it passes (26 min 13 s, 34.0 GB at its peak)::
+iterations and none at the end. A first whole ``signoff run`` of it (4
+jobs, commit fc969fc) ran beside the top's global route; 27 checks passed,
+and the ``rtl`` check's Yosys was ended by the kernel's out-of-memory killer
+(exit -9). Run alone, ``rtl`` passed (26 min 13 s, 34.0 GB at its peak), and
+a second whole run alone on the machine (commit 0109335, 30 min 2 s,
+34.1 GB) passed with the figures of r18 and r20::
 
-   SIGNOFF FAIL esc_tile (not signed off): 27 passed; failed: rtl; ...
-   PASS  rtl          5 of 5 items passed, 1484 s
-
-So every check of the tile passes at this commit, but not in one run.
+   SIGNOFF PASS esc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   setup_slack_ns=0.027621 hold_slack_ns=0.01288 clock_latency 264.0 ps port_skew 11.3 ps clock_skew 18.9 ps clock_slew 16.1 ps
 
 The top to the clock tree
 -------------------------

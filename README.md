@@ -29,8 +29,8 @@ one shift period (review R22).
 
 The tile gives SIGNOFF PASS under the revised limits (runs r18 and r20, and
 a whole run at commit bc75e74); rebuilt at this commit from an empty build
-folder it came out as in r15, and every check passes, the `rtl` check in a
-run of its own (r29). The top of this RTL has not been routed: run r29
+folder it came out as in r15 and passes again in a whole run with the same
+figures (r29). The top of this RTL has not been routed: run r29
 built it to global route with the new repairs there (hold, slew with a 20%
 margin, two clock moves) and a channel lead for every load beyond a tile,
 with no overflow, setup -8.8 ps and hold -12.6 ps in the step's own
@@ -52,7 +52,7 @@ figures come from the commit of this README.
 | mutants caught | 85% of 30, 70% of 20 in control | tile 100% and 95%; cluster 96.7% and 100% with the runs `narrow` and `narrowpair`, in the clean-clone CI runs of commits fbeb465 and 028f136. The one survivor, a packer busy term, is equivalent in every run, and a result-buffer mutant that survived the revision's first sample is caught by the stalls run's slow-reader segment | `signoff --only mutants` |
 | tile size (LANES = 2) | 124,000 cells (twice the planned 62,000) | 62,216 cells after synthesis, 57,336 counted by sign-off; 9,902 flops | r03, r18 |
 | tile outline | frozen, die area at most 15,000 um2 | die 149.742 by 100.170 um (14,999.7 um2), core 148.662 by 99.090 um; 61.0% after routing | r18 |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS under the revised limits, 28 checks passed; whole runs with the same figures at commit 3a467cf (23 minutes on 4 cores) and at commit bc75e74 (20 min 55 s on 4 jobs, 34.0 GB at its peak); rebuilt at commit fc969fc, 27 checks pass in a whole run whose `rtl` check was ended by the out-of-memory killer, and `rtl` passes alone (26 min, 34.0 GB) | r18, r20, r27, r29 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS under the revised limits, 28 checks passed; whole runs with the same figures at commit 3a467cf (23 minutes on 4 cores) and at commit bc75e74 (20 min 55 s on 4 jobs, 34.0 GB at its peak); rebuilt from an empty build folder, SIGNOFF PASS again in a whole run at commit 0109335 with the same figures (30 min on 4 jobs, 34.1 GB) | r18, r20, r27, r29 |
 | tile timing, routed | setup and hold met at SS, TT and FF | setup +27.6 ps (SS), +181.5 (TT), +263.8 (FF); hold +37.6, +22.7, +12.9 ps | r15 |
 | tile clock tree | latency within 595 ps over both levels, skew 100 ps | 264 ps mean latency at SS, 11.3 ps port skew | r15 |
 | tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r15 |
@@ -149,9 +149,6 @@ judges it:
 - The assertion `column_overrun` in the row slice fires at 1 ns in every
   cluster run when Verilator starts every register at ones; the mutation
   check, which drops assertions, passes from that start.
-- The tile's sign-off at this commit passed every check, but `rtl` only
-  in a run of its own (r29), since the whole run shared the machine with
-  the top's global route.
 - The clock tree review's C5 to C7 stay open: the SRAMs are clocked while
   idle, paths that meet only at the H-tree root lose more to derates, and
   the link hold at FF.
