@@ -357,6 +357,6 @@ Overflow is the global router's, and DRC the detailed router's count.
      -
      - -12.6 (global route, both corners)
      - 0
-     - not routed
+     - 53,751 after the first iteration (route stopped)
      -
      - r29_cluster_echo_fix.rst

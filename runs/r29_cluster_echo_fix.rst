@@ -133,9 +133,25 @@ exceptions, the four new ones among them, matches a path.
 
 The picture was made from ``5_1_grt.odb`` with ``scripts/layout_picture.tcl``.
 
+Detailed route, started
+-----------------------
+
+The detailed route of ``5_1_grt.odb`` (``make cluster-route``, 12 threads,
+jemalloc) was started after the tile's sign-off run and stopped with the
+work of this round, during its second iteration. Its first iteration
+compares with r25's and r28's, so the 2,083 buffers added at global route
+do not make the top harder to route::
+
+   [INFO DRT-0199]   Number of violations = 53751.
+   [INFO DRT-0267] cpu time = 06:27:24, elapsed time = 00:33:59, memory = 5436.54 (MB), peak = 41377.02 (MB)
+
+(r25: 54,213 after 31 min 33 s; r28: 53,034 after 28 min 47 s.) The
+route restarts from ``5_1_grt.odb``.
+
 What was not run
 ----------------
 
-The top was not routed in detail in this run, so no sign-off, ECO, flat
-timing, scan, four-state, target or hand-off run was made on this RTL. The
-top's figures in the README that name r25 come from the RTL before the fix.
+The top of this RTL has no routed database, so no final stage, ECO,
+sign-off, flat timing, scan, four-state, target or hand-off run was made on
+it. The top's figures in the README that name r25 come from the RTL before
+the fix.

@@ -63,7 +63,7 @@ figures come from the commit of this README.
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -1.6 ps after the placement's repair (this RTL); r16: -18.3 ps, TNS -110.1 ps | r29, r16 |
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | routed and extracted, flat over both levels: 619.1 ps latest insertion, 140.5 ps skew (top registers 522.4 ps mean and 101.3 ps spread, tile registers 519.4 ps and 52.2 ps, SRAMs 489.0 ps and 79.1 ps); port skew 59.2 ps at SS on 5 of 24,029 port registers by sign-off; clock slew 112.6 ps at TT on 3 reg_clk pins (limit 60). r22: 602.0 ps and 97.7 ps | r25 |
 | cluster global route | no overflow | no overflow; this RTL with the repairs at global route: setup -8.8 ps and hold -12.6 ps after repair, in the step's session with both corners (r29); revised feeder with the input register: setup -36.2 ps and hold -50.1 ps after repair, 111 failing endpoints (r23 without it: -38.3 ps, 185); old feeder: -73.8 ps and -26.6 ps (r20), -156.6 ps with overflow 7 (r17) | r29, r24, r23, r20, r17 |
-| cluster detailed route | no violation | revised feeder: 0 after 6 iterations (54,213 in the first), 2 h 14 min on 12 threads, router peak 41,230 MB under jemalloc; the buffer ECO's placement routed in full: 2 after 20 iterations (53,034 in the first), 1 h 56 min, 41,509 MB (r28); old feeder 2 h 40 min and 42,373 MB (r22); r21: 218 after 20 iterations | r25, r28, r22, r21 |
+| cluster detailed route | no violation | this RTL: 53,751 after the first iteration (34 min on 12 threads, 41,377 MB), then stopped (r29); revised feeder: 0 after 6 iterations (54,213 in the first), 2 h 14 min on 12 threads, router peak 41,230 MB under jemalloc; the buffer ECO's placement routed in full: 2 after 20 iterations (53,034 in the first), 1 h 56 min, 41,509 MB (r28); old feeder 2 h 40 min and 42,373 MB (r22); r21: 218 after 20 iterations | r29, r25, r28, r22, r21 |
 | cluster sign-off | SIGNOFF PASS | not passed; the top of this RTL is not routed (r29 reached global route). Run r25, with the RTL before the row slice's change (revised feeder, routed, flavour-swap ECO), timed with this commit's constraints (r27): setup -14.1 ps at SS on 26 endpoints (TT, FF pass), hold -19.1 ps (TT) and -33.7 ps (FF) on 42 and 307 endpoints, 1,173 slew pins at SS, port skew 59.2 ps and clock slew 112.6 ps fail. On its routed database before the ECO, DRC (481 sampled windows), LVS, grid, IR (2.13% VDD, 1.84% VSS), placement, macros, power (373.1 mW), size, equiv, rtl, structure, crossings, gatesim, bench, parasitics, corners, sdc, constrained, exceptions, levels and goals pass, and routing passes in a run of its own. The buffer ECO routed in full (r28): setup -94.3 ps at SS on 229 endpoints, hold -15.0 ps at FF on 50, 562 / 496 / 796 slew pins, port skew 57.5 ps, clock slew 94.3 ps | r25, r27, r28 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on its final database; top: chains 16 to 20 (6,007 to 6,008 registers, and 88 on reg_clk) pass on r25's final database, chains 0 to 15 traced to the tiles | `make dft`, r25 |
@@ -103,7 +103,9 @@ judges it:
 
 - The top of this RTL: detailed route, final stage, flavour-swap ECO and
   every sign-off check, then flat timing, `make dft`, `make targets` and
-  `make handoff` on it. Run r29 stopped at global route (record of r29).
+  `make handoff` on it. Run r29 reached global route; its detailed route
+  was stopped in the second iteration, after 53,751 violations in the
+  first (r25: 54,213), so it restarts from that database (record of r29).
   The last routed top, r25 (RTL before the row slice's change), is judged
   below; those figures are not this RTL's.
 - Top timing, r25 after its ECO with the constraints of r27: setup misses by
