@@ -324,8 +324,10 @@ README names.
      - ``signoff run --early`` on run r29's clock-tree database: ``sdc``,
        ``constrained`` and ``exceptions`` pass, and each new multicycle
        matches a path. At r29's global route the paths from ``scan_en`` to
-       the ``reg_clk`` registers meet the 10 ns by 592 ps at SS. Sign-off's
-       ``slack`` waits for a routed top of this RTL.
+       the ``reg_clk`` registers meet the 10 ns by 592 ps at SS. Sign-off
+       of r29's routed top (ECO variant): the worst of them, ``scan_en`` to
+       the scan enable of ``u_ctrl.u_reg_reset.q``, meets it by 617.8 ps at
+       SS in ``func``; ``sdc``, ``constrained`` and ``exceptions`` pass.
 
 A smaller point was also fixed: the velocity pass needs exactly 54 additions
 only if each stress component uses its own pairing of diagonals, which the
@@ -427,7 +429,7 @@ and what became of them:
      - ``scripts/check_htree.tcl`` (``make check-htree``, a step of ``make
        signoff``) compares every H-tree buffer of the final database with
        the clock stage's: master, place, orientation, status, dont_touch,
-       nets, loads, rule and supplies. Run r25 passes (41 buffers); on run
+       nets, loads, rule and supplies. Runs r25 and r29 pass (41 buffers); on run
        r21 it reports the 82 unconnected supply pins, and its self-test
        reports a node buffer moved by one site.
    * - C9

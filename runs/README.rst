@@ -351,12 +351,12 @@ Overflow is the global router's, and DRC the detailed router's count.
      - r28_cluster_buffer_reroute.rst
    * - r29
      - esc_tile, esc_cluster
-     - fc969fc to 028f136
-     - both levels rebuilt from an empty build folder; the tile as in r15, with sign-off; the top with the row slice's echo fix to global route, with the repairs moved there (channel leads for every load beyond a tile, hold with a buffer bound, slew with a 20% margin, two clock moves)
-     - -8.8 (global route)
-     -
-     - -12.6 (global route, both corners)
+     - fc969fc to 226d844
+     - both levels rebuilt from an empty build folder; the tile as in r15, with sign-off; the top with the row slice's echo fix, with the repairs moved to global route (channel leads for every load beyond a tile, hold with a buffer bound, slew with a 20% margin, two clock moves), routed, flavour-swap ECO, whole sign-off run, flat timing, scan, four-state, targets
+     - -15.6 (eco, sign-off); -71.6 (before the ECO); -8.8 (global route)
+     - -84.7 (eco, sign-off)
+     - -26.8 (eco, sign-off, FF); -12.6 (global route, both corners)
      - 0
-     - 53,751 after the first iteration (route stopped)
+     - 0 after 8 iterations (53,751 in the first)
      -
      - r29_cluster_echo_fix.rst

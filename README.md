@@ -12,7 +12,7 @@ arithmetic, registers and resets).
 
 ![The routed tile, 149.7 by 100.2 um, with the link pins on the west and east edges (run r04)](runs/r04_tile_routed.png)
 
-![The routed top, 268.0 by 886.4 um: SRAM and feeder columns on the west, the eight tiles, the write-back column on the east (run r22)](runs/r22_cluster_routed.png)
+![The routed top, 268.0 by 886.4 um: SRAM and feeder columns on the west, the eight tiles, the write-back column on the east (run r29, after its flavour-swap ECO)](runs/r29_cluster_routed.png)
 
 **Status: not signed off.** The RTL, the reference model and both testbenches
 are complete at full size, and both benches pass bit for bit (tile 8 of 8 runs,
@@ -30,17 +30,19 @@ one shift period (review R22).
 The tile gives SIGNOFF PASS under the revised limits (runs r18 and r20, and
 a whole run at commit bc75e74); rebuilt at this commit from an empty build
 folder it came out as in r15 and passes again in a whole run with the same
-figures (r29). The top of this RTL has not been routed: run r29
-built it to global route with the new repairs there (hold, slew with a 20%
-margin, two clock moves) and a channel lead for every load beyond a tile,
-with no overflow, setup -8.8 ps and hold -12.6 ps in the step's own
-session (r24 there: -36.2 and -50.1 ps).
-Every top layout figure below that names r25 to r28 comes from the RTL
-before the row slice's change; r25's routed top had zero router
-violations, and with its flavour-swap ECO and the constraints of r27 it
-missed setup by 14.1 ps at SS, hold at TT and FF, slew, port skew and clock
-slew. Figures name their run; run records are in `runs/`, and the benches'
-figures come from the commit of this README.
+figures (r29). Run r29 laid out the top of this RTL anew, with the
+repairs at global route (hold, slew with a 20% margin, two clock moves) and
+a channel lead for every load beyond a tile, and routed it to zero router
+violations. After its flavour-swap ECO the whole sign-off run of the top
+fails on three checks, slack, clocks and electrical, and every other check
+that had reported when this was committed passes (drc, levels, goals and
+record were still running): setup misses by 15.6 ps at SS on 8 endpoints (the material relay),
+hold by 26.8 ps at FF on 175 endpoints (147 of them the field input port
+into its input register) and by 10.1 ps at SS on 25 (nearly all `scan_en` into the
+material lookup's scan enables), 155 pins are over the slew limit at SS,
+and one `reg_clk` clock pin has 89.4 ps of slew at TT (limit 60). Port
+skew now passes. Figures name their run; run records are in `runs/`, and
+the benches' figures come from the commit of this README.
 
 ## Targets and results
 
@@ -58,23 +60,23 @@ figures come from the commit of this README.
 | tile DRC, LVS | clean | 0 DRC violations, LVS passes (the kit has no antenna rules) | r15 |
 | tile electrical | Liberty slew 320 ps | 0 pins over (worst 304.9 ps at FF) after the ECO's full reroute | r15 |
 | tile power and IR drop | IR drop 0.5% in the tile | 33.0 mW in the workload, 0.27% static drop | r18 |
-| cluster size | 200,000 cells (twice the planned 100,000) | 104,294 cells in the synthesized top of the revised feeder with the tiles and SRAMs as 20 of them (r24); sign-off counts 104,274 synthesized and 93,892 logic cells without buffers and ties, and 134,079 placed cells after routing, at 67.2% utilization (r25) | r24, r25 |
+| cluster size | 200,000 cells (twice the planned 100,000) | 103,829 cells in the synthesized top of this RTL with the tiles and SRAMs as 20 of them (r29), and sign-off's size check passes on it; 104,294 in r24; sign-off counts 104,274 synthesized and 93,892 logic cells without buffers and ties, and 134,079 placed cells after routing, at 67.2% utilization (r25) | r29, r24, r25 |
 | cluster outline | frozen, die area at most 237,600 um2 | die 268.002 by 886.410 um (237,557 um2; feeder 51.7 um, write-back 30.0 um), tile pitch 112.128 um | r16 |
 | cluster timing at placement | worst setup slack no worse than -50 ps at SS | -1.6 ps after the placement's repair (this RTL); r16: -18.3 ps, TNS -110.1 ps | r29, r16 |
-| cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | routed and extracted, flat over both levels: 619.1 ps latest insertion, 140.5 ps skew (top registers 522.4 ps mean and 101.3 ps spread, tile registers 519.4 ps and 52.2 ps, SRAMs 489.0 ps and 79.1 ps); port skew 59.2 ps at SS on 5 of 24,029 port registers by sign-off; clock slew 112.6 ps at TT on 3 reg_clk pins (limit 60). r22: 602.0 ps and 97.7 ps | r25 |
+| cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | routed and extracted, flat over both levels: 600.4 ps latest insertion, 113.4 ps skew (top registers 521.8 ps mean and 85.9 ps spread, tile registers 519.1 ps and 49.1 ps, SRAMs 490.0 ps and 70.3 ps); port skew 41.3 ps at SS by sign-off (passes); clock slew 89.4 ps at TT on one reg_clk pin, `u_ctrl.u_reg_reset.q` (limit 60). r25: 619.1 ps and 140.5 ps, port skew 59.2 ps | r29, r25 |
 | cluster global route | no overflow | no overflow; this RTL with the repairs at global route: setup -8.8 ps and hold -12.6 ps after repair, in the step's session with both corners (r29); revised feeder with the input register: setup -36.2 ps and hold -50.1 ps after repair, 111 failing endpoints (r23 without it: -38.3 ps, 185); old feeder: -73.8 ps and -26.6 ps (r20), -156.6 ps with overflow 7 (r17) | r29, r24, r23, r20, r17 |
-| cluster detailed route | no violation | this RTL: 53,751 after the first iteration (34 min on 12 threads, 41,377 MB), then stopped (r29); revised feeder: 0 after 6 iterations (54,213 in the first), 2 h 14 min on 12 threads, router peak 41,230 MB under jemalloc; the buffer ECO's placement routed in full: 2 after 20 iterations (53,034 in the first), 1 h 56 min, 41,509 MB (r28); old feeder 2 h 40 min and 42,373 MB (r22); r21: 218 after 20 iterations | r29, r25, r28, r22, r21 |
-| cluster sign-off | SIGNOFF PASS | not passed; the top of this RTL is not routed (r29 reached global route). Run r25, with the RTL before the row slice's change (revised feeder, routed, flavour-swap ECO), timed with this commit's constraints (r27): setup -14.1 ps at SS on 26 endpoints (TT, FF pass), hold -19.1 ps (TT) and -33.7 ps (FF) on 42 and 307 endpoints, 1,173 slew pins at SS, port skew 59.2 ps and clock slew 112.6 ps fail. On its routed database before the ECO, DRC (481 sampled windows), LVS, grid, IR (2.13% VDD, 1.84% VSS), placement, macros, power (373.1 mW), size, equiv, rtl, structure, crossings, gatesim, bench, parasitics, corners, sdc, constrained, exceptions, levels and goals pass, and routing passes in a run of its own. The buffer ECO routed in full (r28): setup -94.3 ps at SS on 229 endpoints, hold -15.0 ps at FF on 50, 562 / 496 / 796 slew pins, port skew 57.5 ps, clock slew 94.3 ps | r25, r27, r28 |
+| cluster detailed route | no violation | this RTL: 0 after 8 iterations (53,751 in the first), 2 h 41 min on 12 threads, router peak 41,462 MB under jemalloc (r29); revised feeder: 0 after 6 iterations (54,213 in the first), 2 h 14 min, 41,230 MB (r25); the buffer ECO's placement routed in full: 2 after 20 iterations, 1 h 56 min (r28); old feeder 2 h 40 min and 42,373 MB (r22); r21: 218 after 20 iterations | r29, r25, r28, r22, r21 |
+| cluster sign-off | SIGNOFF PASS | not passed. Run r29 (this RTL, routed, flavour-swap ECO), whole run: slack, clocks and electrical fail; setup -15.6 ps at SS on 8 endpoints (TT, FF pass), hold -10.1 ps (SS), -16.6 ps (TT) and -26.8 ps (FF) on 25, 27 and 175 endpoints, 155 / 75 / 108 slew pins at SS / TT / FF, clock slew 89.4 ps on one reg_clk pin; lvs, routing, grid, IR (2.16% VDD, 1.84% VSS), placement, macros, power, size, equiv, rtl, structure, crossings, gatesim, bench, coverage, mutants, parasitics, corners, sdc, constrained and exceptions pass, and drc, levels, goals and record had not reported when this was committed. Before the ECO: setup -71.6 ps on 744 endpoints, hold -30.7 ps at FF on 243. r25 (RTL before the row slice's change), after its ECO: setup -14.1 ps, hold -33.7 ps at FF on 307, 1,173 slew pins, port skew 59.2 ps, clock slew 112.6 ps | r29, r25 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
-| scan | every chain shifts | tile: two chains of 4,951 pass on its final database; top: chains 16 to 20 (6,007 to 6,008 registers, and 88 on reg_clk) pass on r25's final database, chains 0 to 15 traced to the tiles | `make dft`, r25 |
-| four-state reset | no control output unknown after reset | tile and top pass on their final databases (r25 for the top) | `make dft`, r25 |
-| SLVT share, both levels | 35% of cells at most | 7.14% after the ECO's swaps | r25 |
-| gated flops, both levels | 90% at least | 98.79% | r25 |
-| power, idle and two-row pencil | 12% and 40% of full load at most | 3.31% and 32.48% of the 314.4 mW of standard-cell power at full load (SRAMs 33.9 mW aside), final netlists of the ECO variant with extracted parasitics | r25 |
-| operand isolation | velocity-pass toggle rate in the lanes under 20% of the stress pass's | 6.58% | r25 |
-| wake-up at gate level | 4 cycles | 2 cycles (the field input register's cycle) | r25 |
-| IR drop, tile plus top | 3% per rail (tile 0.5%, top 2.5%) | top 2.13% (VDD) and 1.84% (VSS) by sign-off on r25's routed database; tile 0.27%; r22 read 2.55% on VDD | r25, r15 |
-| flat timing, both levels | setup and hold met, tile link budgets | setup -39.8 ps (SS, 151 endpoints), hold -41.3 ps (FF) in func and -21.4 ps (FF) in shift; 18 of 57 link figures over budget (op_ready and res_out on every tile, res_ready on two) | r25 |
+| scan | every chain shifts | tile: two chains of 4,951 pass on its final database; top: chains 16 to 20 (6,007 to 6,008 registers, and 88 on reg_clk) pass on r29's final database, chains 0 to 15 traced to the tiles | `make dft`, r29 |
+| four-state reset | no control output unknown after reset | tile and top pass on their final databases (r29 for the top) | `make dft`, r29 |
+| SLVT share, both levels | 35% of cells at most | 6.71% after the ECO's swaps (r25: 7.14%) | r29 |
+| gated flops, both levels | 90% at least | 98.79% | r29 |
+| power, idle and two-row pencil | 12% and 40% of full load at most | 3.20% and 32.38% of the 313.9 mW of standard-cell power at full load (SRAMs 33.9 mW aside), final netlists of the ECO variant with extracted parasitics (r25: 3.31% and 32.48%) | r29 |
+| operand isolation | velocity-pass toggle rate in the lanes under 20% of the stress pass's | 6.58% | r29 |
+| wake-up at gate level | 4 cycles | 2 cycles (the field input register's cycle) | r29 |
+| IR drop, tile plus top | 3% per rail (tile 0.5%, top 2.5%) | top 2.16% (VDD) and 1.84% (VSS) by sign-off on r29's ECO variant; tile 0.27%; the script's sum over both levels was not run on r29 (its step in `make targets` reads the report of a finished sign-off run; r25: 2.40% and 2.11%) | r29, r15 |
+| flat timing, both levels | setup and hold met, tile link budgets | setup -31.5 ps (SS, 160 endpoints), hold -34.4 ps (FF, 266 endpoints) and -13.7 ps (SS) in func; shift passes at SS and misses hold by 20.5 ps at FF; 16 of 57 link figures over budget (op_ready on every tile, res_out and res_ready on four each). r25: setup -39.8 ps, hold -41.3 ps (FF), 18 of 57 | r29, r25 |
 
 ## What is closed and what is open
 
@@ -92,39 +94,37 @@ reset copies (`reset_mask`), the tile's schedule check, the SDC of both levels a
 modes with a proof and assertions for the scan multicycles and the tile clock
 enables, the tile's flow to GDS with its ECO stage (SIGNOFF PASS under the
 revised limits, runs r18 and r20), the frozen outline and pin tables of both
-levels with the floorplan check, the top's flow to global route with its
-scripted H-tree, channel leads and repairs (r29), the ECO stage's flavour
-swaps, the H-tree check, scan shift, four-state reset and target checks
-(passing on r25), and the flat-timing and hand-off scripts (run on r25,
-with the figures below).
+levels with the floorplan check, the top's flow to GDS with its scripted
+H-tree, channel leads, repairs at global route and the ECO stage's flavour
+swaps (r29, routed to zero router violations), the H-tree check, scan
+shift and four-state reset (passing on r29), the target checks (passing on r29 but for the IR sum over both levels,
+which needs a finished sign-off report),
+and the flat-timing and hand-off scripts (flat timing run on r29, with the
+figures below).
 
 Open, each with its figure in `signoff/pending` where the sign-off command
 judges it:
 
-- The top of this RTL: detailed route, final stage, flavour-swap ECO and
-  every sign-off check, then flat timing, `make dft`, `make targets` and
-  `make handoff` on it. Run r29 reached global route; its detailed route
-  was stopped in the second iteration, after 53,751 violations in the
-  first (r25: 54,213), so it restarts from that database (record of r29).
-  The last routed top, r25 (RTL before the row slice's change), is judged
-  below; those figures are not this RTL's.
-- Top timing, r25 after its ECO with the constraints of r27: setup misses by
-  14.1 ps at SS on 26 endpoints, the material relay's enable within a half
-  (`south_data` from `south_row`); hold misses by 33.7 ps at FF on 307
-  endpoints, mostly the field input port into its input register and the
-  SRAMs' write data; slew is over 320 ps on 1,173 pins at SS. Buffers added
-  by ECO after the detailed route could not be routed among the kept wires
-  and changed the long nets when the top was routed again (r27, r28), so
-  the flow now repairs hold and slew at global route, before the detailed
-  route (Specification, "Closure repairs"). Whether that closes hold and
-  slew after the route is not known until r29 is routed.
-- Clocks, r25: port skew 59.2 ps at SS on five reset registers of `u_ctrl`
-  (limit 50) and clock slew 112.6 ps at TT on three pins of `reg_clk`'s
-  tree; the two registers concerned now move at global route. By flat
-  timing of r25, 619.1 ps of insertion and 140.5 ps of skew over both
-  levels (limits 595 and 100).
-- Tile links: 18 of 57 link figures over budget by flat timing of r25
-  (`op_ready` and `res_out` on every tile).
+- Top timing, r29 after its flavour-swap ECO (whole sign-off run): setup
+  misses by 15.6 ps at SS on 8 endpoints, the material relay's enable
+  within a half (`south_data` from `south_row`); hold misses by 26.8 ps at
+  FF on 175 endpoints, 147 of them the field input port (`s_axis_tdata`,
+  `s_axis_tuser`) into its input register, and by 10.1 to 16.6 ps at SS and
+  TT on 25 and 27, nearly all `scan_en` into the scan enables of the
+  material lookup's `south_data` and `reserve_data` registers; 155 pins are
+  over the 320 ps slew limit at SS (75 at TT, 108 at FF), on long nets of
+  the feeder column. The hold repair at global route stops at its buffer
+  bound (0.7% of the cells) on tile 4's result queue, which it cannot
+  repair; why it left the two classes above short was not analysed. The
+  ECO stage adds no buffers, since buffer ECOs could not be routed among
+  the kept wires (r27, r28).
+- Clocks, r29: clock slew 89.4 ps at TT on one pin of `reg_clk`'s tree,
+  the clock pin of `u_ctrl.u_reg_reset.q` (limit 60), the stage after the
+  register that the flow moves beside its leaf buffer; port skew (41.3 ps)
+  and clock latency pass. By flat timing of r29, 600.4 ps of insertion and
+  113.4 ps of skew over both levels (limits 595 and 100).
+- Tile links: 16 of 57 link figures over budget by flat timing of r29
+  (`op_ready` on every tile, `res_out` and `res_ready` on four each).
 - RTL weaknesses that reports or runs have shown: the material relay's
   enable within a half (r24, r25, r28; the two-entry form of r26 widened
   the bus and failed global route): the relay's slot selects its packers'
@@ -154,14 +154,16 @@ judges it:
 - The clock tree review's C5 to C7 stay open: the SRAMs are clocked while
   idle, paths that meet only at the H-tree root lose more to derates, and
   the link hold at FF.
-- Hand-off: `make handoff` on r25 failed its read-back on one figure, the
-  cluster Liberty view's late arrival of `reg_rdata[0]`, 20.3 ps (SS) and
-  21.7 ps (FF) earlier than flat timing against 15 allowed (38.5 ps of wire
-  from its last buffer to the port, of which the view keeps about half).
-  The integration notes' port budgets and the pin table still give the
-  `reg_clk` scan ports' ten cycles of r25's hand-off; they change when the
-  views are written again. Release 1.0 is not made, because the top does
-  not pass.
+- Hand-off: the views of r29 (`make handoff-views HANDOFF_RUN=r29`) were
+  written from both levels' final databases, but the power summary and the
+  read-back of `make handoff` had not ended when this was committed, so the
+  integration notes, their pin table and the power document still give
+  r25's hand-off, with its `reg_clk` scan ports' ten cycles. On r25 the
+  read-back failed on one figure, the cluster Liberty view's late arrival
+  of `reg_rdata[0]`, 20.3 ps (SS) and 21.7 ps (FF) earlier than flat
+  timing against 15 allowed (38.5 ps of wire from its last buffer to the
+  port, of which the view keeps about half). Release 1.0 is not made,
+  because the top does not pass.
 
 ## Release 1.0
 
