@@ -11,7 +11,9 @@ inside it are not seen by the chip, apart from the SRAMs' missing layout
 Every figure here names the run that made it. The present views come from
 the top's final database of run r25 (its ECO variant), which is not signed
 off, and from the tile's ECO variant, which is signed off (runs r18 and
-r20). They will be rebuilt when the top is closed. In run r25 the read-back
+r20). They will be rebuilt when the top is closed. The pin table was
+generated from the final database of run r29, whose pins are those of r25,
+with the budgets of the present constraints. In run r25 the read-back
 of the cluster's Liberty view against flat timing differs by 20.3 ps (SS)
 and 21.7 ps (FF) on the late arrival of ``reg_rdata[0]``, over the 15 ps
 that the read-back allows, so ``make handoff`` fails on that figure; every
@@ -230,9 +232,13 @@ ports                                         clock        input, max         ou
 ``s_axis_tready``, ``m_axis_*``               ``clk``                         400 ps             0 ps
 ``reg_*``                                     ``reg_clk``  2000 ps            2000 ps            0 ps
 ``scan_en``, ``test_mode``, ``scan_*[19:0]``  ``clk``      450 ps, 10 cycles  400 ps, 10 cycles  0 ps
-``scan_in[20]``, ``scan_out[20]``             ``reg_clk``  450 ps, 10 cycles  400 ps, 10 cycles  0 ps
+``scan_in[20]``, ``scan_out[20]``             ``reg_clk``  450 ps, 2 cycles   400 ps, 2 cycles   0 ps
 every data port in shift                      both         3000 ps            3000 ps            0 ps
 ============================================  ===========  =================  =================  ==========
+
+``scan_en`` and ``test_mode`` have ten ``clk`` cycles to the ``clk``
+registers and two ``reg_clk`` cycles (10 ns, one shift period) to the
+``reg_clk`` registers.
 
 The chip must therefore bring every input to its pin no later than the
 input budget after the reference edge, and capture every output within the

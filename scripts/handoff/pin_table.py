@@ -35,8 +35,11 @@ def budgets(path):
                 delays[port] = (value, clock)
         elif command == "set_multicycle_path" and "-setup" in line.split():
             value = int(line.split()[-1])
+            # a multicycle limited to one clock (-to or -from a clock) is kept
+            # apart from the port's general one
+            limited = re.search(r"-(?:to|from) \[get_clocks \{(\S+)\}\]", line)
             for port in ports:
-                cycles[port] = value
+                cycles.setdefault(port, {})[limited.group(1) if limited else None] = value
         elif command == "set_max_delay" and ports:
             value = float(line.split()[-1])
             for port in ports:
@@ -47,7 +50,15 @@ def budgets(path):
     clocks = dict(re.findall(r"create_clock -name (\S+) -period ([0-9.]+)", text))
     result = {}
     for port, (value, clock) in delays.items():
-        result[port] = f"{value:g} ps, {clock}" + (f", {cycles[port]} cycles" if port in cycles else "")
+        text = f"{value:g} ps, {clock}"
+        port_cycles = dict(cycles.get(port, {}))
+        count = port_cycles.pop(clock, port_cycles.pop(None, None))
+        if count is not None:
+            text += f", {count} cycles"
+        for other, other_count in sorted(port_cycles.items(), key=lambda item: str(item[0])):
+            if other is not None and other != clock:
+                text += f" ({other_count} to {other})"
+        result[port] = text
     for port, value in bounds.items():
         result[port] = f"{value:g} ps to the synchronizer"
     result.update(held)

@@ -157,8 +157,11 @@ judges it:
 - Hand-off: the views of r29 (`make handoff-views HANDOFF_RUN=r29`) were
   written from both levels' final databases, but the power summary and the
   read-back of `make handoff` had not ended when this was committed, so the
-  integration notes, their pin table and the power document still give
-  r25's hand-off, with its `reg_clk` scan ports' ten cycles. On r25 the
+  integration notes' views and figures and the power document still give
+  r25's hand-off. Their pin table was generated again from r29's database
+  (the pins are r25's) and, like the budget table, gives the `reg_clk` scan
+  ports' two cycles; the table's generator had shown the general ten
+  cycles for them. On r25 the
   read-back failed on one figure, the cluster Liberty view's late arrival
   of `reg_rdata[0]`, 20.3 ps (SS) and 21.7 ps (FF) earlier than flat
   timing against 15 allowed (38.5 ps of wire from its last buffer to the
