@@ -332,9 +332,19 @@ Hand-off views
 the pin table from the tile's ECO variant and r29's ECO variant (a first
 try had its FF session of the cluster's flat view stopped by the
 out-of-memory killer beside the sign-off run; run again, 32 min on 2
-threads). ``make handoff HANDOFF_RUN=r29``, which adds the power summary
-and reads every view back, was still running when this record was
-written, so the integration notes keep r25's figures.
+threads). ``make handoff HANDOFF_RUN=r29`` then added the power summary
+and read every view back: ``READBACK PASS``. The figure that failed on r25,
+the cluster view's late arrival of ``reg_rdata[0]``, reads 11.7 ps early
+against flat timing at SS (r25: 20.3 ps), within the 15 ps allowed::
+
+   late_reg_rdata[0]                      326.4     314.7   -11.7    15.0  PASS
+   esc_cluster ss: PASS
+   esc_cluster ff: PASS
+   pin table: the database's pins match doc/integration_pins.rst: PASS
+   READBACK PASS
+
+The integration notes' figures and the power document were not updated
+from these views before this record was written.
 
 What was not run
 ----------------

@@ -154,19 +154,16 @@ judges it:
 - The clock tree review's C5 to C7 stay open: the SRAMs are clocked while
   idle, paths that meet only at the H-tree root lose more to derates, and
   the link hold at FF.
-- Hand-off: the views of r29 (`make handoff-views HANDOFF_RUN=r29`) were
-  written from both levels' final databases, but the power summary and the
-  read-back of `make handoff` had not ended when this was committed, so the
-  integration notes' views and figures and the power document still give
-  r25's hand-off. Their pin table was generated again from r29's database
-  (the pins are r25's) and, like the budget table, gives the `reg_clk` scan
-  ports' two cycles; the table's generator had shown the general ten
-  cycles for them. On r25 the
-  read-back failed on one figure, the cluster Liberty view's late arrival
-  of `reg_rdata[0]`, 20.3 ps (SS) and 21.7 ps (FF) earlier than flat
-  timing against 15 allowed (38.5 ps of wire from its last buffer to the
-  port, of which the view keeps about half). Release 1.0 is not made,
-  because the top does not pass.
+- Hand-off: `make handoff HANDOFF_RUN=r29` built the views of both levels
+  from r29's final databases and its read-back passes (`READBACK PASS`;
+  the cluster view's late arrival of `reg_rdata[0]` now reads 11.7 ps
+  from flat timing at SS, within the 15 allowed; on r25 it failed by
+  20.3 ps). The integration notes' figures and the power document were
+  not yet updated from these views and still give r25's; their pin table
+  and budget table give the present constraints, with the `reg_clk` scan
+  ports' two cycles (the table's generator had shown the general ten
+  cycles for them). Release 1.0 is not made, because the top does not
+  pass.
 
 ## Release 1.0
 
