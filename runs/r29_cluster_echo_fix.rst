@@ -228,8 +228,11 @@ corner, which were run again). Its checks, summarised from its log::
          gatesim, bench, coverage, mutants, parasitics, corners, sdc,
          constrained, exceptions
    OPEN  slack (29 of 36), clocks (14 of 16), electrical (7 of 13)
-   drc, levels, goals, record: still running when this record was written
-         (369 of 481 sampled windows checked)
+   PASS  drc (481 of the die's 2,403 windows), levels, goals
+   OPEN  record (no top has passed)
+   SIGNOFF OPEN esc_cluster (not signed off): 26 passed; open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The whole run took 2 h 37 min.
 
 ==============================  ==========================  ==========================
 figure                          r29, ECO                    r25, ECO

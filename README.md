@@ -34,9 +34,9 @@ figures (r29). Run r29 laid out the top of this RTL anew, with the
 repairs at global route (hold, slew with a 20% margin, two clock moves) and
 a channel lead for every load beyond a tile, and routed it to zero router
 violations. After its flavour-swap ECO the whole sign-off run of the top
-fails on three checks, slack, clocks and electrical, and every other check
-that had reported when this was committed passes (drc, levels, goals and
-record were still running): setup misses by 15.6 ps at SS on 8 endpoints (the material relay),
+is SIGNOFF OPEN: 26 checks pass, drc (481 sampled windows) among them,
+and slack, clocks, electrical and record (no top has passed) stay open:
+setup misses by 15.6 ps at SS on 8 endpoints (the material relay),
 hold by 26.8 ps at FF on 175 endpoints (147 of them the field input port
 into its input register) and by 10.1 ps at SS on 25 (nearly all `scan_en` into the
 material lookup's scan enables), 155 pins are over the slew limit at SS,
@@ -66,7 +66,7 @@ the benches' figures come from the commit of this README.
 | cluster clock tree | insertion 595 ps, skew 100 ps over both levels; top port registers within 50 ps of their mean | routed and extracted, flat over both levels: 600.4 ps latest insertion, 113.4 ps skew (top registers 521.8 ps mean and 85.9 ps spread, tile registers 519.1 ps and 49.1 ps, SRAMs 490.0 ps and 70.3 ps); port skew 41.3 ps at SS by sign-off (passes); clock slew 89.4 ps at TT on one reg_clk pin, `u_ctrl.u_reg_reset.q` (limit 60). r25: 619.1 ps and 140.5 ps, port skew 59.2 ps | r29, r25 |
 | cluster global route | no overflow | no overflow; this RTL with the repairs at global route: setup -8.8 ps and hold -12.6 ps after repair, in the step's session with both corners (r29); revised feeder with the input register: setup -36.2 ps and hold -50.1 ps after repair, 111 failing endpoints (r23 without it: -38.3 ps, 185); old feeder: -73.8 ps and -26.6 ps (r20), -156.6 ps with overflow 7 (r17) | r29, r24, r23, r20, r17 |
 | cluster detailed route | no violation | this RTL: 0 after 8 iterations (53,751 in the first), 2 h 41 min on 12 threads, router peak 41,462 MB under jemalloc (r29); revised feeder: 0 after 6 iterations (54,213 in the first), 2 h 14 min, 41,230 MB (r25); the buffer ECO's placement routed in full: 2 after 20 iterations, 1 h 56 min (r28); old feeder 2 h 40 min and 42,373 MB (r22); r21: 218 after 20 iterations | r29, r25, r28, r22, r21 |
-| cluster sign-off | SIGNOFF PASS | not passed. Run r29 (this RTL, routed, flavour-swap ECO), whole run: slack, clocks and electrical fail; setup -15.6 ps at SS on 8 endpoints (TT, FF pass), hold -10.1 ps (SS), -16.6 ps (TT) and -26.8 ps (FF) on 25, 27 and 175 endpoints, 155 / 75 / 108 slew pins at SS / TT / FF, clock slew 89.4 ps on one reg_clk pin; lvs, routing, grid, IR (2.16% VDD, 1.84% VSS), placement, macros, power, size, equiv, rtl, structure, crossings, gatesim, bench, coverage, mutants, parasitics, corners, sdc, constrained and exceptions pass, and drc, levels, goals and record had not reported when this was committed. Before the ECO: setup -71.6 ps on 744 endpoints, hold -30.7 ps at FF on 243. r25 (RTL before the row slice's change), after its ECO: setup -14.1 ps, hold -33.7 ps at FF on 307, 1,173 slew pins, port skew 59.2 ps, clock slew 112.6 ps | r29, r25 |
+| cluster sign-off | SIGNOFF PASS | not passed. Run r29 (this RTL, routed, flavour-swap ECO), whole run: slack, clocks and electrical fail; setup -15.6 ps at SS on 8 endpoints (TT, FF pass), hold -10.1 ps (SS), -16.6 ps (TT) and -26.8 ps (FF) on 25, 27 and 175 endpoints, 155 / 75 / 108 slew pins at SS / TT / FF, clock slew 89.4 ps on one reg_clk pin; lvs, routing, grid, IR (2.16% VDD, 1.84% VSS), placement, macros, power, size, equiv, rtl, structure, crossings, gatesim, bench, coverage, mutants, parasitics, corners, sdc, constrained, exceptions, drc (481 sampled windows), levels and goals pass; SIGNOFF OPEN with 26 passed. Before the ECO: setup -71.6 ps on 744 endpoints, hold -30.7 ps at FF on 243. r25 (RTL before the row slice's change), after its ECO: setup -14.1 ps, hold -33.7 ps at FF on 307, 1,173 slew pins, port skew 59.2 ps, clock slew 112.6 ps | r29, r25 |
 | wake-up | first tile edge within 4 cycles | 0 cycles in the bench, within 2 cycles by the assertion in `esc_ctrl` | cluster bench run `tworow` |
 | scan | every chain shifts | tile: two chains of 4,951 pass on its final database; top: chains 16 to 20 (6,007 to 6,008 registers, and 88 on reg_clk) pass on r29's final database, chains 0 to 15 traced to the tiles | `make dft`, r29 |
 | four-state reset | no control output unknown after reset | tile and top pass on their final databases (r29 for the top) | `make dft`, r29 |
