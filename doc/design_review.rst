@@ -66,8 +66,9 @@ README names.
        index of 64 to 255 wraps silently.
      - Register accesses open the material path's gate until the SRAM write
        is done, and ``reg_ack`` follows it. A commit during a pass waits until
-       the pass's last material read. An out-of-range index selects the zero
-       row and sets ``STATUS.INDEX_ERROR``, in the model too.
+       the last material read of the oldest pass in progress, and every pass
+       sees one table throughout. An out-of-range index selects the zero row
+       and sets ``STATUS.INDEX_ERROR``, in the model too.
      - Cluster testbench run ``material``: table loaded from idle, a
        commit during a pass, out-of-range indices, all against the model.
    * - R5
@@ -155,10 +156,10 @@ README names.
        ever, and STATUS cannot be read meanwhile. Acknowledging the writes
        and storing them would overwrite the single staging row that holds
        the pending commit.
-     - The commit is acknowledged at once and written after the running
-       pass's last material read. While it is pending, staging and commit
-       writes are acknowledged at once without effect and set
-       ``STATUS.WRITE_DROPPED``, and reads are served (Interface
+     - The commit is acknowledged at once and written after the last
+       material read of the oldest pass in progress. While it is pending,
+       staging and commit writes are acknowledged at once without effect
+       and set ``STATUS.WRITE_DROPPED``, and reads are served (Interface
        specification, "Material writes"). Before this fix the staging writes
        were held until the pending row was written.
      - Cluster testbench run ``regpause``: a commit and further staging

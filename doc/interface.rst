@@ -322,10 +322,12 @@ staging row unchanged.
 - With no pass in progress, the row is written before ``reg_ack`` rises.
 - During a pass, the commit is acknowledged at once and held
   (``STATUS.COMMIT_PENDING`` is 1). The row is written after the last material
-  read of every pass whose header was taken before the commit, and before the
-  first material read of any pass whose header follows it. Every pass therefore
-  sees one table throughout. A pass whose header arrives after
-  ``STATUS.COMMIT_PENDING`` has been read as 0 uses the new row.
+  read of the oldest pass in progress when the commit is requested, and before
+  the first material read of any pass whose header is taken after the commit's
+  acknowledge. Any other pass whose header is taken before the acknowledge
+  uses the old or the new row. Every pass therefore sees one table throughout.
+  A pass whose header arrives after ``STATUS.COMMIT_PENDING`` has been read as
+  0 uses the new row.
 - While a commit is pending, the staging row holds the pending row. A write
   to a STAGE register or to COMMIT is then acknowledged at once, has no
   effect and sets ``STATUS.WRITE_DROPPED``. Reads are served as usual. A host
